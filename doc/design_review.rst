@@ -1,0 +1,193 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, and each
+finding below was shown with a concrete failing case. The plan was then fixed,
+and the specification states the result. Testbench runs are named by their
+plusargs.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 32 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - The staging port alternated word by word between lane writes and output
+       reads. With lane 1 staging while lane 0's record went out, the 64 data
+       beats took 128 cycles and a patch pair took about 129 cycles.
+     - The port is shared by record. A started record reads its 64 words on
+       consecutive cycles, and lanes write in the other cycles.
+     - ``test=patch``, FIGURE patch_pair_beats of ``test=workload``
+   * - R2
+     - serious
+     - With one open patch per lane, two defects in one band on the same lines,
+       or one defect 24 pixels wide, made 5 to 8 patches instead of 2 and filled
+       the 8 staging slots.
+     - Each lane keeps 4 open windows, a detection inside one merges into it,
+       and only a detection outside all of them asks for a slot.
+     - ``test=patch``
+   * - R3
+     - serious
+     - The difference for line t came out only while line t+16 was written, so
+       the last 16 lines of a swath waited for the next swath or never came out.
+     - A line timer runs 16 more line slots after the last line (the drain),
+       and the initial shift is loaded when the new swath's first line reaches
+       the interpolator.
+     - ``test=latency``
+   * - R4
+     - serious
+     - At swath start with i = -8, lines 0 to 8 read rows -9 to -6, which hold
+       power-up contents or the previous swath's lines.
+     - Rows carry swath tags, rows outside the swath read the edge row, such
+       pixels are not inspected, and windows are clamped to the swath.
+     - ``test=edges``, four-state Icarus run after reset
+   * - R5
+     - serious
+     - With edge replication at every seam, 3 to 9 columns a seam were not
+       inspected, so a defect on a seam could not be found.
+     - Neighbouring lanes exchange vertical-pass results for 10 columns.
+       Only the swath's outer edges are not inspected.
+     - ``test=edges``
+   * - R6
+     - serious
+     - The n to n+2 window was taken as one line period, but the lead of line
+       n+2's first read cuts it to about 94 cycles, which a 100-cycle estimator
+       missed.
+     - The window is derived stage by stage, the sums travel in parallel, the
+       two divisions run side by side and the estimator is budgeted at 48
+       cycles.
+     - ``test=estimator``
+   * - R7
+     - serious
+     - rst_cfg_n asserted 0.1 ns before the clk_core edge that captures an AXI
+       write to a threshold entry let the core capture a torn word and write 0.
+     - The crossing registers are reset on their own clock from the
+       synchronized reset, and each side ignores the other while the other is
+       in reset.
+     - ``test=resets``
+   * - R8
+     - serious
+     - During a core reset the AXI target accepted transfers and answered
+       SLVERR while the registers behind it were in reset.
+     - AWREADY, WREADY and ARREADY stay low while the core reset is seen
+       asserted. Only a transfer accepted before it completes, with SLVERR.
+     - ``test=resets``, ``test=axi``
+   * - R9
+     - serious
+     - An inferred clock gate mapped to a cell with no test pin, or with SCE
+       tied low, so chains through it dropped bits in shift.
+     - Every gate is sg13g2_slgcp_1 with SCE on scan_en, and a step after
+       synthesis ties the SCE of every inferred gate.
+     - scan shift simulation through every chain
+   * - R10
+     - minor
+     - The lane's clock and reset pins were implied on the west edge, which
+       added about 1 ns of insertion and 0.45 ns of OCV pessimism at the lane
+       interface.
+     - clk_core and rst_core_n are at mid-height on the lane's east edge, fed
+       by a trunk up the top column.
+     - floorplan check of pin sides, flat timing of the top with the lanes
+   * - R11
+     - minor
+     - The clk_core tree is about 3 ns deep and clk_cfg's about 0.4 ns, so every
+       crossing bit needed about 3 ns of hold delay.
+     - The clk_cfg root is delayed to match clk_core's insertion at the
+       crossing registers, and the pair is related in the sign-off
+       configuration.
+     - sign-off timing of the crossing paths
+   * - R12
+     - minor
+     - Every code of the 9-bit difference pixel was in use, so a pixel that was
+       not inspected looked like a clean one.
+     - Flag 1 with difference 0 means not inspected, which a detection cannot
+       produce.
+     - ``test=edges``
+   * - R13
+     - minor
+     - At a horizontal shift of +7.5 pixels the reference patch was cut at the
+       test patch's columns, so only 7 of its 16 columns could be aligned.
+     - The reference window is offset by the horizontal shift rounded to whole
+       words, and the descriptor carries the remainder.
+     - ``test=edges``
+   * - R14
+     - minor
+     - The plan quoted the SRAM's best table entries for clock to DOUT and for
+       the hold of DIN, address and enables.
+     - The figures are corrected, and the address and enable registers join the
+       hold repair.
+     - sign-off timing at the slow and fast corners
+   * - R15
+     - minor
+     - Rotated in the top column, the SRAMs' Metal4 supply pins run parallel to
+       Metal5, so the lanes' strap scheme made no via to them.
+     - Over the rotated SRAMs the grid uses TopMetal1 straps with stacked vias
+       down to Metal4.
+     - sign-off grid and macros checks of the top
+
+Second review
+=============
+
+A second reading of the plan found four more cases. Each was worked through
+with the numbers against the specification, and each held for the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 28 18
+
+   * - #
+     - Severity
+     - Failing case
+     - Resolution
+     - Covered by
+   * - S1
+     - serious
+     - A host stall in mid-record blocked every staging write, because the port
+       was shared by record. A lane had saved only its oldest row, the host
+       held ``patch_ready`` low for 400 cycles during another record, and at
+       L = 128 the window's next rows were overwritten about 232 and 360 cycles
+       after the detection. The window then left as a good patch with rows
+       from 32 lines later.
+     - Fixed. Lanes write in every cycle in which the output does not read,
+       including every cycle with ``patch_ready`` low. Every row is checked
+       against its deadline, and a window that misses one becomes a bare
+       descriptor with reason 2. A 16-cycle gap between records keeps lanes
+       writing while complete records drain.
+     - ``test=patch``
+   * - S2
+     - serious
+     - A new swath could start in any cycle of the old one's drain. With an old period
+       of 200 and a new one of 128, a line of each swath was due on the
+       difference stream in the same cycles, and a sof 2 cycles off the old
+       timing put writes into a phase whose reads occupy both reference banks.
+     - Fixed. A new swath starts only in the first cycle of a line slot of the
+       running timer, keeping its L, or after the drain. Any other sof is
+       ignored and counted in ``TIMING_ERRORS``.
+     - ``test=latency``
+   * - S3
+     - serious
+     - With two swaths back to back and the old one ending at i = -3 or below,
+       the old swath's last statistics arrived after the new swath's first
+       line and changed the shift of its second line.
+     - Fixed. Shift entries carry the swath tag and the line index mod 4, lines
+       0 and 1 always use ``INIT_SHIFT``, and the first statistics of a swath
+       restart the estimator from it.
+     - ``test=estimator``
+   * - S4
+     - serious
+     - When the reference window was clamped, the descriptor's remainder missed
+       the clamp. In lane 1 at column 3 with j = -8 the reference words were
+       clamped from -1 and 0 to 0 and 1 with a remainder of 0, and at t = 9 with
+       i = -8 the reference rows were clamped by 6 with no vertical remainder.
+     - Fixed. The descriptor carries rem_y and rem_x, the whole offset between
+       the two windows after rounding and clamping, as 12-bit signed numbers in
+       1/64 pixel. Both stay within -512 to 511 in every clamped case.
+     - ``test=edges``, ``test=patch``

@@ -1,0 +1,1003 @@
+=========================
+Medick-DPC specification
+=========================
+
+Medick-DPC compares the test image of one die with the reference image of its
+neighbour and cuts a 16 x 16 patch from both wherever the difference exceeds a
+gray-level threshold. The swath is split into four column bands of 256 pixels,
+and each band runs through its own lane (``dpc_lane``), a hardened partition that
+is placed four times. The top (``dpc_top``) holds what the lanes share: the
+alignment estimator, the patch arbiter with its two SRAMs and the AXI4-Lite
+target. The design is built for IHP SG13G2 and runs at 115 MHz.
+
+What can be seen at the ports and registers is specified in :ref:`interface`.
+
+.. _spec-units:
+
+Units
+=====
+
+========  ===================  ==========================================================
+Level     Unit                 Job
+========  ===================  ==========================================================
+lane      input stage          port registers, word assembly, line timer, swath tags
+lane      test buffer          32 lines in two 512x64 banks, write, delayed read, patch read
+lane      reference buffer     32 lines in two 512x64 banks, write, interpolation, seam and
+                               patch reads
+lane      interpolator         vertical pass, seam exchange, horizontal pass (HTAPS taps)
+lane      comparator           absolute difference, 32-entry threshold table, flag
+lane      line statistics      sums of gx*e, gx*gx, gy*e, gy*gy for each output line
+lane      patch cutter         4 open windows, slot requests, buffer reads, descriptors
+top       alignment estimator  four-lane sums, two dividers, loop gains, shift broadcast
+top       patch arbiter        slot grants, staging SRAM, descriptor queue, patch output
+top       AXI4-Lite target     registers, counters, threshold writes to the lanes
+========  ===================  ==========================================================
+
+The horizontal tap count ``HTAPS`` in ``dpc_pkg`` is the one sizing parameter
+(4 by default, 2 and 6 are legal). The vertical pass makes two columns a cycle
+from four rows (8 multipliers) and the horizontal pass makes two outputs from
+HTAPS columns (2 x HTAPS multipliers), so the default build has 16 multipliers
+in each lane. The lane is instantiated with no parameter override and learns its
+position from the tied port ``lane_id``.
+
+Rates and formats
+=================
+
+A lane takes 2 pixels of 8 bits per cycle on each stream. Beat *b* (0 to 127) of
+a line carries lane columns 2b in bits 7:0 and 2b+1 in bits 15:8, so a
+256-pixel line is exactly 128 consecutive valid beats. Four lanes give 8 pixels
+a cycle, which is 920 Mpixel/s on each stream at 115 MHz.
+
+The line period *L* is the number of cycles from one sol to the next. It is
+programmed in ``LINE_PERIOD`` (128 to 4095) and is constant while a swath runs.
+A swath is the run of lines that starts at a sof. Its rows are numbered 0 to
+N-1, with N at least 1. The test and reference streams are cycle aligned at the
+ports, and the test stream's valid, sol and sof are the timing master.
+
+A buffer word holds 8 pixels. Word *w* of a line holds columns 8w to 8w+7 with
+pixel *p* in bits 8p+7 to 8p, so a line is 32 words and one word is completed
+every 4 beats.
+
+Floorplan
+=========
+
+The die is a 3:2 rectangle. The four lanes are bands stacked north to south,
+lane 0 at the north, with 30 um channels between them. The top's own logic is a
+column along the east edge. Pixels enter each band at its west edge and results
+leave the die at the east edge, and data flows west to east through each band.
+The estimator and the patch arbiter sit at mid-height of the column, at equal
+distance from the four lanes, and the AXI4-Lite target sits at its north end
+under its ports. Both top SRAMs are rotated by 90 degrees into the column with
+their pins facing its logic.
+
+Lane band
+---------
+
+The four 512x64 strips of a lane (784.48 x 191.34 um each) form a 2 x 2 block at
+the west end of the band. The test buffer is the west column and the reference
+buffer the east column. The bank 0 strips are in the north row at R0 with their
+pins facing down, and the bank 1 strips are in the south row mirrored (MX) with
+their pins facing up. The two banks of each buffer therefore face each other
+across one horizontal channel bit for bit, and the bank select and the capture
+register of each DOUT bit are placed in that channel between its two pins.
+Address and control pins sit at the middle of each strip edge. The interpolator,
+comparator, statistics and cutter fill the band east of the block.
+
+The band size follows from the macros and the 52% starting utilization, which is
+the scan netlist's standard-cell area over the core area less the macro area.
+With A_lane and A_top the scan netlists' cell areas of a lane and of the top's
+own logic, a band must hold B = 4 x 150,102 + A_lane / 0.52 um2 and the top
+column C = A_top / 0.52 + 150,102 + 49,488 um2 (its two SRAMs). The 3:2 outline
+then fixes the band height h:
+
+* the core height is 4h + 3 x 30 um,
+* the core width is B / h plus the 30 um channel to the column plus the column
+  width C / (4h + 90),
+* and the width is 1.5 times the height.
+
+The plan took 17,000 lane cells and 12,500 top cells at about 20 um2 each. The
+first synthesis (HTAPS = 4, typical Liberty, before scan replacement and
+buffering) gives a lane of 34,210 cells and 587,075 um2 with 5,774 flops, and a
+top of 10,903 cells with 2,593 flops. Scan replacement adds 14.5 um2 a flop
+(``sg13g2_sdfrbpq_1`` at 63.50 um2 against ``sg13g2_dfrbpq_1`` at 48.99 um2),
+so A_lane is about 670,900 um2. The top's area is taken as 20 um2 a cell plus
+the same scan cost, about 255,700 um2, until the flow reports it.
+
+.. list-table:: Floorplan figures (estimates until the flow reports the outline)
+   :header-rows: 1
+
+   * - Figure
+     - From the plan's counts
+     - From the first synthesis
+   * - A_lane
+     - 340,000 um2
+     - 670,900 um2
+   * - A_top
+     - 250,000 um2
+     - 255,700 um2
+   * - band (width x height)
+     - 2,628 x 477 um
+     - 3,278 x 577 um
+   * - channel between strip rows (h - 2 x 191.34 um)
+     - 94 um
+     - 194 um
+   * - top column width
+     - 340 um
+     - 288 um
+   * - core (width x height)
+     - 2,999 x 1,999 um
+     - 3,596 x 2,397 um
+
+The lane has grown to about twice the plan's estimate, mostly in the patch
+cutter (8,078 cells, with a 12-word buffer and the 4-entry table) and in flops,
+which take about 46% of the area. Note that 34,210 cells already exceed the
+lane's cell ceiling of 34,000 in the specification's limits before scan and
+buffering. The strip channel then holds the 256 DOUT bits of the four strips
+with their bank selects and capture registers (about 256 x 82 um2, or 21,000
+um2, in a channel of 2 x 784.48 x 194 um, about 304,000 um2) and leaves the rest
+to the lane's logic. The ring margin comes on top of the core, and these
+figures are fixed at RTL freeze.
+
+Pins
+----
+
+Each lane pin sits on the edge that faces its partner, and no signal crosses a
+band to reach its pin.
+
+=====  ===================================================================  =====
+Edge   Lane pins                                                            Count
+=====  ===================================================================  =====
+west   ``px_test_*``, ``px_ref_*``                                          38
+east   ``clk_core`` and ``rst_core_n`` at mid-height, ``lane_id``,          319
+       ``diff_*``, ``stat_*``, ``shift_*``, ``slot_*``, ``pd_*``,
+       ``cfg_*``, ``evt_*``, scan
+north  ``seam_prev_*``                                                      54
+south  ``seam_next_*``                                                      54
+=====  ===================================================================  =====
+
+=====  ===============================================================  =====
+Edge   Top pins                                                         Count
+=====  ===============================================================  =====
+west   ``px_test0_*``, ``px_test1_*``, ``px_ref0_*``, ``px_ref1_*``     140
+east   ``clk_core``, ``rst_core_n``, ``diff_*``, ``patch_*``            144
+north  ``clk_cfg``, ``rst_cfg_n``, ``s_axi_*``                          108
+south  ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``            42
+=====  ===============================================================  =====
+
+Clocks and modes
+================
+
+=========  ===============================================  ============  ========
+Clock      Source                                           func          shift
+=========  ===============================================  ============  ========
+clk_core   port, east edge                                  8.695 ns      40 ns
+clk_cfg    port, north edge, the chip's synchronous         17.39 ns      40 ns
+           divide-by-2 of clk_core
+=========  ===============================================  ============  ========
+
+The rising edges of clk_cfg coincide with every second rising edge of clk_core
+at the ports. The lanes run on clk_core alone. In the top only the AXI4-Lite
+front end runs on clk_cfg, and it passes one request at a time to the clk_core
+side, where the registers, the tables and the counters are. That crossing is
+timed as synchronous, and the two clocks are named as related in the sign-off
+configuration.
+
+The clk_core tree reaches the four lanes and is about 3 ns deep at the slow
+corner, while clk_cfg drives a few hundred flops. The clk_cfg root is delayed to
+match the clk_core insertion at the crossing registers. This is cheaper than
+about 3 ns of hold delay on each crossing bit.
+
+The modes are ``func`` and ``shift``. In shift, scan_mode and scan_en are 1, both
+clock ports run at 25 MHz, the resets are held inactive by scan_mode and the
+clock gates are opened through their test enables. All flops are scan flops and
+all clock gates are ``sg13g2_slgcp_1`` with SCE on scan_en. The main gates (line
+active, table write, statistics, cutter, register file, estimator state) are
+instances of ``dpc_clock_gate``. A gate inferred by synthesis must also map to
+``sg13g2_slgcp_1``, and a scripted step after synthesis ties its SCE to scan_en.
+There are 20 chains, four in each lane (``scan_in[4k+3:4k]`` of lane k) and
+four of the top's own (``scan_in[19:16]``). Chains are stitched by location after
+global placement, separately for each clock, and no chain ends on the first
+stage of a synchronizer.
+
+.. _spec-resets:
+
+Resets
+======
+
+``rst_core_n`` and ``rst_cfg_n`` are asynchronous and active low. Each pin goes
+to a ``dpc_reset_sync`` in each clock domain, and each domain also keeps a
+delayed view of the other domain's reset through a ``dpc_sync2``:
+
+======================  ========  ==========  ==========================================
+Instance                Clock     Input       Used for
+======================  ========  ==========  ==========================================
+u_core_reset_sync       clk_core  rst_core_n  every clk_core flop, the lanes, the arbiter
+u_cfg_reset_sync        clk_cfg   rst_cfg_n   every flop of the AXI front end
+u_core_reset_in_cfg     clk_cfg   rst_core_n  request registers, the three AXI readies
+u_cfg_reset_in_core     clk_core  rst_cfg_n   response registers
+u_core_seen_in_cfg      clk_cfg   (sync2)     front-end control, SLVERR for a lost
+                                              transfer
+u_cfg_seen_in_core      clk_core  (sync2)     core-side control, no take and no commit
+======================  ========  ==========  ==========================================
+
+The lanes get the output of u_core_reset_sync, use it as an asynchronous assert
+with a synchronous release, and OR in scan_mode so that shifting never resets a
+chain. A crossing register is cleared asynchronously only by the reset of the
+domain that reads it, so its reader is itself in reset at that moment, and by
+its own domain's reset only at its own clock edge. Each side also ignores the
+other while the other's reset is seen asserted. An asynchronous reset of one
+side therefore cannot tear a transfer in flight.
+
+A core reset alone clears all clk_core flops at once: the lane pipelines,
+buffer counters, line timers and swath tags, the threshold tables (to 255),
+the lanes' copies of ``LINE_PERIOD`` (128) and ``INIT_SHIFT`` (0), the estimator
+and ``SHIFT``, the arbiter, the registers and the counters. The difference and
+patch outputs go low. In the AXI front end the three readies drop at once and
+stay low until the 4th clk_cfg edge after the pin is released. A transfer whose
+address and data (or read address) were taken but not yet answered completes
+with SLVERR and read data 0. A response already presented on B or R is not
+changed, and a write of which only AW or only W was taken waits and completes
+normally after the reset. Nothing launched before or during the reset reaches
+the core after it. Software must write the configuration again after a core
+reset.
+
+A cfg reset alone empties the AXI front end at once. BVALID and RVALID drop, so
+a response that has not been taken is lost, and the master is expected to be
+reset with it. The readies stay low until the 4th clk_cfg edge after the pin is
+released. A transfer that the core has already committed stays done, and one
+that it has captured but not committed is dropped, so a threshold entry is
+either written completely or left alone. The pixel path, the estimator, the
+arbiter, the registers, the tables and the counters carry on with their
+configuration.
+
+Each reset must be held asserted for at least one clk_cfg period (17.39 ns, two
+clk_core periods) with both clocks running. The cfg reset sets the bound. The
+request flag is cleared at a clean clk_cfg edge at most two clk_cfg edges (4
+clk_core periods) after the assertion, and the core samples that 0 one clk_core
+edge later, 5 periods after the assertion. The core's view of the cfg reset
+ends no earlier than 4 clk_core edges after the pin rises (two in
+u_cfg_reset_in_core and two in u_cfg_seen_in_core), that is at P + 4 periods for
+a pulse of length P. The core must not take a request before the flag is clean,
+so P + 4 > 5 periods, and P must exceed one clk_core period plus the setup and
+hold of the sampling flop. The core reset needs no more than a clean clear of
+the synchronizers, because every clk_core flop clears asynchronously and
+u_core_reset_sync stays low until the second clk_core edge after the release,
+which always gives the response flag one clean edge. One clk_cfg period covers
+both cases with a full clk_core period of margin, and it also covers both
+synchronizers at clk_cfg, which see the stretched reset for at least two
+clk_cfg edges.
+
+Register crossing
+-----------------
+
+The AXI front end passes one request at a time to the clk_core side. The request
+registers (valid, write, word address, 26 bits of write data, strobes) are in
+clk_cfg and the response registers (valid, error, 32 bits of read data) in
+clk_core. The handshake has four phases. The front end raises the request with
+its payload, the core takes it, commits it and raises the response, the front
+end captures the response and drops the request, and the core drops the
+response when it sees the request low. No bit of the crossing goes through a
+synchronizer, because the clocks are related and the paths are timed as single
+clk_core periods in both directions.
+
+=========  ===================================================================
+Edge       Step
+=========  ===================================================================
+cfg a      AW and W (or AR) taken
+cfg a+1    request raised with its payload
+core a+1½  payload taken, address decoded
+core a+2½  commit, register written or read data captured, response raised
+cfg a+3    response captured, request dropped
+core a+3½  response dropped
+cfg a+6    BVALID or RVALID high with OKAY or SLVERR
+=========  ===================================================================
+
+The two cycles between a+3 and a+6 watch for a core reset, so that a response
+disturbed by one is answered with SLVERR. The core commits a request only when
+its clean view of the cfg reset was high one and two clk_core edges after the
+take, which blocks the commit of any payload that a cfg reset could have
+disturbed.
+
+Buffers and the bank schedule
+=============================
+
+Each lane has a test buffer and a reference buffer of 32 lines x 32 words x 64
+bits. Each buffer is two ``dpc_sram_512x64`` banks. A row goes to buffer line
+(base + row) mod 32, and buffer line *l* lives in bank l[0] at address
+{l[4:1], word[4:0]}. Any four consecutive lines hold two even and two odd lines,
+so two of the four interpolation rows are in each bank. The rebank note
+(:ref:`rebank`) describes the move from the withdrawn macro.
+
+Both banks of a buffer follow a fixed 4-cycle schedule that is locked to the line
+slot, so no access waits for another and the latency stays fixed.
+
+=====  ===========================================  ===========================================
+Phase  Test buffer                                  Reference buffer
+=====  ===========================================  ===========================================
+0      write of the new word (bank of its line)     write of the new word (bank of its line)
+1      delayed read of row t                        interpolation rows t+i-1 and t+i, one per bank
+2      free                                         interpolation rows t+i+1 and t+i+2, one per
+                                                    bank
+3      patch read, both banks                       patch or seam pre-read, both banks
+=====  ===========================================  ===========================================
+
+We count time in a line slot in cycles τ from the cycle in which the slot's sol
+beat is on the lane's ``px_test_`` port (τ = 0). The timer forces phase 0 at
+τ = -5 of every slot, and phase p then falls at τ = -5 + p + 4k. When L is not a
+multiple of 4, one period at the end of the slot before is cut short (τ -8 to
+-6). The reads that are locked to the slot lie in τ -4 to 121, inside one grid,
+while writes and patch reads take whichever phase comes.
+
+Beat b is on the port at τ = b. Word w is complete when beat 4w+3 is in the port
+register at τ = 4w+4, and it is written in phase 0 at τ = 4w+7. At L = 128 the
+last words 29, 30 and 31 are therefore written at τ -5, -1 and 3 of the next
+slot. The reads for output word w are at τ = 4w-4 (phase 1, reference rows
+t+i-1 and t+i and test row t) and τ = 4w-3 (phase 2, reference rows t+i+1 and
+t+i+2), and their data is captured two cycles later. The seam pre-read takes the
+first four reference phase-3 cycles from τ = -18 on, the last of them always at
+τ = -2, and the cutter has every other phase-3 cycle.
+
+The cutter drives its phase-3 address and enable straight to the macro pins
+through one 2:1 mux in the phase-3 cycle itself, and gets the data exactly 2
+cycles later. This is the one exception to addresses and enables coming straight
+from registers, and the cutter drives these signals from flops to keep the path
+short.
+
+SRAM timing budget
+------------------
+
+The read path through the macro binds the clock. Clock to A_DOUT is 6.50 ns at
+the slow corner (1.08 V, 125 C) with a 0.2 ns clock slew and 10 fF of load, and
+6.82 ns with the 5% late derate. A period of 8.695 ns less 0.26 ns of setup
+uncertainty leaves 1.61 ns after DOUT. The bank select (``sg13g2_mux2_1``, about
+0.19 ns derated) and the setup of the capture flop (``sg13g2_sdfrbpq_1``, about
+0.33 ns at 0.1 ns data slew) leave about 1.1 ns for the DOUT wire across the
+strip channel and for skew between the macro clock pin and the capture flop.
+For this reason DOUT is captured by a register next to the pins with at most
+the 2:1 bank select in front of it, and write data, address and enables come
+straight from registers, apart from the cutter's phase-3 read described above.
+
+Hold binds on the inputs instead. A_DIN needs 1.05 to 1.22 ns of hold at the
+slow corner and about 0.45 ns at the fast one, A_ADDR needs 0.85 and 0.34 ns,
+and the enables about 0.4 ns. The write, address and enable registers are
+therefore given delay cells, which their large setup margin pays for. The
+wrappers tie A_DLY to 1, hold the BIST pins inactive and set the bit mask to all
+ones. These figures come from the kit's Liberty tables and are estimates until
+the routed design is timed with extracted parasitics.
+
+.. _spec-swaths:
+
+Line timer and swaths
+=====================
+
+Each lane has a line timer. An accepted sof starts it when it is idle, and L is
+sampled from ``LINE_PERIOD`` at that moment. Line slot *n* of the timer starts
+n x L cycles after the first sof. While the timer runs, a sol (or sof) is
+accepted only in the first cycle of a line slot. A sof there starts a new swath
+at once with a new tag and row 0, and a sol there continues the swath. A sol or
+sof in any other cycle while the timer runs is ignored and raises
+``evt_timing``, which is counted in ``TIMING_ERRORS``.
+
+A line slot with no accepted sol ends the swath with the previous line. The
+timer then runs 16 more line slots with no writes (the drain), so the last 16
+lines of the swath come out at the same latency as the others. The timer stops
+at the start of the 17th slot without a line unless a sof is accepted there, and
+after that any sof starts it afresh. A sol that comes while
+no swath runs, with the timer idle or in the drain, is ignored and raises
+``evt_timing``. The lane takes the cycle of an accepted sol and the 127 cycles
+after it as the line's beats, and it does not check valid inside the line.
+
+The swath tag is a 2-bit counter that is incremented at every accepted sof.
+Each row written carries its tag, and each output line, statistics beat and
+patch descriptor carries the tag of its swath. A row index outside 0 to N-1 of
+the output line's swath reads the edge row instead (the index is clamped to 0
+or N-1).
+
+A new swath may therefore start in two ways:
+
+* on the old swath's line timing, at the first cycle of any line slot, while
+  the old swath runs or drains. The timer keeps running with the L it sampled
+  when it started, even if ``LINE_PERIOD`` has been written since.
+* after the drain, when the timer is idle. The new swath then samples
+  ``LINE_PERIOD`` afresh.
+
+Each output line leaves in its own line slot, and slots cannot overlap because L
+is at least 128, so the two swaths cannot meet on the difference stream. Each
+write falls in phase 0 of a slot that the timer defines, and a new swath cannot
+write in a phase that the old swath's reads use.
+
+For example, take an old swath with L = 200 whose last line starts at cycle 0,
+and a source that sends a new swath with a period of 128 from cycle 200. The sof
+at cycle 200 is on the old timing, so it is accepted, but the timer keeps its
+200-cycle slots. The new sol at cycle 328 is not at a slot start (400), so it is
+ignored and counted, and the slot at 400 has no sol, which ends the one-line
+swath. The source must wait for the drain (until cycle 17 x 200 = 3,400) before
+it starts a swath with another period. A sof that is 2 cycles off the old
+timing is likewise ignored and counted, because it would put its writes in
+phase 2, where interpolation reads occupy both reference banks.
+
+.. _spec-line-budget:
+
+Line budget
+===========
+
+The difference for test line t is produced while input row W = t + 16 is
+written. The vertical shift has an integer part i from -8 to +7 and a 6-bit
+fraction, and the horizontal shift j has the same range. The 32 buffer lines
+hold rows W-31 to W, and all of them are in use.
+
+==============================================  ===================================
+Use                                             Rows relative to the row written (W)
+==============================================  ===================================
+interpolation, rows t+i-1 to t+i+2              W-25 to W-7
+delayed test row t                              W-16
+test patch, rows t-7 to t+8                     W-23 to W-8
+reference patch, rows t+i-7 to t+i+8            W-31 to W-1
+row being written                               W
+==============================================  ===================================
+
+Row W-31+k is overwritten by row W+1+k, so a patch window must read its oldest
+reference row during the next line slot at the latest. The cutter reads the
+oldest rows first, and a window that cannot read a row before it is overwritten
+becomes a bare descriptor (see :ref:`spec-patch`).
+
+.. _spec-latency:
+
+Latency
+=======
+
+The difference for test beat b of line t leaves the lane's ``diff_`` port
+exactly 16 x L + 11 cycles after that beat was on the lane's ``px_test_`` port.
+The top registers ``diff_`` once more, so the latency at the top ports is
+exactly 16 x L + 12 cycles. At L = 128 that is 2,060 cycles. The latency holds
+for every L from 128 to 4095, through the drain and across back-to-back swaths,
+and no contention can change it because no buffer access ever waits.
+
+``diff_valid`` is high for the 128 beats of every output line t = 0 to N-1 of
+every swath, ``diff_sol`` is high on beat 0 and ``diff_sof`` on beat 0 of line 0.
+
+The 16 line periods are the buffer. The 11 cycles are the lane's output pipeline
+in slot W, counted in τ as for the bank schedule:
+
+========  =========================================================================
+τ         Step
+========  =========================================================================
+-22       line start, shift table read, line record taken from the slot history
+-21       i, j, fractions, the four rows clamped to the swath, weights from the ROMs
+-20       buffer lines of the four rows
+-18..-2   seam pre-read of words 30 and 31 of the four rows
+4w-4      reads of word w (phase 1), and 4w-3 (phase 2)
+p+2       vertical pair p (columns 2p and 2p+1) in the vertical output register
+7+b       tap selection for beat b
+8+b       window register
+9+b       products
+10+b      horizontal sum, rounding and clamp, comparison with the test pixel
+11+b      ``diff_`` and the cutter's detection input registered
+139       end of the line for the cutter
+142       ``stat_valid``
+========  =========================================================================
+
+Test beat b of row t entered at τ = b of slot t, and its difference leaves at
+τ = 11 + b of slot t + 16, which is 16 x L + 11 cycles later. The test row is
+read with the reference in phase 1 and delayed by 12 cycles as a two-pixel
+stream to meet the comparator.
+
+.. _spec-arithmetic:
+
+Difference pipeline
+===================
+
+The model and the RTL share the integer arithmetic below exactly. All shifts
+``>>>`` are arithmetic (floor), and rdiv(a, d) rounds a/d half away from zero.
+
+Shift and taps
+--------------
+
+A shift (sx, sy) is a 10-bit two's complement number in units of 1/64 pixel
+(-512 to 511). The integer parts are j = sx >>> 6 and i = sy >>> 6 (-8 to 7)
+and the fractions are fx = sx & 63 and fy = sy & 63. For example sx = -100
+gives j = -2 and fx = 28, which is -2 + 28/64 = -1.5625 pixels.
+
+The four-tap weights are 64 times the Keys cubic (a = -0.5) at distances 1+f,
+f, 1-f and 2-f, for the fraction n (0 to 63):
+
+.. code-block:: text
+
+   w_m1(n) = rdiv(-n^3 + 128 n^2 - 4096 n, 8192)
+   w_p1(n) = rdiv(-3 n^3 + 256 n^2 + 4096 n, 8192)
+   w_p2(n) = rdiv(n^3 - 64 n^2, 8192)
+   w_0(n)  = 64 - w_m1(n) - w_p1(n) - w_p2(n)
+
+The horizontal weights depend on HTAPS = 2h + 2, and the taps sit at columns
+x+j-h to x+j+h+1:
+
+* HTAPS = 4 (h = 1) uses the four-tap weights above.
+* HTAPS = 2 (h = 0) is linear, with weights 64-n and n.
+* HTAPS = 6 (h = 2) uses the 6-point Keys kernel at distances 2+f, 1+f, f, 1-f,
+  2-f and 3-f, with each weight rdiv(64 K(s)) computed exactly in rationals and
+  the weight at distance f equal to 64 less the other five.
+
+.. code-block:: text
+
+   K(s) = 4/3 s^3 - 7/3 s^2 + 1                     0 <= s < 1
+   K(s) = -7/12 s^3 + 3 s^2 - 59/12 s + 15/6        1 <= s < 2
+   K(s) = 1/12 s^3 - 2/3 s^2 + 7/4 s - 3/2          2 <= s < 3
+
+Some weights as a check:
+
+=====  ====================  ============================
+n      four-tap              six-tap
+=====  ====================  ============================
+0      0, 64, 0, 0           0, 0, 64, 0, 0, 0
+1      0, 63, 1, 0           0, -1, 64, 1, 0, 0
+16     -5, 56, 15, -2        1, -6, 56, 16, -3, 0
+32     -4, 36, 36, -4        1, -6, 37, 37, -6, 1
+48     -2, 15, 56, -5        0, -3, 16, 56, -6, 1
+=====  ====================  ============================
+
+Vertical and horizontal pass
+----------------------------
+
+For output line t, lane column x (0 to 255), test pixel T(t, x) and reference
+pixel R(r, c), with rows clamped to the swath and columns taken across the seams
+and clamped at the swath's outer edges (lane 0 column below 0 reads column 0,
+lane 3 column above 255 reads column 255):
+
+.. code-block:: text
+
+   V(c)  = (w_m1 R(t+i-1,c) + w_0 R(t+i,c) + w_p1 R(t+i+1,c) + w_p2 R(t+i+2,c) + 4) >>> 3
+   H(x)  = sum over k = 0 .. HTAPS-1 of wh_k V(x+j-h+k)
+   ir(x) = clamp((H(x) + 256) >>> 9, 0, 255)
+
+V is a 13-bit signed number at a scale of 8 and spans -255 to 2,295 for any
+fraction. H spans at most -46,920 to 177,480 (HTAPS = 6), which needs 19 bits.
+
+Comparator
+----------
+
+.. code-block:: text
+
+   d     = |T(t,x) - ir(x)|
+   thr   = table[ir(x) >> 3]
+   det   = inspected and (d > thr)
+   pixel = inspected ? {det, d} : {1, 8'h00}
+
+The 9-bit difference pixel carries the flag in bit 8. The code flag 1 with a
+difference of 0 means "not inspected", and a detection cannot produce it
+because a detection needs d > thr >= 0. A pixel is inspected when all four rows
+t+i-1 to t+i+2 are inside 0 to N-1 of its swath and, in lane 0, x+j-h >= 0, and
+in lane 3, x+j+h+1 <= 255. The inner seams do not make a pixel not inspected.
+The threshold table resets to 255 in all entries, which detects nothing.
+
+.. _spec-seams:
+
+Seams between lanes
+===================
+
+Output x of a lane needs reference columns x+j-h to x+j+h+1, so at HTAPS = 4 and
+the extreme shifts it needs up to 10 columns of a neighbour. Lane k sends the
+vertical-pass results of its own first 10 columns to lane k-1 and of its last 10
+columns to lane k+1, and receives the same from its neighbours. Each beat
+carries two 13-bit V values, the lower column in bits 12:0.
+
+The next lane computes its first 10 columns at the start of its line, long
+before lane k needs them at the end of its line, and lane k holds them in
+registers. The previous lane must supply its last 10 columns at the start of
+the line, so it reads words 30 and 31 of the four interpolation rows in the
+seam slots as soon as the line's shift is loaded, runs them through a small
+vertical MAC of its own and sends the result before lane k's first
+interpolation read. At the swath's outer edges the top ties the seam inputs to
+0, and lanes 0 and 3 replicate their edge column by lane_id instead.
+
+Each lane sends five beats in each direction for every output line, and all
+lanes keep the same line timing, so a beat arrives in the same τ as it is sent.
+
+=======================  ===============  =========================================
+Port                     τ of the beats   Columns (lower, upper)
+=======================  ===============  =========================================
+``seam_next_out``        -1, 0, 1, 2, 3   248/249, 250/251, 252/253, 254/255,
+                                          246/247 from the pre-read MAC
+``seam_prev_out``        3, 4, 5, 6, 7    0/1, 2/3, 4/5, 6/7, 8/9 from the vertical
+                                          output register
+=======================  ===============  =========================================
+
+The receiver counts only beats with valid high. The previous lane's 10 columns
+are in place at the end of τ = 6, before the first tap selection at τ = 7, and
+the next lane's are in place at the end of τ = 133, in time for the last beats
+of the line. Lane 0 ignores ``seam_prev_in`` and lane 3 ignores ``seam_next_in``.
+
+.. _spec-stats:
+
+Line statistics
+===============
+
+The statistics use the inspected pixels with 0 <= x+j and x+j+1 <= 255, which
+are the lane's own columns only:
+
+.. code-block:: text
+
+   e  = T(t,x) - ir(x)                    9-bit signed
+   gx = (V(x+j+1) - V(x+j)) >>> 3          11-bit signed
+   gy = R(t+i+1, x+j) - R(t+i, x+j)        9-bit signed
+
+``stat_xe``, ``stat_xx``, ``stat_ye`` and ``stat_yy`` are the sums of gx*e,
+gx*gx, gy*e and gy*gy over the line, in 32-bit two's complement. With gx within
+-319 to 318 a lane's sum of gx*gx stays below 2^25, so none of the sums can
+wrap. A lane sends one ``stat_valid`` beat for every output line, 4 cycles after
+the line's last difference beat (τ = 142, within the bound of 8 cycles that the
+estimator's budget assumes). The four sums are valid in that cycle only. The
+beat carries the line's swath tag, the line index mod 4 and ``stat_first`` (line
+0 of the swath).
+
+.. _spec-estimator:
+
+Alignment loop
+==============
+
+Estimator
+---------
+
+The estimator in the top adds the four lanes' sums into 34-bit signed totals
+SXE, SXX, SYE and SYY and computes, for x and alike for y:
+
+.. code-block:: text
+
+   q_x      = sign(SXE) * min(floor(64 |SXE| / SXX), 1023)      (no update when SXX = 0)
+   delta_x  = (gain_x * q_x) >>> 4
+   sx(n+2)  = clamp(sx(n+1) + delta_x, -512, 511)
+
+gain_x is the unsigned 8-bit field of ``LOOP_GAIN`` in 1/16 units, so 16 is a
+gain of one, and delta spans -16,305 to 16,304 before the clamp. SXX = 0 leaves
+sx(n+2) = sx(n+1). Two dividers work side by side, one for each axis.
+
+As an example, with gain_x = 8 (one half), SXE = 3,000 and SXX = 96,000, q_x =
+floor(192,000 / 96,000) = 2 and delta_x = 16 >>> 4 = 1, so the next shift moves
+by 1/64 pixel.
+
+Lines 0 and 1 of every swath use ``INIT_SHIFT``. A statistics beat with
+``stat_first`` restarts the estimator from ``INIT_SHIFT`` (sx(1) = INIT), so the
+first correction of a swath is INIT plus the delta of its own line 0. The
+result for line n+2 is sent once on ``shift_`` with ``shift_tag`` = ``stat_tag``
+and ``shift_line`` = (``stat_line`` + 2) mod 4, within 48 cycles of
+``stat_valid``. ``SHIFT`` holds the last shift sent.
+
+The estimator is a sequencer that starts at ``stat_valid`` and sends its result
+32 cycles later:
+
+=======  ======================================================================
+Cycle    Step
+=======  ======================================================================
+0        the four lanes' sums, tag, line index and first flag captured
+1 to 5   four-lane sums, one lane a cycle, lower 17 bits one cycle ahead of the
+         upper 17 bits with its carry
+6        dividers loaded with \|SXE\| and SXX (and y alike), sign and zero tests
+7 to 28  11 quotient bits, 2 cycles each (35-bit subtraction split at bit 18)
+29       gain times quotient (8 x 10 bits, unsigned)
+30       signed step, (sign ? -p : p) >>> 4
+31       base plus step, clamped to -512 to 511, base = ``INIT_SHIFT`` after
+         ``stat_first``, else the last shift sent
+32       ``shift_valid`` high for one cycle
+=======  ======================================================================
+
+The first quotient bit compares 64 \|SXE\| with 1024 SXX, so it is the
+saturation flag (q = 1023). SXX and SYY are sums of squares and are treated as
+unsigned. The gain is read at cycle 29 and ``INIT_SHIFT`` at cycle 31, so a
+register write takes effect for the next result that reaches those stages.
+
+Shift table in the lane
+-----------------------
+
+Each lane keeps a 2-entry table indexed by line parity, and each entry holds a
+shift with its {tag, line mod 4}. At the shift load point of line m (m >= 2)
+the lane uses the entry whose {tag, line mod 4} equals line m's own and then
+clears it. If none matches, it keeps line m-1's shift and pulses
+``evt_shift_late``, which is counted in ``SHIFT_LATE``. Lines 0 and 1 use the lane's copy of ``INIT_SHIFT``.
+
+The tag in the key keeps a correction from one swath out of the next. Take two
+swaths back to back where the old swath's last line is compared at i = -3. Its
+statistics arrive after the new swath's first line has loaded its shift, and
+they produce an entry with the old tag for a line that does not exist. The new
+swath's line 2 looks for its own tag and finds only the entry made from its
+own line 0, and the new swath's line 0 statistics have already restarted the
+estimator from ``INIT_SHIFT``. The new swath's first two lines use the initial
+shift and its later lines see no correction from the old swath. A stale entry
+with a matching tag cannot survive either, because line 0 of every swath
+writes the parity 0 entry and line 1 the parity 1 entry.
+
+The n to n+2 window
+-------------------
+
+We count cycles from the first difference beat of line n at the lane port. Line
+n's last beat leaves at cycle 127 and its statistics S cycles later. Line n+2's
+first beat leaves at 2L, and its shift is loaded R cycles before that from a
+table that takes A cycles to write. The estimator therefore has
+
+.. code-block:: text
+
+   window = 2L - R - 127 - S - A
+
+cycles from ``stat_valid`` to the last ``shift_valid`` that still counts. At
+L = 128 this is L + 1 - R - S - A, and it grows by two cycles for every cycle
+of L above 128.
+
+=====  ==================  ======  ===============================================
+Term   Stage               Cycles  Where
+=====  ==================  ======  ===============================================
+R      shift load lead     33      lane, load at τ = -22, first beat at τ = 11
+S      statistics tail     4       lane, ``stat_valid`` at τ = 142
+A      shift table write   1       lane, ``shift_valid`` at τ = -23 at the latest
+E      estimator           32      top, ``stat_valid`` to ``shift_valid``
+=====  ==================  ======  ===============================================
+
+At L = 128 the window is 256 - 33 - 127 - 4 - 1 = 91 cycles, so a shift sent 91
+cycles after ``stat_valid`` is still used and one sent 92 cycles after it is
+late. The estimator needs 32 of them, within its budget of 48, which leaves 59
+cycles of margin. The window is also 31 cycles more than the 60 cycles that the
+estimator must be given at L = 128.
+
+.. _spec-patch:
+
+Patch path
+==========
+
+Windows
+-------
+
+A detection at line t, lane column x opens a window of test rows r0 to r0+15
+and test words w0 and w0+1:
+
+.. code-block:: text
+
+   r0  = clamp(t - 7, 0, max(N - 16, 0))
+   w0  = clamp(floor((x - 4) / 8), 0, 30)
+   jw  = (sx + 256) >>> 9
+   rr0 = clamp(r0 + i, 0, max(N - 16, 0))
+   wr0 = clamp(w0 + jw, 0, 30)
+
+Each row index is clamped to 0 to N-1 when it is read. The reference window is
+rows rr0 to rr0+15 and words wr0 and wr0+1, where (sx, sy) is the shift used for
+line t and jw is the horizontal shift rounded to whole words (-1, 0 or +1).
+
+Detections are taken in raster order (line, then column). A beat with one or
+both pixels flagged is one detection, at the first flagged column (x = 2b, or
+2b+1 when only pixel 1 is flagged), and the other pixel always falls into the
+same window. ``evt_detect``, ``DETECTIONS`` and ``WINDOW_DROPS`` count
+detections in this sense. A detection merges into an open window when x lies in
+its words (x[7:3] is w0 or w0+1). The rows need no check, because a window is
+only open from its first line up to line r0+15 of its own swath. Otherwise the detection opens a
+new window if a table entry is free, or it is dropped (``evt_window_drop``,
+nothing queued). A window closes 2 cycles after the end of line r0+15, or of its
+swath's last line if that comes first, so a detection in the first beat of the
+next line already sees the window closed.
+
+The table has 4 entries, used as a queue in opening order. An entry holds the
+window's last row, w0, wr0, its first test and reference buffer lines, the
+steps for clamping at N-1, the tag, t mod 2048, x, the fields of descriptor
+word 1, the slot, its state and a read pointer for each buffer. An entry is free
+again only when its window has closed and its descriptor has been sent on
+``pd_``. A detection can therefore be dropped with fewer than 4 windows open
+while a closed window still waits to send, for example behind a full
+descriptor queue.
+
+Near the top of a swath the reference window can reach rows that are not yet
+written.
+For t < 7 the test window starts at r0 = 0, and a vertical shift with i > t puts
+rr0 = i, so the reference window needs rows up to i+15 while only rows up to
+t+15 are complete. The cutter then holds the window, without reads, for rr0 - t
+line ends. If the swath ends meanwhile, rr0 is clamped to N-16 at that moment
+and rem_y moves with it. For example, at t = 0, i = +7 and N = 17, rr0 =
+clamp(7, 0, 1) = 1, which is known only at slot 17, one slot after the
+detection. In every other case N is known when the window opens, because r0 and
+rr0 are clamped by N only when the swath ended before the rows they name were
+written.
+
+Reads, slots and deadlines
+--------------------------
+
+A detection in cycle c opens its window at the end of c+1, and ``slot_req``
+rises in c+3. The cutter has one request out at a time, for the oldest window
+not yet answered. On ``slot_nak`` it sends a bare descriptor with reason 1 (no
+slot) and pulses ``evt_slot_drop``. With a slot it reads the 64 words from both
+buffers in the phase-3 cycles and sends them as ``pd_addr`` 0 to 31 (test row k
+word h at 2k+h) and 32 to 63 (reference, likewise), followed by the descriptor
+beat with ``pd_desc`` = 1. Windows are read and sent one after the other in
+opening order.
+
+Each buffer is read in pairs of rows, (k, 0), (k+1, 0), (k, 1), (k+1, 1) for
+k = 0, 2 and so on up to 14, so two items in a row lie in different banks. In
+each phase-3 cycle the cutter reads the next item of each buffer, and the one
+after it when that is in the other bank. That is up to 2 test and 2 reference
+words a phase-3 cycle, and 64 words in 16 phase-3 cycles (64 cycles) when
+``pd_`` keeps up and the seam pre-read leaves the reference cycles free.
+
+Right after the grant the cutter reads the first two reference rows (4 words)
+into a holding register in the first two phase-3 cycles, whatever ``pd_`` is
+doing, and sends them first. Two landing banks of 4 words (test and reference,
+even and odd) take the bulk reads, and a read is only planned into an empty
+bank. The cutter thus buffers 12 words plus its ``pd_`` output register.
+
+Each row of a window not yet sent is checked against its overwrite
+deadline. A read of (line, word) is on time if it happens before the phase-0
+write of that buffer line and word. The cutter compares, in each phase-0 cycle,
+the first two unread items of each buffer of each window with the write of
+that cycle. Words are overwritten in (row, word) order and read at most one item
+out of that order, so the first unread word to be overwritten is always one of
+those two. A window that misses stops reading, sends the words it has already
+read, and then sends a bare descriptor with reason 2 and ``pd_free`` = 1
+(``evt_deadline_drop``). A missed window that is then refused a slot is sent
+with reason 1. A window with a slot is never sent as a patch with a row taken
+from a later line.
+
+The deadlines at L = 128 are as follows. The oldest reference row (W-31, at
+i = -8) is overwritten in the next line slot at word wr0, about 104 cycles
+after the detection. The holding read has it at most 13 cycles after the
+detection when the slot is answered at once (grant in c+4, phase-3 reads by
+c+9 and c+13), plus 4 cycles for each other lane ahead in the slot round-robin
+and 4 for each phase-3 cycle taken by the seam pre-read. Each later reference
+row has one more line period, and the test rows (W-23 to W-8) have 8 more.
+After the holding read a window must therefore move 4 words every 128 cycles,
+and the arbiter guarantees at least 4 words every 81 cycles even with four lanes
+waiting behind back-to-back records (see below).
+
+Staging and output
+------------------
+
+The top's staging SRAM (``dpc_sram_512x64``) holds 8 slots of 64 words, slot s
+at addresses 64s to 64s+63. The pending-descriptor queue
+(``dpc_sram_256x32``) holds 128 descriptors of two words each, word 0 at the
+even and word 1 at the odd address.
+
+Slot grants
+   The arbiter answers one lane a cycle. It takes the first lane with
+   ``slot_req`` high in round-robin order, starting after the lane answered
+   last, and answers it in the next cycle with ``slot_gnt`` and the lowest free
+   slot on ``slot_id``, or with ``slot_nak`` when all 8 slots are busy. A slot
+   released by ``pd_free`` is free from the cycle after that descriptor beat
+   moves. A slot released by a record is free from the cycle after its 64th word
+   has been read, which is at least 4 cycles before the record's last beat
+   leaves the port, because the words wait in the output's prefetch buffer.
+
+Staging port
+   The port does one access a cycle, and its enable, address and data come
+   from registers. The output plans its reads two cycles ahead, and lanes get
+   ``pd_ready`` (one lane at a time, round-robin over the lanes with
+   ``pd_valid`` high) only for cycles that the output has not claimed, so a lane
+   write and an output read do not meet and no read is cancelled. A beat
+   that moves in cycle c is written in cycle c+1. Lanes are granted only while
+   the descriptor queue has room, because the next beat of a lane may be its
+   descriptor.
+
+Records
+   A started patch record owns the port while its prefetch has room, which
+   with ``patch_ready`` high is 64 consecutive read cycles, so the record leaves
+   as 65 beats on consecutive cycles (the descriptor, 32 test words, 32
+   reference words, with ``patch_last`` on beat 65). A bare descriptor is a
+   1-beat record and uses no staging read. Between two patch records the lanes
+   keep the port for 16 cycles after the last read of the previous record
+   whenever a lane has a beat waiting. With no lane waiting the next record
+   starts at once.
+
+Lanes therefore write in every cycle in which the output does not read,
+including every cycle with ``patch_ready`` low, and a host that stalls in
+mid-record does not block a staging write. The sustained rate is one patch pair
+per 128 port cycles, 64 for its writes and 64 for its reads.
+
+The 16-cycle gap bounds a lane's wait even when complete records queue up, for
+example after a long host stall. With ``patch_ready`` high and the queue not
+full, a lane's beat waits at most 72 cycles from ``pd_valid`` to its move:
+
+==========================================================  ======
+Cause                                                       Cycles
+==========================================================  ======
+reads of a record that has just started                     64
+descriptor beat of that record                              1
+other lanes ahead in the round-robin                        3
+queue push buffer held by other lanes' descriptors          4
+==========================================================  ======
+
+After that the waiting lanes share 16 port cycles in every 64 + 1 + 16 = 81, so
+each of n waiting lanes moves at least floor(16 / n) beats every 81 cycles (4
+with all four lanes waiting). Without the gap a lane would get one cycle in
+every 65 while the records drain. The cost is that a patch record starts at
+most every 81 cycles while lanes keep writing, which does not reduce the
+sustained rate.
+
+Queue
+   Descriptors enter a 2-entry push buffer and are written as two words. The
+   single port does a whole push (2 writes) or a whole pop (2 reads) at a time,
+   and a pop goes first when both are wanted, so a push waits at most 2
+   cycles. The output holds one descriptor outside the queue. When 128
+   descriptors are queued, no lane gets ``pd_ready`` until the output pops one,
+   so nothing is lost in the arbiter and the lanes' own deadline rule decides
+   what happens to their windows.
+
+Descriptor
+----------
+
+The descriptor is 64 bits, word 0 in bits 31:0 and word 1 in bits 63:32.
+
+=========  =======  ===================================================================
+Word       Bits     Field
+=========  =======  ===================================================================
+0          31       patch (1 with a patch pair, 0 for a bare descriptor)
+0          30:29    lane
+0          28:27    swath tag
+0          26:16    t mod 2048
+0          15:8     x (lane column of the detection that opened the window)
+0          7:5      reason (0 patch, 1 no slot, 2 deadline)
+0          4:0      w0
+1          31:20    rem_y = 64 (r0 - rr0) + sy, 12-bit signed, 1/64 pixel
+1          19:8     rem_x = 512 (w0 - wr0) + sx, 12-bit signed, 1/64 pixel
+1          7:4      t - r0 (0 to 15)
+1          3:0      0
+=========  =======  ===================================================================
+
+rem_y and rem_x give the offset that remains between the two windows after the
+rounding to whole words and the clamping. Test patch pixel (row k, column c)
+lines up with reference patch position (k + rem_y / 64, c + rem_x / 64). Without
+clamping, rem_y is fy (0 to 63) and rem_x is sx - 512 jw (-256 to 255, at most 4
+pixels). With clamping, both stay within -512 to 511, which the 12-bit fields
+hold.
+
+Two examples show the clamped case. In lane 1 a detection at column 3 gives w0
+= 0, and with j = -8 (sx = -512) jw = -1 and wr0 is clamped from -1 to 0. rem_x
+is 0 + (-512), so test patch column c lines up with reference patch column c - 8
+and the left 8 columns of the test patch have no partner in the reference
+patch. At t = 9 with i = -8 (sy = -512 + fy), r0 = 2 and rr0 is clamped from -6
+to 0, so rem_y = 128 - 512 + fy = -384 + fy, an offset of -6 rows plus the
+fraction.
+
+Register map
+============
+
+The AXI4-Lite target decodes a 12-bit byte address and 32-bit data. An access
+returns OKAY unless stated otherwise. Reads of unused bits return 0.
+
+=============  ===============  ==========  ============  ==================================
+Address        Name             Access      Reset         Fields
+=============  ===============  ==========  ============  ==================================
+0x000          ID               RO          0x4D445043    ASCII "MDPC"
+0x004          CTRL             RW          0             [0] count_enable
+0x008          LINE_PERIOD      RW          128           [11:0] L, writes below 128 store 128
+0x00C          INIT_SHIFT       RW          0             [9:0] x, [25:16] y
+0x010          LOOP_GAIN        RW          0             [7:0] gain x, [15:8] gain y
+0x014          SHIFT            RO          0             [9:0] x, [25:16] y, last shift sent
+0x018          STATUS           RO          0             [7:0] busy staging slots,
+                                                          [15:8] queued descriptors (0 to 128)
+0x020          LINES            RO, W clr   0             output lines of lane 0
+0x024          DETECTIONS       RO, W clr   0             detections, four lanes
+0x028          WINDOW_DROPS     RO, W clr   0             ``evt_window_drop``, four lanes
+0x02C          SLOT_DROPS       RO, W clr   0             ``evt_slot_drop``, four lanes
+0x030          DEADLINE_DROPS   RO, W clr   0             ``evt_deadline_drop``, four lanes
+0x034          TIMING_ERRORS    RO, W clr   0             ``evt_timing``, four lanes
+0x038          STREAM_ERRORS    RO, W clr   0             ``evt_stream``, four lanes
+0x03C          SHIFT_LATE       RO, W clr   0             ``evt_shift_late``, four lanes
+0x040          PATCH_RECORDS    RO, W clr   0             65-beat records sent
+0x044          BARE_RECORDS     RO, W clr   0             1-beat records sent
+0x100-0x17C    THRESHOLD[k]     RW          255           [7:0], k = (address - 0x100) / 4
+=============  ===============  ==========  ============  ==================================
+
+Shifts are two's complement in 1/64 pixel and gains are unsigned in 1/16 units.
+The counters are 32 bits wide and wrap, count only while count_enable is 1, and
+are cleared by a write. A threshold write goes to all four lanes and a read
+returns lane 0's entry. Byte strobes, unmapped addresses and the outcome of
+each collision are given in the interface specification
+(:ref:`interface-registers`).
+
+Power grid
+==========
+
+The lanes have Metal1 rails, Metal4 straps over the cells, Metal5 straps across
+everything and TopMetal1 straps as the partition's supply pins. The SRAMs'
+Metal4 supply pins cover only the 38.8 um next to the pin edge, so the Metal5
+strap pitch is chosen to land straps on them. Signals use Metal1 to Metal5.
+The top adds TopMetal2 straps across the die, connected to the lanes' TopMetal1
+pins and to its own column's grid. Over the rotated top SRAMs the Metal4 pins
+run east to west, parallel to Metal5, so that macro grid uses TopMetal1 straps
+with stacked vias down to Metal4.
+
+The static drop may reach 3% of the supply on each rail in total. The drops of
+the two levels add, so we give 1.5% to the lane and 1.5% to the top, which is
+18 mV of the 1.2 V supply at each level at the typical corner where the drop is
+judged. The lane is fed at its TopMetal1 pins and the top at points that stand
+for the chip's grid. Those feed points have not been chosen yet.
