@@ -2,7 +2,7 @@
 package dpc_pkg;
 
   // Horizontal interpolator taps (2, 4 or 6)
-  parameter int HTAPS = 4;
+  parameter int HTAPS = 2;
 
   // Line geometry of one lane
   parameter int LANE_PIXELS = 256;
