@@ -1,0 +1,25 @@
+# Lane partition: implementation settings beside the specification's limits
+include = "signoff/dpc_lane.limits.toml"
+design = "designs/dpc_lane.json"
+
+[files]
+synth = "build/dpc_lane/1_synth.v"
+odb = "build/dpc_lane/6_final.odb"
+gds = "build/dpc_lane/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpc_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpc_lane_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones and chains are stitched by location after global placement"

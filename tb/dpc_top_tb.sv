@@ -1,0 +1,1887 @@
+// Self-checking testbench of dpc_top against the reference model
+`timescale 1ns / 1ps
+
+module dpc_top_tb;
+
+  import dpc_pkg::*;
+  import dpc_model_pkg::*;
+  import dpc_tb_pkg::*;
+
+  // Register map
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CTRL = 12'h004;
+  localparam logic [11:0] LINE_PERIOD = 12'h008;
+  localparam logic [11:0] INIT_SHIFT = 12'h00C;
+  localparam logic [11:0] LOOP_GAIN = 12'h010;
+  localparam logic [11:0] SHIFT = 12'h014;
+  localparam logic [11:0] STATUS = 12'h018;
+  localparam logic [11:0] COUNTERS = 12'h020;
+  localparam logic [11:0] THRESHOLD = 12'h100;
+  localparam logic [31:0] ID_VALUE = 32'h4D445043;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // Counter indices, at COUNTERS + 4 * index
+  localparam int LINES = 0;
+  localparam int DETECTIONS = 1;
+  localparam int WINDOW_DROPS = 2;
+  localparam int SLOT_DROPS = 3;
+  localparam int DEADLINE_DROPS = 4;
+  localparam int TIMING_ERRORS = 5;
+  localparam int STREAM_ERRORS = 6;
+  localparam int SHIFT_LATE = 7;
+  localparam int PATCH_RECORDS = 8;
+  localparam int BARE_RECORDS = 9;
+  localparam int COUNTER_COUNT = 10;
+
+  // Minimum reset length, one clk_cfg period
+  localparam int RESET_CYCLES = 2;
+
+  // Pipeline of the top beyond 16 line periods
+  localparam int PIPELINE = 12;
+
+  // Clocks
+  real period_ns = 8.695;
+  logic clk_core = 0;
+  logic clk_cfg = 0;
+  longint cycle = 0;
+
+  // clk_cfg divides clk_core by 2 with rising edges in the same time step
+  initial begin
+    int period_ps;
+    int high_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.695;
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    forever begin
+      clk_core = 1;
+      clk_cfg = !clk_cfg;
+      #(high_ps * 1ps);
+      clk_core = 0;
+      #((period_ps - high_ps) * 1ps);
+    end
+  end
+
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  // Resets start high and fall after time zero, so that flops behind clock gates see the edge
+  logic rst_core_n = 1;
+  logic rst_cfg_n = 1;
+
+  // Device under test
+  logic        px_test0_valid;
+  logic        px_test0_sol;
+  logic        px_test0_sof;
+  logic [31:0] px_test0_data;
+  logic        px_test1_valid;
+  logic        px_test1_sol;
+  logic        px_test1_sof;
+  logic [31:0] px_test1_data;
+  logic        px_ref0_valid;
+  logic        px_ref0_sol;
+  logic        px_ref0_sof;
+  logic [31:0] px_ref0_data;
+  logic        px_ref1_valid;
+  logic        px_ref1_sol;
+  logic        px_ref1_sof;
+  logic [31:0] px_ref1_data;
+  logic        diff_valid;
+  logic        diff_sol;
+  logic        diff_sof;
+  logic [71:0] diff_data;
+  logic        patch_valid;
+  logic        patch_ready;
+  logic        patch_last;
+  logic [63:0] patch_data;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic [19:0] scan_out;
+
+  dpc_top dut (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .clk_cfg        (clk_cfg),
+    .rst_cfg_n      (rst_cfg_n),
+    .px_test0_valid (px_test0_valid),
+    .px_test0_sol   (px_test0_sol),
+    .px_test0_sof   (px_test0_sof),
+    .px_test0_data  (px_test0_data),
+    .px_test1_valid (px_test1_valid),
+    .px_test1_sol   (px_test1_sol),
+    .px_test1_sof   (px_test1_sof),
+    .px_test1_data  (px_test1_data),
+    .px_ref0_valid  (px_ref0_valid),
+    .px_ref0_sol    (px_ref0_sol),
+    .px_ref0_sof    (px_ref0_sof),
+    .px_ref0_data   (px_ref0_data),
+    .px_ref1_valid  (px_ref1_valid),
+    .px_ref1_sol    (px_ref1_sol),
+    .px_ref1_sof    (px_ref1_sof),
+    .px_ref1_data   (px_ref1_data),
+    .diff_valid     (diff_valid),
+    .diff_sol       (diff_sol),
+    .diff_sof       (diff_sof),
+    .diff_data      (diff_data),
+    .patch_valid    (patch_valid),
+    .patch_ready    (patch_ready),
+    .patch_last     (patch_last),
+    .patch_data     (patch_data),
+    .s_axi_awvalid  (s_axi_awvalid),
+    .s_axi_awready  (s_axi_awready),
+    .s_axi_awaddr   (s_axi_awaddr),
+    .s_axi_wvalid   (s_axi_wvalid),
+    .s_axi_wready   (s_axi_wready),
+    .s_axi_wdata    (s_axi_wdata),
+    .s_axi_wstrb    (s_axi_wstrb),
+    .s_axi_bvalid   (s_axi_bvalid),
+    .s_axi_bready   (s_axi_bready),
+    .s_axi_bresp    (s_axi_bresp),
+    .s_axi_arvalid  (s_axi_arvalid),
+    .s_axi_arready  (s_axi_arready),
+    .s_axi_araddr   (s_axi_araddr),
+    .s_axi_rvalid   (s_axi_rvalid),
+    .s_axi_rready   (s_axi_rready),
+    .s_axi_rdata    (s_axi_rdata),
+    .s_axi_rresp    (s_axi_rresp),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
+    .scan_in        (20'd0),
+    .scan_out       (scan_out)
+  );
+
+  // Stimulus and capture
+  dpc_tb_pixel_source u_pixels (
+    .clk         (clk_core),
+    .cycle       (cycle),
+    .test0_valid (px_test0_valid),
+    .test0_sol   (px_test0_sol),
+    .test0_sof   (px_test0_sof),
+    .test0_data  (px_test0_data),
+    .test1_valid (px_test1_valid),
+    .test1_sol   (px_test1_sol),
+    .test1_sof   (px_test1_sof),
+    .test1_data  (px_test1_data),
+    .ref0_valid  (px_ref0_valid),
+    .ref0_sol    (px_ref0_sol),
+    .ref0_sof    (px_ref0_sof),
+    .ref0_data   (px_ref0_data),
+    .ref1_valid  (px_ref1_valid),
+    .ref1_sol    (px_ref1_sol),
+    .ref1_sof    (px_ref1_sof),
+    .ref1_data   (px_ref1_data)
+  );
+
+  dpc_tb_diff_monitor u_diff (
+    .clk        (clk_core),
+    .cycle      (cycle),
+    .diff_valid (diff_valid),
+    .diff_sol   (diff_sol),
+    .diff_sof   (diff_sof),
+    .diff_data  (diff_data)
+  );
+
+  dpc_tb_patch_sink u_patch (
+    .clk         (clk_core),
+    .rst_core_n  (rst_core_n),
+    .cycle       (cycle),
+    .patch_valid (patch_valid),
+    .patch_last  (patch_last),
+    .patch_data  (patch_data),
+    .patch_ready (patch_ready)
+  );
+
+  dpc_tb_axi_master u_axi (
+    .clk        (clk_cfg),
+    .rst_cfg_n  (rst_cfg_n),
+    .rst_core_n (rst_core_n),
+    .awvalid    (s_axi_awvalid),
+    .awready    (s_axi_awready),
+    .awaddr     (s_axi_awaddr),
+    .wvalid     (s_axi_wvalid),
+    .wready     (s_axi_wready),
+    .wdata      (s_axi_wdata),
+    .wstrb      (s_axi_wstrb),
+    .bvalid     (s_axi_bvalid),
+    .bready     (s_axi_bready),
+    .bresp      (s_axi_bresp),
+    .arvalid    (s_axi_arvalid),
+    .arready    (s_axi_arready),
+    .araddr     (s_axi_araddr),
+    .rvalid     (s_axi_rvalid),
+    .rready     (s_axi_rready),
+    .rdata      (s_axi_rdata),
+    .rresp      (s_axi_rresp)
+  );
+
+  // What the block holds, as the bench last wrote it
+  dpc_settings cfg = new();
+  int line_period = 128;
+  bit count_enable = 0;
+  int tag = 0;
+
+  // Lines expected on diff_, in order, and the swaths of the current segment
+  dpc_swath expected_swath [$];
+  int expected_row [$];
+  longint expected_at [$];
+  longint expected_from [$];
+  dpc_swath segment [$];
+
+  // First edge at which the line timer is idle again after the last swath
+  longint timer_idle = 0;
+
+  // Longest patch record with patch_ready held high
+  longint longest_record = 0;
+
+  // Counter values expected since the last clear
+  longint counter_expected [COUNTER_COUNT];
+  bit counter_unknown [COUNTER_COUNT];
+
+  string test_name;
+  int seed;
+  longint watchdog_cycles = 400000;
+
+  // The model and the long checks run in one service process each, so the
+  // simulator keeps a single copy of them instead of one at every call.
+  int service_call = 0;
+  dpc_swath service_swath;
+  dpc_settings service_settings;
+  string service_check;
+  bit service_strict;
+  bit service_free;
+  longint service_cut;
+  int service_rows;
+  int service_dx;
+  int service_dy;
+  int service_noise;
+
+  localparam int RUN_MODEL = 1;
+  localparam int CHECK_DIFF = 2;
+  localparam int CHECK_RECORDS = 3;
+  localparam int CHECK_EDGE_CODE = 4;
+  localparam int MAKE_SCENE = 5;
+  localparam int MAKE_RANDOM = 6;
+
+  initial forever begin
+    wait (service_call != 0);
+    case (service_call)
+      RUN_MODEL:       run_swath(service_swath, service_settings);
+      CHECK_DIFF:      check_diff(service_check, service_cut);
+      CHECK_RECORDS:   check_records(service_check, service_strict, service_cut, service_free);
+      CHECK_EDGE_CODE: check_edge_code(service_check);
+      MAKE_SCENE:      service_swath = make_swath(service_rows, service_dx, service_dy, service_noise, 60);
+      default:         service_swath = make_random_swath(service_rows);
+    endcase
+    service_call = 0;
+  end
+
+  task automatic call_service(int what);
+    service_call = what;
+    wait (service_call == 0);
+  endtask
+
+  task automatic model(dpc_swath s, dpc_settings settings);
+    service_swath = s;
+    service_settings = settings;
+    call_service(RUN_MODEL);
+  endtask
+
+  task automatic scene(output dpc_swath s, input int rows, input int dx, input int dy, input int noise = 2);
+    service_rows = rows;
+    service_dx = dx;
+    service_dy = dy;
+    service_noise = noise;
+    call_service(MAKE_SCENE);
+    s = service_swath;
+  endtask
+
+  task automatic random_scene(output dpc_swath s, input int rows);
+    service_rows = rows;
+    call_service(MAKE_RANDOM);
+    s = service_swath;
+  endtask
+
+  task automatic compare_diff(string check, longint cut = -1);
+    service_check = check;
+    service_cut = cut;
+    call_service(CHECK_DIFF);
+  endtask
+
+  task automatic compare_records(string check, bit strict, longint cut = -1, bit free = 0);
+    service_check = check;
+    service_strict = strict;
+    service_cut = cut;
+    service_free = free;
+    call_service(CHECK_RECORDS);
+  endtask
+
+  // Waiting
+  task automatic wait_edge(longint target);
+    while (cycle < target)
+      @(posedge clk_core);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // Register access
+  task automatic write_reg(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF,
+                           input logic [1:0] want = OKAY, input string check = "register access");
+    logic [1:0] resp;
+    bit done;
+    u_axi.write(addr, data, strb, resp, done);
+    if (!done)
+      fail(check, $sformatf("write to 0x%03h ended without a response", addr));
+    else if (resp !== want)
+      fail(check, $sformatf("write to 0x%03h answered %0d, expected %0d", addr, resp, want));
+  endtask
+
+  task automatic read_reg(input logic [11:0] addr, output logic [31:0] data, input logic [1:0] want = OKAY,
+                          input string check = "register access");
+    logic [1:0] resp;
+    bit done;
+    u_axi.read(addr, data, resp, done);
+    if (!done)
+      fail(check, $sformatf("read of 0x%03h ended without a response", addr));
+    else if (resp !== want)
+      fail(check, $sformatf("read of 0x%03h answered %0d, expected %0d", addr, resp, want));
+  endtask
+
+  task automatic expect_reg(input string check, input logic [11:0] addr, input logic [31:0] value,
+                            input logic [1:0] want = OKAY);
+    logic [31:0] data;
+    read_reg(addr, data, want, check);
+    if (data !== value)
+      fail(check, $sformatf("0x%03h reads 0x%08h, expected 0x%08h", addr, data, value));
+  endtask
+
+  function automatic logic [31:0] shift_word(int x, int y);
+    return {6'b0, 10'(y), 6'b0, 10'(x)};
+  endfunction
+
+  // Settings the pixel path will use from now on
+  task automatic apply_settings(dpc_settings next);
+    for (int k = 0; k < 32; k++)
+      if (next.threshold[k] != cfg.threshold[k])
+        write_reg(THRESHOLD + 12'(4 * k), 32'(next.threshold[k]));
+    if (next.init_x != cfg.init_x || next.init_y != cfg.init_y)
+      write_reg(INIT_SHIFT, shift_word(next.init_x, next.init_y));
+    if (next.gain_x != cfg.gain_x || next.gain_y != cfg.gain_y)
+      write_reg(LOOP_GAIN, {16'b0, 8'(next.gain_y), 8'(next.gain_x)});
+    cfg = next.copy();
+  endtask
+
+  task automatic set_line_period(int period);
+    write_reg(LINE_PERIOD, 32'(period));
+    line_period = period < 128 ? 128 : period;
+  endtask
+
+  task automatic set_count_enable(bit enable);
+    write_reg(CTRL, {31'b0, enable});
+    count_enable = enable;
+  endtask
+
+  task automatic clear_counters();
+    for (int k = 0; k < COUNTER_COUNT; k++) begin
+      write_reg(COUNTERS + 12'(4 * k), 32'h0);
+      counter_expected[k] = 0;
+      counter_unknown[k] = 0;
+    end
+  endtask
+
+  // Bench view of the block after a core reset
+  function automatic void forget_core_state();
+    cfg = new();
+    line_period = 128;
+    count_enable = 0;
+    tag = 0;
+    foreach (counter_expected[k]) begin
+      counter_expected[k] = 0;
+      counter_unknown[k] = 0;
+    end
+  endfunction
+
+  // First clk_core edge that sees the reset, and first clk_cfg edge after it ends
+  longint reset_edge = 0;
+  longint release_cfg_edge = 0;
+
+  task automatic reset_pulse(bit core, bit cfg_side, int length);
+    @(negedge clk_core);
+    if (core)
+      rst_core_n = 0;
+    if (cfg_side)
+      rst_cfg_n = 0;
+    reset_edge = cycle;
+    repeat (length) @(negedge clk_core);
+    rst_core_n = 1;
+    rst_cfg_n = 1;
+    release_cfg_edge = u_axi.edges;
+    if (core)
+      forget_core_state();
+  endtask
+
+  task automatic power_up();
+    @(negedge clk_core);
+    rst_core_n = 0;
+    rst_cfg_n = 0;
+    repeat (RESET_CYCLES + 4) @(negedge clk_core);
+    rst_core_n = 1;
+    rst_cfg_n = 1;
+    forget_core_state();
+    wait_cycles(8);
+  endtask
+
+  // Lines of one swath, from edge start at period L of the timer that takes them
+  task automatic start_swath(dpc_swath s, longint start, int period, dpc_settings settings = null);
+    timer_idle = start + longint'(s.rows + 16) * period + 1;
+    tag = (tag + 1) % 4;
+    s.tag = tag;
+    model(s, settings == null ? cfg : settings);
+    for (int r = 0; r < s.rows; r++) begin
+      u_pixels.queue_line(s, r, r == 0, start + longint'(r) * period);
+      expected_swath.push_back(s);
+      expected_row.push_back(r);
+      expected_at.push_back(start + longint'(r + 16) * period + PIPELINE);
+      expected_from.push_back(start + longint'(r) * period);
+    end
+    segment.push_back(s);
+    counter_expected[LINES] += count_enable ? s.rows : 0;
+  endtask
+
+  function automatic longint line_out(dpc_swath s, int row);
+    foreach (expected_swath[k])
+      if (expected_swath[k] == s && expected_row[k] == row)
+        return expected_at[k];
+    return -1;
+  endfunction
+
+  function automatic longint last_expected_edge();
+    return expected_at.size() != 0 ? expected_at[$] + LINE_BEATS : cycle;
+  endfunction
+
+  // Difference stream against the model, beat by beat and to the cycle; nothing expected from cut on
+  function automatic void check_diff(string check, longint cut = -1);
+    int k = 0;
+    string where;
+    for (int e = 0; e < expected_at.size(); e++) begin
+      dpc_swath s = expected_swath[e];
+      int row = expected_row[e];
+      for (int b = 0; b < LINE_BEATS; b++) begin
+        longint want_edge = expected_at[e] + b;
+        logic [73:0] want;
+        logic [73:0] seen;
+        if (cut >= 0 && want_edge >= cut)
+          break;
+        where = $sformatf("swath tag %0d line %0d beat %0d (shift %0d,%0d)", s.tag, row, b, s.shift_x[row], s.shift_y[row]);
+        if (k >= u_diff.beat_cycle.size()) begin
+          fail({check, " latency"}, $sformatf("no beat for %s, due at edge %0d", where, want_edge));
+          return;
+        end
+        if (u_diff.beat_cycle[k] != want_edge) begin
+          fail({check, " latency"}, $sformatf("%s left %0d cycles after its input, expected %0d",
+               where, u_diff.beat_cycle[k] - (expected_from[e] + b), want_edge - (expected_from[e] + b)));
+          return;
+        end
+        want = {b == 0 && row == 0, b == 0, s.diff_beat(row, b)};
+        seen = u_diff.beat_value[k];
+        if (seen[73:72] !== want[73:72]) begin
+          fail({check, " framing"}, $sformatf("%s sof,sol %b, expected %b", where, seen[73:72], want[73:72]));
+          return;
+        end
+        if (seen[71:0] !== want[71:0]) begin
+          for (int lane = 0; lane < 4; lane++)
+            for (int p = 0; p < 2; p++)
+              if (seen[18 * lane + 9 * p +: 9] !== want[18 * lane + 9 * p +: 9]) begin
+                fail({check, " differences"}, $sformatf("%s lane %0d column %0d: {flag,diff} 0x%03h, model 0x%03h",
+                     where, lane, 2 * b + p, seen[18 * lane + 9 * p +: 9], want[18 * lane + 9 * p +: 9]));
+                return;
+              end
+        end
+        k++;
+      end
+    end
+    if (k < u_diff.beat_cycle.size()) begin
+      fail({check, " latency"}, $sformatf("%0d unexpected beats, the first at edge %0d", u_diff.beat_cycle.size() - k, u_diff.beat_cycle[k]));
+      return;
+    end
+    if (u_diff.stray_marks != 0) begin
+      fail({check, " framing"}, $sformatf("sol or sof without valid at edge %0d", u_diff.first_stray));
+      return;
+    end
+    pass({check, " latency"});
+    pass({check, " differences"});
+  endfunction
+
+  // Patch records against the model's windows; nothing is expected to finish from cut on
+  // In free mode the windows come from the records themselves, for loads where a full
+  // descriptor queue may drop detections that the model would have opened windows for.
+  function automatic void check_records(string check, bit strict, longint cut = -1, bit free = 0);
+    dpc_window windows [$];
+    longint detected_at [$];
+    int record_of [$];
+    int drops [4];
+    int window_drops = 0;
+    int start_beat [$];
+    longint first_edge [$];
+    longint last_edge [$];
+    longint release_edge [$];
+    bit held_high [$];
+    int window_of [$];
+    longint holder_from [$];
+    longint holder_to [$];
+    int beat = 0;
+    int patches = 0;
+    int bares = 0;
+    int slot_bares = 0;
+    int deadline_bares = 0;
+
+    foreach (segment[k]) begin
+      dpc_window found [$];
+      find_windows(segment[k], found, drops);
+      if (free)
+        continue;
+      foreach (found[w]) begin
+        windows.push_back(found[w]);
+        detected_at.push_back(line_out(segment[k], found[w].t) + found[w].x / 2);
+        record_of.push_back(-1);
+      end
+      foreach (drops[lane])
+        window_drops += drops[lane];
+    end
+
+    // split the captured beats into records
+    while (beat < u_patch.beat_data.size()) begin
+      int length = 0;
+      bit patch = u_patch.beat_data[beat][31];
+      while (beat + length < u_patch.beat_data.size()) begin
+        length++;
+        if (u_patch.beat_last[beat + length - 1] || length == 65)
+          break;
+      end
+      if (!u_patch.beat_last[beat + length - 1]) begin
+        if (cut >= 0 && beat + length == u_patch.beat_data.size())
+          break;
+        fail({check, " record length"}, $sformatf("record at edge %0d has no last beat where expected", u_patch.beat_cycle[beat]));
+        return;
+      end
+      if (patch ? length != 65 : length != 1) begin
+        fail({check, " record length"}, $sformatf("%s record at edge %0d is %0d beats long",
+             patch ? "patch" : "bare", u_patch.beat_cycle[beat], length));
+        return;
+      end
+      start_beat.push_back(beat);
+      first_edge.push_back(u_patch.beat_cycle[beat]);
+      last_edge.push_back(u_patch.beat_cycle[beat + length - 1]);
+      release_edge.push_back(u_patch.beat_cycle[beat + (patch ? 56 : 0)]);
+      held_high.push_back(u_patch.beat_stalls[beat] == u_patch.beat_stalls[beat + length - 1]);
+      beat += length;
+    end
+
+    // match each record to its window by lane, tag, line and column
+    foreach (start_beat[r]) begin
+      logic [63:0] descriptor = u_patch.beat_data[start_beat[r]];
+      int match = -1;
+      foreach (windows[w])
+        if (windows[w].descriptor(1, 0) [30:8] == descriptor[30:8]) begin
+          match = w;
+          break;
+        end
+      if (match >= 0 && record_of[match] >= 0) begin
+        fail({check, " descriptors"}, $sformatf("second record for descriptor 0x%016h at edge %0d", descriptor, first_edge[r]));
+        return;
+      end
+      if (free && match < 0)
+        match = window_from_record(descriptor, windows, detected_at, record_of);
+      if (match < 0) begin
+        fail({check, " descriptors"}, $sformatf("record at edge %0d, descriptor 0x%016h, belongs to no window of the model",
+             first_edge[r], descriptor));
+        return;
+      end
+      record_of[match] = r;
+      window_of.push_back(match);
+      if (descriptor[31] || descriptor[7:5] == 2) begin
+        holder_from.push_back(detected_at[match]);
+        holder_to.push_back(descriptor[31] ? release_edge[r] : last_edge[r]);
+      end
+    end
+
+    foreach (start_beat[r]) begin
+      logic [63:0] descriptor = u_patch.beat_data[start_beat[r]];
+      dpc_window w = windows[window_of[r]];
+      string where = $sformatf("lane %0d line %0d column %0d (tag %0d)", w.lane, w.t, w.x, w.tag);
+      if (descriptor[31]) begin
+        patches++;
+        if (descriptor !== w.descriptor(1, 0)) begin
+          fail({check, " descriptors"}, $sformatf("%s: descriptor 0x%016h, model 0x%016h", where, descriptor, w.descriptor(1, 0)));
+          return;
+        end
+        for (int m = 0; m < 64; m++)
+          if (u_patch.beat_data[start_beat[r] + 1 + m] !== w.words[m]) begin
+            fail({check, " patch contents"}, $sformatf("%s: %s word %0d is 0x%016h, model 0x%016h", where,
+                 m < 32 ? "test" : "reference", m % 32, u_patch.beat_data[start_beat[r] + 1 + m], w.words[m]));
+            return;
+          end
+        if (held_high[r] && last_edge[r] - first_edge[r] + 1 > longest_record)
+          longest_record = last_edge[r] - first_edge[r] + 1;
+        if (held_high[r] && last_edge[r] - first_edge[r] + 1 != 65) begin
+          fail({check, " 65-cycle records"}, $sformatf("%s: record took %0d cycles with patch_ready high", where,
+               last_edge[r] - first_edge[r] + 1));
+          return;
+        end
+      end else begin
+        int reason = descriptor[7:5];
+        longint at = detected_at[window_of[r]];
+        bares++;
+        if ((reason != 1 && reason != 2) || descriptor !== w.descriptor(0, reason)) begin
+          fail({check, " descriptors"}, $sformatf("%s: bare descriptor 0x%016h, model 0x%016h with reason 1 or 2",
+               where, descriptor, w.descriptor(0, 1)));
+          return;
+        end
+        if (strict) begin
+          fail({check, " no window lost"}, $sformatf("%s got a bare descriptor (reason %0d) under a load that leaves room for every patch",
+               where, reason));
+          return;
+        end
+        if (reason == 1) begin
+          int busy = 0;
+          slot_bares++;
+          foreach (holder_from[h])
+            if (holder_from[h] <= at + 200 && holder_to[h] >= at - 20)
+              busy++;
+          if (busy < STAGING_SLOTS) begin
+            fail({check, " bare descriptors"}, $sformatf("%s was refused a slot while at most %0d were busy", where, busy));
+            return;
+          end
+        end else begin
+          bit busy = 0;
+          deadline_bares++;
+          foreach (windows[v])
+            if (v != window_of[r] && detected_at[v] >= at - 16 * line_period && detected_at[v] <= at + 16 * line_period)
+              busy = 1;
+          if (!busy) begin
+            fail({check, " bare descriptors"}, $sformatf("%s missed its deadline with no other patch traffic", where));
+            return;
+          end
+        end
+      end
+    end
+
+    // a lane sends its windows in opening order, bare or not
+    for (int lane = 0; lane < 4; lane++) begin
+      longint previous = -1;
+      int previous_window = 0;
+      foreach (window_of[r])
+        if (windows[window_of[r]].lane == lane) begin
+          longint key = raster_key(windows[window_of[r]]);
+          if (key < previous) begin
+            fail({check, " record order"}, $sformatf("lane %0d sent line %0d column %0d after line %0d column %0d",
+                 lane, windows[window_of[r]].t, windows[window_of[r]].x, windows[previous_window].t, windows[previous_window].x));
+            return;
+          end
+          previous = key;
+          previous_window = window_of[r];
+        end
+    end
+
+    foreach (windows[w])
+      if (!free && record_of[w] < 0 && !(cut >= 0 && detected_at[w] + 2000 >= cut)) begin
+        fail({check, " no window lost"}, $sformatf("window of lane %0d line %0d column %0d (tag %0d) never came out",
+             windows[w].lane, windows[w].t, windows[w].x, windows[w].tag));
+        return;
+      end
+
+    if (free)
+      counter_unknown[WINDOW_DROPS] = 1;
+    if (count_enable) begin
+      counter_expected[WINDOW_DROPS] += window_drops;
+      counter_expected[SLOT_DROPS] += slot_bares;
+      counter_expected[DEADLINE_DROPS] += deadline_bares;
+      counter_expected[PATCH_RECORDS] += patches;
+      counter_expected[BARE_RECORDS] += bares;
+      counter_expected[DETECTIONS] += detection_events();
+    end
+    if (free)
+      pass($sformatf("%s records (%0d patches, %0d bare for no slot, %0d bare for a deadline)", check, patches, slot_bares, deadline_bares));
+    else
+      pass($sformatf("%s records (%0d patches, %0d bare for no slot, %0d bare for a deadline, %0d detections dropped)",
+           check, patches, slot_bares, deadline_bares, window_drops));
+  endfunction
+
+  function automatic longint raster_key(dpc_window w);
+    foreach (segment[k])
+      if (segment[k].tag == w.tag)
+        return longint'(k) * 1048576 + w.t * 256 + w.x;
+    return -1;
+  endfunction
+
+  // Window that a record names, if its line and column hold the detection that opens it
+  function automatic int window_from_record(logic [63:0] descriptor, ref dpc_window windows [$],
+                                            ref longint detected_at [$], ref int record_of [$]);
+    int lane = descriptor[30:29];
+    int t = descriptor[26:16];
+    int x = descriptor[15:8];
+    foreach (segment[k])
+      if (segment[k].tag == descriptor[28:27] && t < segment[k].rows) begin
+        dpc_swath s = segment[k];
+        int column = LANE_PIXELS * lane + x;
+        if (!is_detection(s.diff_pixel(t, column)) || (x % 2 == 1 && is_detection(s.diff_pixel(t, column - 1))))
+          return -1;
+        windows.push_back(open_window(s, lane, t, x));
+        detected_at.push_back(line_out(s, t) + x / 2);
+        record_of.push_back(-1);
+        return windows.size() - 1;
+      end
+    return -1;
+  endfunction
+
+  // Detection events of the segment: beats with a detection, per lane
+  function automatic longint detection_events();
+    longint events = 0;
+    foreach (segment[k])
+      for (int t = 0; t < segment[k].rows; t++)
+        for (int lane = 0; lane < 4; lane++)
+          for (int b = 0; b < LINE_BEATS; b++)
+            if (is_detection(segment[k].diff_pixel(t, LANE_PIXELS * lane + 2 * b)) ||
+                is_detection(segment[k].diff_pixel(t, LANE_PIXELS * lane + 2 * b + 1)))
+              events++;
+    return events;
+  endfunction
+
+  task automatic check_counters(string check);
+    logic [31:0] value;
+    for (int k = 0; k < COUNTER_COUNT; k++) begin
+      read_reg(COUNTERS + 12'(4 * k), value, OKAY, check);
+      if (counter_unknown[k])
+        $display("note: %s leaves counter 0x%03h (%0d) unchecked", check, COUNTERS + 12'(4 * k), value);
+      else if (value !== 32'(counter_expected[k])) begin
+        fail(check, $sformatf("counter 0x%03h reads %0d, expected %0d", COUNTERS + 12'(4 * k), value, counter_expected[k]));
+        return;
+      end
+    end
+    pass(check);
+  endtask
+
+  task automatic wait_patch_quiet(int quiet = 1500);
+    longint limit = cycle + 400000;
+    while (cycle - u_patch.last_activity < quiet || patch_valid === 1'b1) begin
+      @(posedge clk_core);
+      if (cycle > limit) begin
+        fail("patch stream", "records still coming after 400000 cycles");
+        return;
+      end
+    end
+  endtask
+
+  function automatic void clear_segment();
+    expected_swath.delete();
+    expected_row.delete();
+    expected_at.delete();
+    expected_from.delete();
+    segment.delete();
+    u_diff.clear();
+    u_patch.clear();
+  endfunction
+
+
+  // Settings with one threshold in every bin
+  function automatic dpc_settings flat_settings(int threshold, int init_x, int init_y, int gain_x, int gain_y);
+    dpc_settings s = new();
+    foreach (s.threshold[k])
+      s.threshold[k] = threshold;
+    s.init_x = init_x;
+    s.init_y = init_y;
+    s.gain_x = gain_x;
+    s.gain_y = gain_y;
+    return s;
+  endfunction
+
+  function automatic void add_random_defects(dpc_swath s, int count);
+    repeat (count)
+      add_defect(s, $urandom_range(10, s.rows - 10), $urandom_range(16, SWATH_COLUMNS - 20),
+                 $urandom_range(1, 3), $urandom_range(1, 2), 90);
+  endfunction
+
+  // Wait for the last line and the last record of the segment
+  task automatic drain_segment();
+    wait_edge(last_expected_edge() + 64 > timer_idle ? last_expected_edge() + 64 : timer_idle);
+    wait_patch_quiet();
+  endtask
+
+  task automatic check_segment(string check, bit strict);
+    compare_diff(check);
+    compare_records(check, strict);
+  endtask
+
+  task automatic expect_shift_register(string check, dpc_swath s);
+    expect_reg(check, SHIFT, shift_word(s.last_x, s.last_y));
+  endtask
+
+  // Sustained back-to-back lines over several swaths, with detections
+  task automatic test_workload();
+    int dx = $urandom_range(0, 384) - 192;
+    int dy = $urandom_range(0, 384) - 192;
+    dpc_settings next = flat_settings(40, dx + $urandom_range(0, 64) - 32, dy + $urandom_range(0, 64) - 32, 8, 8);
+    longint start;
+    longint first_beat;
+    longint last_beat;
+    longint beats;
+    real rate;
+    dpc_swath last;
+
+    apply_settings(next);
+    set_count_enable(1);
+    u_patch.ready_mode = seed % 2 == 0 ? 2 : 0;
+    u_patch.ready_percent = 80;
+    start = cycle + 40;
+    for (int k = 0; k < 3; k++) begin
+      dpc_swath s;
+      scene(s, 48, dx, dy);
+      add_random_defects(s, 8);
+      start_swath(s, start + longint'(k) * 48 * 128, 128);
+      last = s;
+    end
+    drain_segment();
+
+    // difference pixels per microsecond from the first to the last beat
+    beats = u_diff.beat_cycle.size();
+    first_beat = u_diff.beat_cycle[0];
+    last_beat = u_diff.beat_cycle[$];
+    rate = 8.0 * real'(beats) / (real'(last_beat - first_beat + 1) * period_ns / 1000.0);
+    $display("FIGURE diff_mpixel_s %0.2f", rate);
+    if (beats != 3 * 48 * 128 || last_beat - first_beat + 1 != beats)
+      fail("workload sustained rate", $sformatf("%0d beats over %0d cycles", beats, last_beat - first_beat + 1));
+    else
+      pass("workload sustained rate");
+
+    check_segment("workload", seed % 2 != 0);
+    clear_segment();
+    if (longest_record == 0)
+      fail("workload", "no patch record went out with patch_ready held high");
+    $display("FIGURE patch_pair_beats %0d", longest_record);
+    expect_shift_register("workload last shift", last);
+    check_counters("workload counters");
+  endtask
+
+  // Latency to the cycle at two line periods, through drains, gaps and back-to-back swaths
+  task automatic test_latency();
+    int dx = 30;
+    int dy = -20;
+    dpc_settings next = flat_settings(40, dx, dy, 4, 4);
+    dpc_swath s;
+    dpc_swath junk;
+    longint start;
+
+    apply_settings(next);
+    set_count_enable(1);
+
+    // L = 128: a swath alone, then three with no gap and a sof in a drain
+    start = cycle + 20;
+    scene(s, 20, dx, dy);
+    add_random_defects(s, 2);
+    start_swath(s, start, 128);
+
+    // a sol inside a line, a reference valid gap, and a sol with the timer idle
+    u_pixels.queue_extra(start + 5 * 128 + 40, 1 + 4 + 32);
+    u_pixels.queue_extra(start + 7 * 128 + 60, 128);
+    u_pixels.queue_extra(start + 36 * 128 + 1000, 1 + 4 + 32 + 64);
+    counter_expected[TIMING_ERRORS] += 8;
+    counter_expected[STREAM_ERRORS] += 2;
+    start += (20 + 16) * 128 + 3000;
+    scene(s, 18, dx, dy);
+    add_random_defects(s, 2);
+    start_swath(s, start, 128);
+    start += 18 * 128;
+    scene(s, 20, dx, dy);
+    add_random_defects(s, 2);
+    start_swath(s, start, 128);
+    start += (20 + 5) * 128;
+    scene(s, 17, dx, dy);
+    start_swath(s, start, 128);
+    drain_segment();
+    check_segment("latency L=128 gap and back-to-back", 1);
+    clear_segment();
+
+    // L = 333, a period write while the timer runs, and a sof off the timer in the drain
+    set_line_period(333);
+    start = cycle + 20;
+    scene(s, 18, dx, dy);
+    add_random_defects(s, 2);
+    start_swath(s, start, 333);
+    scene(s, 16, dx, dy);
+    start_swath(s, start + 18 * 333, 333);
+    random_scene(junk, 1);
+    u_pixels.queue_line(junk, 0, 1, start + (18 + 16 + 3) * 333 + 17);
+    counter_expected[TIMING_ERRORS] += 4;
+    wait_edge(start + 5 * 333);
+    set_line_period(200);
+    drain_segment();
+    check_segment("latency L=333 drain and rejected sof", 1);
+    clear_segment();
+
+    // the new period applies from the next timer start, and a sof in the 17th slot keeps it
+    start = cycle + 20;
+    scene(s, 17, dx, dy);
+    add_random_defects(s, 2);
+    start_swath(s, start, 200);
+    wait_edge(start + 2 * 200);
+    set_line_period(150);
+    scene(s, 18, dx, dy);
+    add_random_defects(s, 2);
+    start_swath(s, start + (17 + 16) * 200, 200);
+    drain_segment();
+    check_segment("latency L=200 after a period write in a swath, sof in the 17th slot", 1);
+    clear_segment();
+    check_counters("latency counters and rejected sof");
+  endtask
+
+  // Shift sequence of a swath must move for the n to n+2 check to mean anything
+  function automatic void expect_moving_shifts(string check, dpc_swath s);
+    int moves = 0;
+    for (int t = 3; t < s.rows; t++)
+      if (s.shift_x[t] != s.shift_x[t - 1] || s.shift_y[t] != s.shift_y[t - 1])
+        moves++;
+    if (moves < s.rows / 3)
+      fail(check, $sformatf("stimulus moved the shift on only %0d of %0d lines", moves, s.rows));
+  endfunction
+
+  // Line n's statistics set line n+2's shift, at full rate and the largest shifts
+  task automatic test_estimator();
+    dpc_settings high = flat_settings(48, 500, 470, 12, 12);
+    dpc_settings low = flat_settings(48, -500, -490, 12, 12);
+    dpc_settings wild = flat_settings(255, 0, 0, 255, 255);
+    dpc_swath first;
+    dpc_swath second;
+    dpc_swath third;
+    longint start;
+
+    apply_settings(high);
+    set_count_enable(1);
+    start = cycle + 20;
+    scene(first, 40, 505, 500);
+    start_swath(first, start, 128);
+    scene(second, 40, -508, -498);
+    start_swath(second, start + 40 * 128, 128, low);
+    expect_moving_shifts("estimator stimulus near +8", first);
+    expect_moving_shifts("estimator stimulus near -8", second);
+
+    // INIT_SHIFT of the second swath, after the first one's line 0 sums and before its own line 0
+    wait_edge(start + 25 * 128);
+    apply_settings(low);
+    drain_segment();
+    check_segment("estimator n to n+2 at +7.9 then -7.9 back to back", 1);
+    clear_segment();
+    expect_shift_register("estimator last shift", second);
+
+    // random images drive the quotient and the shift into saturation
+    apply_settings(wild);
+    start = cycle + 20;
+    random_scene(third, 24);
+    start_swath(third, start, 128);
+    drain_segment();
+    check_segment("estimator saturation on random images", 0);
+    clear_segment();
+    expect_shift_register("estimator saturated shift", third);
+    check_counters("estimator counters (no late shift)");
+  endtask
+
+  // Bench copy of the inspection rule, for the edge code check
+  function automatic bit inspected(dpc_swath s, int t, int column);
+    int i = s.shift_y[t] >>> 6;
+    int j = s.shift_x[t] >>> 6;
+    int lane = column / LANE_PIXELS;
+    int x = column % LANE_PIXELS;
+    if (t + i - 1 < 0 || t + i + 2 > s.rows - 1)
+      return 0;
+    if (lane == 0 && x + j - HALF_TAPS < 0)
+      return 0;
+    if (lane == 3 && x + j + HALF_TAPS + 1 > LANE_PIXELS - 1)
+      return 0;
+    return 1;
+  endfunction
+
+  // The not-inspected code only where the rule puts it, read from the captured stream
+  function automatic void check_edge_code(string check);
+    int k = 0;
+    int codes = 0;
+    for (int e = 0; e < expected_at.size(); e++) begin
+      dpc_swath s = expected_swath[e];
+      int t = expected_row[e];
+      for (int b = 0; b < LINE_BEATS; b++) begin
+        logic [71:0] beat;
+        if (k >= u_diff.beat_value.size())
+          return;
+        beat = u_diff.beat_value[k][71:0];
+        k++;
+        for (int lane = 0; lane < 4; lane++)
+          for (int p = 0; p < 2; p++) begin
+            int column = LANE_PIXELS * lane + 2 * b + p;
+            bit code = beat[18 * lane + 9 * p +: 9] == 9'h100;
+            codes += code;
+            if (code == inspected(s, t, column)) begin
+              fail(check, $sformatf("line %0d column %0d at shift %0d,%0d %s the not-inspected code",
+                   t, column, s.shift_x[t], s.shift_y[t], code ? "carries" : "lacks"));
+              return;
+            end
+          end
+      end
+    end
+    pass($sformatf("%s (%0d coded pixels)", check, codes));
+  endfunction
+
+  // Two-pixel defects straddling each inner seam
+  function automatic void add_seam_defects(dpc_swath s);
+    for (int seam = 1; seam < 4; seam++)
+      add_defect(s, 8 + 4 * seam, LANE_PIXELS * seam - 1, 2, 1, 90);
+  endfunction
+
+  function automatic void expect_seam_detections(string check, dpc_swath s);
+    for (int seam = 1; seam < 4; seam++)
+      for (int c = LANE_PIXELS * seam - 1; c <= LANE_PIXELS * seam; c++)
+        if (!is_detection(s.diff_pixel(8 + 4 * seam, c))) begin
+          fail(check, $sformatf("defect at line %0d column %0d on seam %0d not detected at shift %0d,%0d",
+               8 + 4 * seam, c, seam, s.shift_x[8 + 4 * seam], s.shift_y[8 + 4 * seam]));
+          return;
+        end
+    pass(check);
+  endfunction
+
+  task automatic run_edge_swath(string check, int sx, int sy, bit seams);
+    dpc_settings next = flat_settings(40, sx, sy, 0, 0);
+    dpc_swath s;
+    scene(s, 32, sx, sy);
+    if (seams)
+      add_seam_defects(s);
+    apply_settings(next);
+    start_swath(s, cycle + 20, 128);
+    drain_segment();
+    check_segment(check, 1);
+    service_check = {check, ": edge code at the swath edges only"};
+    call_service(CHECK_EDGE_CODE);
+    if (seams)
+      expect_seam_detections({check, ": seam defects"}, s);
+    clear_segment();
+  endtask
+
+  // Shift range ends, seams, swath edges and the first swath after a reset
+  task automatic test_edges();
+    dpc_swath stale;
+
+    // stale rows in every buffer line before each reset
+    apply_settings(flat_settings(40, 0, 0, 0, 0));
+    random_scene(stale, 34);
+    start_swath(stale, cycle + 20, 128);
+    drain_segment();
+    check_segment("edges stale swath", 0);
+    clear_segment();
+    reset_pulse(1, 0, RESET_CYCLES);
+    wait_cycles(8);
+    run_edge_swath("first swath after reset at -8,-8", -512, -512, 1);
+    reset_pulse(1, 0, RESET_CYCLES);
+    wait_cycles(8);
+    run_edge_swath("first swath after reset at +7,+7", 448, 448, 1);
+    run_edge_swath("seams at 0,0", 0, 0, 1);
+    run_edge_swath("range end +7.98,+7.98", 511, 511, 1);
+    run_edge_swath("range ends -8,+7.98", -512, 511, 0);
+    run_edge_swath("range ends +7.98,-8", 511, -512, 0);
+    run_edge_swath("seams at +7.5,-3.2", 480, -205, 1);
+  endtask
+
+  // Detection bursts, stalls of patch_ready, merging and window limits
+  task automatic test_patch();
+    int sx = 100;
+    int sy = -50;
+    dpc_settings next = flat_settings(40, sx, sy, 0, 0);
+    dpc_swath s;
+    logic [31:0] status;
+    longint start;
+    dpc_window windows [$];
+    int drops [4];
+    int lane1 = 0;
+
+    apply_settings(next);
+    set_count_enable(1);
+
+    // records out while other lanes stage, two defects on the same lines, a wide defect, a fifth window
+    scene(s, 64, sx, sy);
+    add_defect(s, 10, 100, 1, 1, 90);
+    add_defect(s, 12, 200, 1, 1, 90);
+    add_defect(s, 11, 256 + 60, 1, 1, 90);
+    add_defect(s, 11, 512 + 200, 1, 1, 90);
+    add_defect(s, 12, 768 + 30, 1, 1, 90);
+    add_defect(s, 30, 256 + 40, 2, 4, 90);
+    add_defect(s, 30, 256 + 200, 2, 4, 90);
+    add_defect(s, 30, 512 + 100, 24, 3, 90);
+    for (int k = 0; k < 5; k++)
+      add_defect(s, 46, 768 + 10 + 50 * k, 1, 1, 90);
+    start_swath(s, cycle + 20, 128);
+    find_windows(s, windows, drops);
+    foreach (windows[w])
+      if (windows[w].lane == 1 && windows[w].t >= 30 && windows[w].t <= 33)
+        lane1++;
+    if (lane1 != 2 || drops[3] == 0)
+      fail("patch stimulus", $sformatf("%0d windows for the two lane 1 defects, %0d drops in lane 3", lane1, drops[3]));
+    drain_segment();
+    check_segment("patch R1 records while lanes stage, R2 one patch per window", 1);
+    clear_segment();
+
+    // patch_ready low while 16 windows open: 8 get slots, 8 get bare descriptors
+    u_patch.ready_mode = 1;
+    scene(s, 48, sx, sy);
+    for (int lane = 0; lane < 4; lane++) begin
+      add_defect(s, 10, LANE_PIXELS * lane + 20, 1, 1, 90);
+      add_defect(s, 10, LANE_PIXELS * lane + 150, 1, 1, 90);
+      add_defect(s, 13, LANE_PIXELS * lane + 60, 1, 1, 90);
+      add_defect(s, 13, LANE_PIXELS * lane + 200, 1, 1, 90);
+      add_defect(s, 38, LANE_PIXELS * lane + 90, 3, 2, 90);
+    end
+    start = cycle + 20;
+    start_swath(s, start, 128);
+    wait_edge(start + 40 * 128);
+    read_reg(STATUS, status);
+    // the output holds the first record outside the queue
+    if (status[7:0] != STAGING_SLOTS || status[15:8] != 15)
+      fail("patch STATUS with patch_ready low", $sformatf("busy slots %0d, queued descriptors %0d, expected 8 and 15",
+           status[7:0], status[15:8]));
+    else
+      pass("patch STATUS with patch_ready low");
+    u_patch.ready_mode = 2;
+    u_patch.ready_percent = 50;
+    wait_edge(start + 60 * 128);
+    u_patch.ready_mode = 0;
+    drain_segment();
+    check_segment("patch bursts with patch_ready low", 0);
+    clear_segment();
+    expect_reg("patch STATUS after the bursts", STATUS, 32'h0);
+
+    // every beat detects while patch_ready is low: the queue fills, then drains at a trickle,
+    // and at i = -8 a window granted a slot behind the full queue can miss its deadline
+    apply_settings(flat_settings(40, sx, -500, 0, 0));
+    u_patch.ready_mode = 1;
+    random_scene(s, 180);
+    start = cycle + 20;
+    start_swath(s, start, 128);
+    wait_edge(start + 124 * 128);
+    read_reg(STATUS, status);
+    if (status[7:0] != STAGING_SLOTS || status[15:8] != 128)
+      fail("patch STATUS with a full queue", $sformatf("busy slots %0d, queued descriptors %0d, expected 8 and 128",
+           status[7:0], status[15:8]));
+    else
+      pass("patch STATUS with a full queue");
+    u_patch.ready_mode = 2;
+    u_patch.ready_percent = 3;
+    wait_edge(start + 190 * 128);
+    u_patch.ready_mode = 0;
+    drain_segment();
+    compare_diff("patch full queue");
+    compare_records("patch full queue", 0, -1, 1);
+    clear_segment();
+    check_counters("patch counters");
+  endtask
+
+  task automatic expect_reset_values(string check);
+    logic [31:0] value;
+    expect_reg(check, ID, ID_VALUE);
+    expect_reg(check, CTRL, 32'h0);
+    expect_reg(check, LINE_PERIOD, 32'd128);
+    expect_reg(check, INIT_SHIFT, 32'h0);
+    expect_reg(check, LOOP_GAIN, 32'h0);
+    expect_reg(check, SHIFT, 32'h0);
+    expect_reg(check, STATUS, 32'h0);
+    for (int k = 0; k < COUNTER_COUNT; k++)
+      expect_reg(check, COUNTERS + 12'(4 * k), 32'h0);
+    for (int k = 0; k < 32; k++)
+      expect_reg(check, THRESHOLD + 12'(4 * k), 32'(cfg.threshold[k]));
+    pass(check);
+  endtask
+
+  // One mismatch cycle between test and reference valid on port 0, seen by lanes 0 and 1
+  task automatic stream_error_at(longint target);
+    u_pixels.queue_extra(target, 16);
+  endtask
+
+  // Register reset values, access, byte strobes and errors
+  task automatic test_registers();
+    logic [11:0] unmapped [8] = '{12'h01C, 12'h048, 12'h07C, 12'h0FC, 12'h180, 12'h1FC, 12'h800, 12'hFFC};
+
+    expect_reset_values("register reset values");
+
+    write_reg(CTRL, 32'hFFFF_FFFF);
+    expect_reg("register CTRL access", CTRL, 32'h1);
+    write_reg(CTRL, 32'h0);
+    expect_reg("register CTRL access", CTRL, 32'h0);
+    write_reg(LINE_PERIOD, 32'hFFFF_FFFF);
+    expect_reg("register LINE_PERIOD access", LINE_PERIOD, 32'hFFF);
+    write_reg(LINE_PERIOD, 32'd5);
+    expect_reg("register LINE_PERIOD floor", LINE_PERIOD, 32'd128);
+    write_reg(LINE_PERIOD, 32'd127);
+    expect_reg("register LINE_PERIOD floor", LINE_PERIOD, 32'd128);
+    write_reg(LINE_PERIOD, 32'd129);
+    expect_reg("register LINE_PERIOD access", LINE_PERIOD, 32'd129);
+    write_reg(LINE_PERIOD, 32'd1000);
+    expect_reg("register LINE_PERIOD access", LINE_PERIOD, 32'd1000);
+    write_reg(INIT_SHIFT, 32'hFFFF_FFFF);
+    expect_reg("register INIT_SHIFT access", INIT_SHIFT, 32'h03FF_03FF);
+    write_reg(INIT_SHIFT, 32'h1234_5678);
+    expect_reg("register INIT_SHIFT access", INIT_SHIFT, 32'h0234_0278);
+    write_reg(LOOP_GAIN, 32'hFFFF_FFFF);
+    expect_reg("register LOOP_GAIN access", LOOP_GAIN, 32'h0000_FFFF);
+    write_reg(LOOP_GAIN, 32'h0000_1234);
+    expect_reg("register LOOP_GAIN access", LOOP_GAIN, 32'h0000_1234);
+    for (int k = 0; k < 32; k++)
+      write_reg(THRESHOLD + 12'(4 * k), 32'hFFFF_FF00 | 32'(7 * k + 3));
+    for (int k = 0; k < 32; k++)
+      expect_reg("register THRESHOLD access", THRESHOLD + 12'(4 * k), 32'(7 * k + 3));
+    pass("register access and field widths");
+
+    // read-only registers keep their value
+    write_reg(ID, 32'h0);
+    expect_reg("register read-only ID", ID, ID_VALUE);
+    write_reg(SHIFT, 32'hFFFF_FFFF);
+    expect_reg("register read-only SHIFT", SHIFT, 32'h0);
+    write_reg(STATUS, 32'hFFFF_FFFF);
+    expect_reg("register read-only STATUS", STATUS, 32'h0);
+    pass("register read-only writes");
+
+    // byte strobes
+    write_reg(THRESHOLD + 12'(4 * 3), 32'h11);
+    write_reg(THRESHOLD + 12'(4 * 3), 32'hAABB_CC22, 4'b1110);
+    expect_reg("register wstrb THRESHOLD", THRESHOLD + 12'(4 * 3), 32'h11);
+    write_reg(THRESHOLD + 12'(4 * 3), 32'hAABB_CC33, 4'b0001);
+    expect_reg("register wstrb THRESHOLD", THRESHOLD + 12'(4 * 3), 32'h33);
+    write_reg(LINE_PERIOD, 32'd1000);
+    write_reg(LINE_PERIOD, 32'h0000_0155, 4'b0001);
+    expect_reg("register wstrb LINE_PERIOD", LINE_PERIOD, 32'h355);
+    write_reg(LINE_PERIOD, 32'h0000_0700, 4'b0010);
+    expect_reg("register wstrb LINE_PERIOD", LINE_PERIOD, 32'h755);
+    write_reg(LINE_PERIOD, 32'h0000_0000, 4'b0000);
+    expect_reg("register wstrb LINE_PERIOD", LINE_PERIOD, 32'h755);
+    write_reg(LINE_PERIOD, 32'h0000_0000, 4'b0010);
+    expect_reg("register wstrb LINE_PERIOD floor", LINE_PERIOD, 32'd128);
+    write_reg(INIT_SHIFT, 32'h0);
+    write_reg(INIT_SHIFT, 32'h02AA_0155, 4'b0011);
+    expect_reg("register wstrb INIT_SHIFT", INIT_SHIFT, 32'h0000_0155);
+    write_reg(INIT_SHIFT, 32'h02AA_0000, 4'b1100);
+    expect_reg("register wstrb INIT_SHIFT", INIT_SHIFT, 32'h02AA_0155);
+    write_reg(INIT_SHIFT, 32'h0055_0000, 4'b0100);
+    expect_reg("register wstrb INIT_SHIFT", INIT_SHIFT, 32'h0255_0155);
+    write_reg(LOOP_GAIN, 32'h0000_5678, 4'b0010);
+    expect_reg("register wstrb LOOP_GAIN", LOOP_GAIN, 32'h0000_5634);
+    write_reg(CTRL, 32'h0000_0001, 4'b1110);
+    expect_reg("register wstrb CTRL", CTRL, 32'h0);
+    pass("register byte strobes");
+
+    // unmapped addresses
+    foreach (unmapped[k]) begin
+      expect_reg("register SLVERR", unmapped[k], 32'h0, SLVERR);
+      write_reg(unmapped[k], 32'hFFFF_FFFF, 4'hF, SLVERR, "register SLVERR");
+    end
+    expect_reg("register SLVERR leaves registers", CTRL, 32'h0);
+    expect_reg("register SLVERR leaves registers", LINE_PERIOD, 32'd128);
+    expect_reg("register SLVERR leaves registers", INIT_SHIFT, 32'h0255_0155);
+    expect_reg("register SLVERR leaves registers", LOOP_GAIN, 32'h0000_5634);
+    expect_reg("register SLVERR leaves registers", THRESHOLD, 32'd3);
+    expect_reg("register SLVERR leaves registers", THRESHOLD + 12'h07C, 32'(7 * 31 + 3));
+    pass("register SLVERR on unmapped addresses");
+
+    // restore what the bench believes
+    write_reg(INIT_SHIFT, 32'h0);
+    write_reg(LOOP_GAIN, 32'h0);
+    for (int k = 0; k < 32; k++)
+      write_reg(THRESHOLD + 12'(4 * k), 32'd255);
+    cfg = new();
+  endtask
+
+  // Counters: enable, clear against a simultaneous event, byte strobes
+  task automatic test_counters();
+    logic [31:0] value;
+    logic [11:0] stream_errors = COUNTERS + 12'(4 * STREAM_ERRORS);
+    int first_two = -1;
+    logic [1:0] resp;
+    bit done;
+
+    set_count_enable(0);
+    for (int k = 0; k < 5; k++)
+      stream_error_at(cycle + 4 + 3 * k);
+    wait_cycles(40);
+    expect_reg("counter enable off", stream_errors, 32'h0);
+    set_count_enable(1);
+    for (int k = 0; k < 5; k++)
+      stream_error_at(cycle + 4 + 3 * k);
+    wait_cycles(40);
+    expect_reg("counter enable on", stream_errors, 32'd10);
+    pass("counter enable");
+
+    // a clear write with one event swept across it
+    for (int d = -8; d <= 40; d++) begin
+      longint begin_edge;
+      stream_error_at(cycle + 3);
+      stream_error_at(cycle + 6);
+      wait_cycles(20);
+      @(posedge clk_cfg);
+      begin_edge = cycle;
+      if (d < 0) begin
+        stream_error_at(begin_edge + 12 + d);
+        wait_cycles(12);
+      end else begin
+        stream_error_at(begin_edge + d + 2);
+      end
+      u_axi.write(stream_errors, 32'h0, 4'hF, resp, done);
+      wait_edge(begin_edge + 64);
+      read_reg(stream_errors, value);
+      if (value != 0 && value != 2) begin
+        fail("counter clear meeting an event", $sformatf("event %0d cycles from the clear left the counter at %0d", d, value));
+        break;
+      end
+      if (value == 2 && first_two < 0)
+        first_two = d;
+      if (value == 0 && first_two >= 0) begin
+        fail("counter clear meeting an event", $sformatf("event %0d cycles from the clear was lost after one at %0d counted", d, first_two));
+        break;
+      end
+    end
+    if (first_two <= -8 || first_two < 0)
+      fail("counter clear meeting an event", "the sweep did not cross the clear");
+    else
+      pass($sformatf("counter clear meeting an event (events from %0d cycles after the write counted)", first_two));
+
+    // byte strobes on a counter clear only the bytes they select
+    write_reg(stream_errors, 32'h0);
+    for (int k = 0; k < 140; k++)
+      stream_error_at(cycle + 4 + 2 * k);
+    wait_cycles(320);
+    read_reg(stream_errors, value);
+    if (value != 280)
+      fail("counter byte strobes", $sformatf("counter at %0d after 140 events, expected 280", value));
+    write_reg(stream_errors, 32'h0, 4'b0001);
+    expect_reg("counter byte strobes", stream_errors, 32'h100);
+    write_reg(stream_errors, 32'h0, 4'b0010);
+    expect_reg("counter byte strobes", stream_errors, 32'h0);
+    pass("counter byte strobes");
+    counter_expected[STREAM_ERRORS] = 0;
+  endtask
+
+  // Threshold writes while the comparator reads the same entry on every cycle
+  task automatic test_table_write();
+    localparam int BIN = 12;
+    localparam int NEW = 40;
+    dpc_settings old_settings = flat_settings(255, 0, 0, 0, 0);
+    dpc_settings new_settings = flat_settings(255, 0, 0, 0, 0);
+    dpc_swath old_view = new(20);
+    dpc_swath new_view = new(20);
+    longint start;
+    longint write_edge [$];
+    longint response_edge [$];
+    logic [1:0] resp;
+    bit done;
+
+    // flat reference in one bin, test pixels 60 and 20 above it
+    new_settings.threshold[BIN] = NEW;
+    foreach (old_view.ref_image[k]) begin
+      old_view.ref_image[k] = 8'(8 * BIN + 4);
+      old_view.test_image[k] = 8'(8 * BIN + 4 + (k % 2 == 0 ? 60 : 20));
+    end
+    new_view.ref_image = old_view.ref_image;
+    new_view.test_image = old_view.test_image;
+    model(old_view, old_settings);
+    model(new_view, new_settings);
+
+    apply_settings(old_settings);
+    start = cycle + 40;
+    for (int r = 0; r < 20; r++)
+      u_pixels.queue_line(old_view, r, r == 0, start + 128 * r);
+    tag = (tag + 1) % 4;
+
+    // toggle the entry once a line, each time a little later in the line
+    for (int r = 2; r < 18; r++) begin
+      wait_edge(start + 128 * (r + 16) + 5 * r);
+      @(posedge clk_cfg);
+      write_edge.push_back(cycle);
+      u_axi.write(THRESHOLD + 12'(4 * BIN), r % 2 == 0 ? NEW : 255, 4'hF, resp, done);
+      response_edge.push_back(cycle);
+    end
+    cfg.threshold[BIN] = 255;
+    wait_edge(start + 128 * 36 + 200);
+
+    // every beat uses the old or the new entry, and each lane switches once for each write
+    for (int lane = 0; lane < 4; lane++) begin
+      bit state = 0;
+      int writes = 0;
+      for (int k = 0; k < u_diff.beat_cycle.size(); k++) begin
+        int t = k / LINE_BEATS;
+        int b = k % LINE_BEATS;
+        logic [17:0] seen = u_diff.beat_value[k][18 * lane +: 18];
+        logic [17:0] as_old = old_view.diff_beat(t, b) [18 * lane +: 18];
+        logic [17:0] as_new = new_view.diff_beat(t, b) [18 * lane +: 18];
+        bit is_new;
+        if (seen !== as_old && seen !== as_new) begin
+          fail("table write in the comparator's cycle", $sformatf("lane %0d line %0d beat %0d: 0x%05h is neither the old (0x%05h) nor the new entry's (0x%05h) result",
+               lane, t, b, seen, as_old, as_new));
+          return;
+        end
+        if (as_old == as_new)
+          continue;
+        is_new = seen === as_new;
+        if (is_new == state)
+          continue;
+        if (writes >= write_edge.size() || u_diff.beat_cycle[k] < write_edge[writes] ||
+            u_diff.beat_cycle[k] > response_edge[writes] + PIPELINE + 4) begin
+          fail("table write in the comparator's cycle", $sformatf("lane %0d switched at edge %0d, outside write %0d (edges %0d to %0d)",
+               lane, u_diff.beat_cycle[k], writes, writes < write_edge.size() ? write_edge[writes] : -1,
+               writes < write_edge.size() ? response_edge[writes] : -1));
+          return;
+        end
+        state = is_new;
+        writes++;
+      end
+      if (writes != write_edge.size()) begin
+        fail("table write in the comparator's cycle", $sformatf("lane %0d switched %0d times for %0d writes", lane, writes, write_edge.size()));
+        return;
+      end
+    end
+    pass("table write in the comparator's cycle");
+    wait_patch_quiet();
+    u_diff.clear();
+    u_patch.clear();
+  endtask
+
+  // Transfers with no idle cycle between them, and a read beside a write
+  task automatic test_back_to_back();
+    logic [31:0] value;
+    logic [31:0] read_value;
+    logic [1:0] write_resp;
+    logic [1:0] read_resp;
+    bit write_done;
+    bit read_done;
+
+    for (int k = 0; k < 8; k++)
+      write_reg(THRESHOLD + 12'(4 * k), 32'(100 + k));
+    if (u_axi.b_edge - u_axi.aw_edge != 7 || u_axi.w_edge != u_axi.aw_edge)
+      fail("AXI response timing", $sformatf("B %0d clk_cfg edges after AW and W", u_axi.b_edge - u_axi.aw_edge));
+    expect_reg("AXI response timing", THRESHOLD, 32'd100);
+    if (u_axi.r_edge - u_axi.ar_edge != 7)
+      fail("AXI response timing", $sformatf("R %0d clk_cfg edges after AR", u_axi.r_edge - u_axi.ar_edge));
+    else
+      pass("AXI response timing");
+    for (int k = 0; k < 8; k++)
+      expect_reg("back-to-back writes and reads", THRESHOLD + 12'(4 * k), 32'(100 + k));
+    for (int k = 0; k < 8; k++) begin
+      write_reg(THRESHOLD + 12'(4 * k), 32'(50 + k));
+      expect_reg("back-to-back write then read", THRESHOLD + 12'(4 * k), 32'(50 + k));
+    end
+
+    fork
+      u_axi.write(LOOP_GAIN, 32'h0000_2211, 4'hF, write_resp, write_done);
+      u_axi.read(THRESHOLD + 12'h008, read_value, read_resp, read_done);
+    join
+    if (write_resp !== OKAY || read_resp !== OKAY || read_value !== 32'd52)
+      fail("read beside a write", $sformatf("write %0d, read %0d with 0x%08h", write_resp, read_resp, read_value));
+    expect_reg("read beside a write", LOOP_GAIN, 32'h0000_2211);
+
+    // a write and a read of one register taken together: the write goes first
+    write_reg(LINE_PERIOD, 32'd300);
+    fork
+      u_axi.write(LINE_PERIOD, 32'd700, 4'hF, write_resp, write_done);
+      u_axi.read(LINE_PERIOD, read_value, read_resp, read_done);
+    join
+    if (read_resp !== OKAY || read_value !== 32'd700)
+      fail("read and write of one register together", $sformatf("read 0x%08h", read_value));
+    expect_reg("read and write of one register together", LINE_PERIOD, 32'd700);
+    pass("back-to-back transfers");
+
+    write_reg(LINE_PERIOD, 32'd128);
+    write_reg(LOOP_GAIN, 32'h0);
+    for (int k = 0; k < 8; k++)
+      write_reg(THRESHOLD + 12'(4 * k), 32'd255);
+  endtask
+
+  task automatic test_axi();
+    test_registers();
+    test_back_to_back();
+    test_counters();
+    set_count_enable(1);
+    test_table_write();
+  endtask
+
+  // Resets alone and together in mid-traffic, each followed by an access in its first cycle
+  task automatic reset_mid_traffic(string check, bit core, bit cfg_side);
+    int dx = 60;
+    int dy = -30;
+    dpc_settings next = flat_settings(40, dx, dy, 6, 6);
+    logic [11:0] entry = THRESHOLD + 12'(4 * 7);
+    dpc_swath s;
+    longint start;
+    longint cut;
+    logic [31:0] value;
+    logic [1:0] read_resp;
+    logic [1:0] write_resp;
+    bit read_done;
+    bit write_done;
+
+    apply_settings(next);
+    set_count_enable(1);
+    scene(s, 40, dx, dy);
+    add_random_defects(s, 6);
+    start = cycle + 20;
+    start_swath(s, start, 128);
+
+    // reset in the middle of the swath, inside a threshold write
+    wait_edge(start + 26 * 128 + 37);
+    fork
+      u_axi.write(entry, 32'h33, 4'hF, write_resp, write_done);
+      begin
+        repeat (3) @(posedge clk_cfg);
+        reset_pulse(core, cfg_side, RESET_CYCLES);
+        u_axi.read(core ? LINE_PERIOD : entry, value, read_resp, read_done);
+      end
+    join
+    cut = reset_edge;
+    // readies rise at the 4th clk_cfg edge after the release, so the read moves at the 5th
+    if (u_axi.ar_edge - release_cfg_edge + 1 != 5)
+      fail({check, ": readies after the reset"}, $sformatf("first-cycle read taken at clk_cfg edge %0d after the release",
+           u_axi.ar_edge - release_cfg_edge + 1));
+    if (core && write_done && u_axi.aw_edge >= release_cfg_edge)
+      cfg.threshold[7] = 'h33;
+
+    if (!read_done || read_resp !== OKAY)
+      fail({check, ": access in the first cycle after the reset"}, $sformatf("response %0d, done %0d", read_resp, read_done));
+    else if (core ? value !== 32'd128 : value !== 32'd40 && value !== 32'h33)
+      fail({check, ": access in the first cycle after the reset"}, $sformatf("read 0x%08h", value));
+    else
+      pass({check, ": access in the first cycle after the reset"});
+    if (cfg_side ? write_done && write_resp !== OKAY : !write_done || (write_resp !== OKAY && write_resp !== SLVERR))
+      fail({check, ": transfer in flight"}, $sformatf("done %0d response %0d", write_done, write_resp));
+    else
+      pass({check, ": transfer in flight"});
+
+    if (core) begin
+      // nothing more from the swath, and every register back at reset
+      wait_edge(cut + 17 * 128);
+      compare_diff({check, " up to the reset"}, cut);
+      compare_records({check, " up to the reset"}, 0, cut);
+      wait_edge(start + 41 * 128);
+      clear_segment();
+      expect_reset_values({check, ": reset values"});
+    end else begin
+      // the pixel path goes on with its configuration
+      if (write_done)
+        cfg.threshold[7] = 'h33;
+      else begin
+        read_reg(entry, value);
+        cfg.threshold[7] = value;
+      end
+      drain_segment();
+      check_segment({check, ": pixel path through the cfg reset"}, 1);
+      clear_segment();
+      for (int k = 0; k < 32; k++)
+        expect_reg({check, ": configuration kept"}, THRESHOLD + 12'(4 * k), 32'(cfg.threshold[k]));
+      expect_reg({check, ": configuration kept"}, INIT_SHIFT, shift_word(cfg.init_x, cfg.init_y));
+      expect_reg({check, ": configuration kept"}, LOOP_GAIN, {16'b0, 8'(cfg.gain_y), 8'(cfg.gain_x)});
+      expect_reg({check, ": configuration kept"}, CTRL, 32'h1);
+      check_counters({check, ": counters kept"});
+      pass({check, ": configuration kept"});
+    end
+  endtask
+
+  // A clean swath proves the block works after whatever came before
+  task automatic clean_swath(string check);
+    dpc_settings next = flat_settings(40, -70, 90, 5, 5);
+    dpc_swath s;
+    scene(s, 30, -70, 90);
+    add_random_defects(s, 4);
+    apply_settings(next);
+    set_count_enable(1);
+    start_swath(s, cycle + 20, 128);
+    drain_segment();
+    check_segment(check, 1);
+    clear_segment();
+    check_counters({check, " counters"});
+  endtask
+
+  // Random configuration, traffic and register writes, then a reset at a random moment
+  task automatic reset_from_random_state(int round);
+    dpc_settings next = new();
+    dpc_swath s;
+    int period = $urandom_range(128, 220);
+    longint start;
+    bit stop = 0;
+    bit both = round % 2 == 1;
+    bit last_write = 0;
+    bit last_done = 0;
+    int last_entry = 0;
+    logic [31:0] last_data;
+    logic [3:0] last_strb;
+
+    foreach (next.threshold[k])
+      next.threshold[k] = $urandom_range(20, 90);
+    next.init_x = $urandom_range(0, 1023) - 512;
+    next.init_y = $urandom_range(0, 1023) - 512;
+    next.gain_x = $urandom_range(0, 255);
+    next.gain_y = $urandom_range(0, 255);
+    apply_settings(next);
+    set_line_period(period);
+    set_count_enable(1);
+    scene(s, 30, next.init_x + $urandom_range(0, 60) - 30, next.init_y, 3);
+    add_random_defects(s, 10);
+    u_patch.ready_mode = 2;
+    u_patch.ready_percent = $urandom_range(10, 90);
+    start = cycle + 20;
+    start_swath(s, start, period);
+    fork
+      begin
+        wait_edge(start + $urandom_range(3 * period, 40 * period));
+        stop = 1;
+        reset_pulse(1, both, RESET_CYCLES);
+      end
+      while (!stop) begin
+        logic [1:0] resp;
+        bit done;
+        logic [31:0] data;
+        if ($urandom_range(0, 1) == 0) begin
+          last_write = 1;
+          last_entry = $urandom_range(0, 31);
+          last_data = $urandom;
+          last_strb = 4'($urandom);
+          u_axi.write(THRESHOLD + 12'(4 * last_entry), last_data, last_strb, resp, done);
+          last_done = done;
+        end else begin
+          last_write = 0;
+          u_axi.read(12'(4 * $urandom_range(0, 95)), data, resp, done);
+        end
+      end
+    join
+
+    // a write held off by the reset and taken after it is a real write
+    if (last_write && last_done && u_axi.aw_edge >= release_cfg_edge && last_strb[0])
+      cfg.threshold[last_entry] = last_data[7:0];
+    u_patch.ready_mode = 0;
+    wait_edge(start + 47 * period);
+    wait_patch_quiet(300);
+    clear_segment();
+    expect_reset_values($sformatf("reset from a random state %0d (%s)", round, both ? "both resets" : "core reset"));
+  endtask
+
+  // Each reset at every cycle of a threshold write or read
+  task automatic reset_in_transfer(int kind, bit is_read, int offset, ref int outcomes [3]);
+    logic [11:0] entry = THRESHOLD + 12'(4 * 9);
+    logic [31:0] old_value = is_read ? 32'hA5 : 32'h5A;
+    logic [31:0] data;
+    logic [31:0] after;
+    logic [1:0] resp;
+    bit done;
+    bit core = kind != 0;
+    bit cfg_side = kind != 1;
+    string reset_name = kind == 0 ? "cfg" : kind == 1 ? "core" : "both";
+    string transfer_name = is_read ? "read" : "write";
+    string check = $sformatf("%s reset %0d cycles into a %s", reset_name, offset, transfer_name);
+
+    write_reg(entry, old_value);
+    @(posedge clk_cfg);
+    fork
+      if (is_read)
+        u_axi.read(entry, data, resp, done);
+      else
+        u_axi.write(entry, 32'hA5, 4'hF, resp, done);
+      begin
+        wait_cycles(offset);
+        reset_pulse(core, cfg_side, RESET_CYCLES);
+      end
+    join
+    read_reg(entry, after, OKAY, check);
+    outcomes[!done ? 0 : resp === OKAY ? 1 : 2]++;
+
+    if (cfg_side && done && resp !== OKAY)
+      fail(check, $sformatf("response %0d", resp));
+    if (core && !cfg_side && !done)
+      fail(check, "no response while the cfg side stayed up");
+    if (done && resp !== OKAY && resp !== SLVERR)
+      fail(check, $sformatf("response %0d", resp));
+
+    if (is_read) begin
+      if (done && resp === SLVERR && data !== 0)
+        fail(check, $sformatf("SLVERR read returned 0x%08h, not 0", data));
+
+      // data that comes back with OKAY is whole: the old value, or the reset value if taken after the reset
+      if (done && resp === OKAY && data !== old_value && !(core && u_axi.ar_edge >= release_cfg_edge && data === 32'd255))
+        fail(check, $sformatf("read returned 0x%08h with OKAY", data));
+      if (after !== (core ? 32'd255 : old_value))
+        fail(check, $sformatf("entry reads 0x%08h afterwards", after));
+    end else begin
+      // the entry is written whole or not at all
+      if (core) begin
+        if (done && u_axi.aw_edge >= release_cfg_edge) begin
+          if (after !== 32'hA5 || resp !== OKAY)
+            fail(check, $sformatf("write accepted after the reset: response %0d, entry 0x%08h", resp, after));
+        end else if (after !== 32'd255)
+          fail(check, $sformatf("write accepted before the reset left the entry at 0x%08h", after));
+      end else begin
+        if (after !== old_value && after !== 32'hA5)
+          fail(check, $sformatf("entry torn: 0x%08h", after));
+        if (done && resp === OKAY && after !== 32'hA5)
+          fail(check, $sformatf("write answered OKAY but the entry holds 0x%08h", after));
+      end
+    end
+  endtask
+
+  task automatic reset_in_each_transfer_cycle();
+    logic [11:0] entry = THRESHOLD + 12'(4 * 9);
+    longint begin_edge;
+    int length;
+    int outcomes [3];
+    string reset_name;
+    string transfer_name;
+
+    // an undisturbed write, from valid to response, in clk_core cycles
+    write_reg(entry, 32'h5A);
+    @(posedge clk_cfg);
+    begin_edge = cycle;
+    write_reg(entry, 32'hA5);
+    length = int'(cycle - begin_edge);
+    for (int kind = 0; kind < 3; kind++)
+      for (int is_read = 0; is_read < 2; is_read++) begin
+        foreach (outcomes[k])
+          outcomes[k] = 0;
+        for (int offset = 0; offset <= length + 2; offset++)
+          reset_in_transfer(kind, is_read, offset, outcomes);
+        reset_name = kind == 0 ? "cfg" : kind == 1 ? "core" : "both";
+        transfer_name = is_read ? "read" : "write";
+        pass($sformatf("%s reset in each cycle of a %s (%0d cycles: %0d ended, %0d OKAY, %0d SLVERR)",
+             reset_name, transfer_name, length + 3, outcomes[0], outcomes[1], outcomes[2]));
+      end
+    cfg = new();
+    cfg.threshold[9] = 255;
+  endtask
+
+  // A write whose AW is taken before a core reset and its W after waits and completes
+  task automatic reset_between_aw_and_w();
+    logic [11:0] entry = THRESHOLD + 12'(4 * 11);
+    logic [1:0] resp;
+    bit done;
+    u_axi.w_delay = 12;
+    fork
+      u_axi.write(entry, 32'h6C, 4'hF, resp, done);
+      begin
+        repeat (4) @(posedge clk_cfg);
+        reset_pulse(1, 0, RESET_CYCLES);
+      end
+    join
+    u_axi.w_delay = 0;
+    if (!done || resp !== OKAY)
+      fail("core reset between AW and W", $sformatf("done %0d response %0d", done, resp));
+    cfg.threshold[11] = 'h6C;
+    expect_reg("core reset between AW and W", entry, 32'h6C);
+    pass("core reset between AW and W");
+  endtask
+
+  task automatic test_resets();
+    reset_between_aw_and_w();
+    reset_mid_traffic("core reset alone", 1, 0);
+    clean_swath("traffic after a core reset");
+    reset_mid_traffic("cfg reset alone", 0, 1);
+    reset_mid_traffic("both resets together", 1, 1);
+    clean_swath("traffic after both resets");
+    for (int round = 0; round < 3; round++)
+      reset_from_random_state(round);
+    clean_swath("traffic after resets from random states");
+    reset_in_each_transfer_cycle();
+  endtask
+
+
+  // Each test in its own process, which keeps every generated routine small
+  bit running = 0;
+
+  initial begin
+    wait (running);
+    case (test_name)
+      "workload":  test_workload();
+      "latency":   test_latency();
+      "estimator": test_estimator();
+      default:     ;
+    endcase
+    if (test_name inside {"workload", "latency", "estimator"})
+      running = 0;
+  end
+
+  initial begin
+    wait (running);
+    case (test_name)
+      "edges":     test_edges();
+      "patch":     test_patch();
+      default:     ;
+    endcase
+    if (test_name inside {"edges", "patch"})
+      running = 0;
+  end
+
+  initial begin
+    wait (running);
+    if (test_name == "axi") begin
+      test_axi();
+      running = 0;
+    end
+  end
+
+  initial begin
+    wait (running);
+    if (test_name == "resets") begin
+      test_resets();
+      running = 0;
+    end
+  end
+
+  initial begin
+    wait (running);
+    if (!(test_name inside {"workload", "latency", "estimator", "edges", "patch", "axi", "resets"})) begin
+      fail("plusargs", {"no test named ", test_name});
+      running = 0;
+    end
+  end
+
+  // Watchdog
+  always @(posedge clk_core)
+    if (cycle > watchdog_cycles) begin
+      $display("BENCH FAIL watchdog: %s still running at cycle %0d", test_name, cycle);
+      $finish;
+    end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    keep_going = $test$plusargs("keep_going");
+    void'($urandom(seed));
+    $display("test %s seed %0d period %0.3f ns HTAPS %0d", test_name, seed, period_ns, HTAPS);
+
+    power_up();
+    running = 1;
+    wait (!running);
+
+    if (u_axi.rule_errors != 0)
+      fail("axi handshake rules", u_axi.first_error);
+    if (u_patch.protocol_errors != 0)
+      fail("patch stream handshake", u_patch.first_error);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d checks failed", failures);
+    $finish;
+  end
+
+endmodule
