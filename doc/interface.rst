@@ -230,8 +230,9 @@ entry or resource.
 
 ``LINES`` counts the lines of lane 0 as their first beat leaves the ``diff_``
 port. ``STATUS`` counts the staging slots that are granted and not yet released
-and the descriptors accepted and not yet popped (the one being sent is no longer
-counted), and both fields change one clk_core cycle after the event.
+and the descriptors accepted whose record has not started (the one being sent
+is no longer counted, the one held ready for the output is). At most 128
+descriptors wait, and both fields change one clk_core cycle after the event.
 
 Resets at the ports
 ===================

@@ -138,7 +138,6 @@ package dpc_model_pkg;
     int wr0;
     int sx;
     int sy;
-    int merged;
     bit [63:0] words [64];
 
     function bit [63:0] descriptor(bit patch, int reason);
@@ -322,7 +321,6 @@ package dpc_model_pkg;
     w.x = x;
     w.sx = s.shift_x[t];
     w.sy = s.shift_y[t];
-    w.merged = 1;
     i = w.sy >>> 6;
     jw = (w.sx + 256) >>> 9;
     w.r0 = clamp(t - 7, 0, s.rows > 16 ? s.rows - 16 : 0);
@@ -355,7 +353,6 @@ package dpc_model_pkg;
           x = first ? 2 * b : 2 * b + 1;
           foreach (open[k]) begin
             if (t >= open[k].r0 && t <= open[k].r0 + 15 && x >= 8 * open[k].w0 && x <= 8 * open[k].w0 + 15) begin
-              open[k].merged++;
               merged = 1;
               break;
             end

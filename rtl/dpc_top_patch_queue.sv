@@ -53,10 +53,11 @@ module dpc_top_patch_queue (
   // Room for one more beat
   // A beat can still move in this cycle on a pd_ready given last cycle, so the checks keep a
   // place for it as well as for the beat that the next grant may bring. space is the queue's
-  // capacity alone, room adds the push buffer, which empties within a few cycles.
+  // capacity alone, room adds the push buffer, which empties within a few cycles. The capacity
+  // counts the descriptor held for the output, so at most 128 wait in all.
   logic [7:0] stored;
 
-  assign space = {6'd0, buffer_count} + stored + 8'(inflight) < CAPACITY;
+  assign space = {6'd0, buffer_count} + stored + 8'(loading || desc_valid) + 8'(inflight) < CAPACITY;
   assign room  = space && buffer_count + 2'(inflight) <= 2'd1;
 
   // Port sequencing
@@ -170,11 +171,13 @@ module dpc_top_patch_queue (
   assign desc_slot = word1[2:0];
 
   // Status
+  // A descriptor popped into the output register still counts as queued until the output
+  // takes it, so that only the record being sent is left out.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queued <= 8'd0;
     end else begin
-      queued <= {6'd0, buffer_count} + stored + 8'(push_valid) - 8'(pop_start);
+      queued <= {6'd0, buffer_count} + stored + 8'(loading || desc_valid);
     end
   end
 

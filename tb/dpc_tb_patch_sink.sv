@@ -10,9 +10,10 @@ module dpc_tb_patch_sink (
   output logic        patch_ready
 );
 
-  // 0 always ready, 1 never, 2 random at ready_percent
+  // 0 always ready, 1 never, 2 random at ready_percent, 3 long stretches high with short stalls
   int ready_mode = 0;
   int ready_percent = 50;
+  int stretch = 0;
 
   longint beat_cycle [$];
   logic [63:0] beat_data [$];
@@ -67,7 +68,14 @@ module dpc_tb_patch_sink (
     case (ready_mode)
       0: patch_ready <= 1'b1;
       1: patch_ready <= 1'b0;
-      default: patch_ready <= $urandom_range(0, 99) < ready_percent;
+      2: patch_ready <= $urandom_range(0, 99) < ready_percent;
+      default: begin
+        if (stretch == 0) begin
+          patch_ready <= !patch_ready;
+          stretch = patch_ready ? $urandom_range(1, 150) : $urandom_range(100, 600);
+        end else
+          stretch--;
+      end
     endcase
   end
 

@@ -40,7 +40,6 @@ module dpc_tb_pixel_source
   bit active_sof;
   longint active_start;
   bit active = 0;
-  longint lines_sent = 0;
 
   task automatic queue_line(dpc_swath s, int row, bit sof, longint start);
     line_swath.push_back(s);
@@ -62,10 +61,6 @@ module dpc_tb_pixel_source
     line_start.delete();
     active = 0;
   endtask
-
-  function automatic bit idle();
-    return !active && line_start.size() == 0 && extra_at.size() == 0;
-  endfunction
 
   function automatic logic [15:0] lane_beat(bit use_test, int lane, int beat);
     int column = LANE_PIXELS * lane + 2 * beat;
@@ -100,7 +95,6 @@ module dpc_tb_pixel_source
         active_sof = line_sof.pop_front();
         active_start = line_start.pop_front();
         active = 1;
-        lines_sent++;
       end
     end
     if (active)

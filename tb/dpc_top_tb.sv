@@ -246,6 +246,9 @@ module dpc_top_tb;
   // First edge at which the line timer is idle again after the last swath
   longint timer_idle = 0;
 
+  // Other lanes staging while a patch record went out, at most, in the last records check
+  int staging_overlap = 0;
+
   // Longest patch record with patch_ready held high
   longint longest_record = 0;
 
@@ -446,6 +449,14 @@ module dpc_top_tb;
     rst_cfg_n = 1;
     forget_core_state();
     wait_cycles(8);
+
+    // outputs before the first reset are not judged
+    u_diff.clear();
+    u_patch.clear();
+    u_patch.protocol_errors = 0;
+    u_patch.first_error = "";
+    u_axi.rule_errors = 0;
+    u_axi.first_error = "";
   endtask
 
   // Lines of one swath, from edge start at period L of the timer that takes them
@@ -672,9 +683,15 @@ module dpc_top_tb;
         end else begin
           bit busy = 0;
           deadline_bares++;
-          foreach (windows[v])
-            if (v != window_of[r] && detected_at[v] >= at - 16 * line_period && detected_at[v] <= at + 16 * line_period)
+          // another window near it, or one whose record was still waiting to go out
+          foreach (windows[v]) begin
+            if (v == window_of[r])
+              continue;
+            if (detected_at[v] >= at - 16 * line_period && detected_at[v] <= at + 16 * line_period)
               busy = 1;
+            if (detected_at[v] < at && record_of[v] >= 0 && first_edge[record_of[v]] > at)
+              busy = 1;
+          end
           if (!busy) begin
             fail({check, " bare descriptors"}, $sformatf("%s missed its deadline with no other patch traffic", where));
             return;
@@ -682,6 +699,19 @@ module dpc_top_tb;
         end
       end
     end
+
+    // most other lanes with a window staging while one patch record went out
+    staging_overlap = 0;
+    foreach (window_of[r])
+      if (u_patch.beat_data[start_beat[r]][31]) begin
+        bit [3:0] lanes = 0;
+        foreach (window_of[q])
+          if (windows[window_of[q]].lane != windows[window_of[r]].lane &&
+              detected_at[window_of[q]] <= last_edge[r] && first_edge[q] >= first_edge[r])
+            lanes[windows[window_of[q]].lane] = 1;
+        if ($countones(lanes) > staging_overlap)
+          staging_overlap = $countones(lanes);
+      end
 
     // a lane sends its windows in opening order, bare or not
     for (int lane = 0; lane < 4; lane++) begin
@@ -847,8 +877,7 @@ module dpc_top_tb;
 
     apply_settings(next);
     set_count_enable(1);
-    u_patch.ready_mode = seed % 2 == 0 ? 2 : 0;
-    u_patch.ready_percent = 80;
+    u_patch.ready_mode = seed % 2 == 0 ? 3 : 0;
     start = cycle + 40;
     for (int k = 0; k < 3; k++) begin
       dpc_swath s;
@@ -1140,6 +1169,10 @@ module dpc_top_tb;
     drain_segment();
     check_segment("patch R1 records while lanes stage, R2 one patch per window", 1);
     clear_segment();
+    if (staging_overlap < 2)
+      fail("patch stimulus", $sformatf("at most %0d other lanes staged while a record went out", staging_overlap));
+    else
+      pass($sformatf("patch R1 stimulus: %0d other lanes staged while one record went out", staging_overlap));
 
     // patch_ready low while 16 windows open: 8 get slots, 8 get bare descriptors
     u_patch.ready_mode = 1;
@@ -1538,6 +1571,8 @@ module dpc_top_tb;
     set_count_enable(1);
     scene(s, 40, dx, dy);
     add_random_defects(s, 6);
+    add_defect(s, 4, 300, 1, 1, 90);
+    add_defect(s, 5, 900, 2, 1, 90);
     start = cycle + 20;
     start_swath(s, start, 128);
 
