@@ -18,6 +18,10 @@ sdc = ["constraints/dpc_lane_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The queue's SRAM stands in the top's RTL around the lane, which the bench runs
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
