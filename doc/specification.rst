@@ -906,8 +906,9 @@ Queue
    Descriptors enter a 2-entry push buffer and are written as two words. The
    single port does a whole push (2 writes) or a whole pop (2 reads) at a time,
    and a pop goes first when both are wanted, so a push waits at most 2
-   cycles. The output holds one descriptor outside the queue. When 128
-   descriptors are queued, no lane gets ``pd_ready`` until the output pops one,
+   cycles. A popped descriptor can wait in the output's prefetch before its
+   record starts, and it still counts as queued until then. When 128
+   descriptors are queued in all, no lane gets ``pd_ready`` until a record starts,
    so nothing is lost in the arbiter and the lanes' own deadline rule decides
    what happens to their windows.
 

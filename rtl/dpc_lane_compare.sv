@@ -22,8 +22,12 @@ module dpc_lane_compare (
 );
 
   logic [1:0][7:0] difference;
+  logic [1:0][4:0] level;
   logic [1:0]      detect;
   logic [1:0][8:0] pixel;
+
+  assign level[0] = interpolated[0][7:3];
+  assign level[1] = interpolated[1][7:3];
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -32,7 +36,7 @@ module dpc_lane_compare (
       end else begin
         difference[p] = interpolated[p] - test_pixels[8*p +: 8];
       end
-      detect[p] = beat_valid && inspected[p] && difference[p] > threshold[interpolated[p][7:3]];
+      detect[p] = beat_valid && inspected[p] && difference[p] > threshold[level[p]];
       // Flag with a zero difference marks a pixel that was not inspected
       pixel[p] = inspected[p] ? {detect[p], difference[p]} : 9'h100;
     end

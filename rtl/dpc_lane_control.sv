@@ -205,7 +205,9 @@ module dpc_lane_control (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clamped <= '{default: '0};
+      for (int k = 0; k < 4; k++) begin
+        clamped[k] <= '0;
+      end
       lines_inside <= 1'b0;
       line_shift_index <= '0;
       w_m1 <= '0;
@@ -214,7 +216,9 @@ module dpc_lane_control (
       w_p2 <= '0;
       weight_line <= '0;
     end else if (shift_stage) begin
-      clamped <= row_clamped;
+      for (int k = 0; k < 4; k++) begin
+        clamped[k] <= row_clamped[k];
+      end
       lines_inside <= rows_inside;
       line_shift_index <= {~line_x[9], line_x[8:6]};
       w_m1 <= vertical_weight[0];
@@ -326,6 +330,8 @@ module dpc_lane_control (
 
   always_comb begin
     logic signed [9:0] column;
+    logic [1:0]        inspected;
+    logic [1:0]        counted;
     select_tag = '0;
     select_tag.valid = beat_active;
     select_tag.beat = beat;
@@ -334,11 +340,13 @@ module dpc_lane_control (
     select_tag.swath = swath_line;
     for (int p = 0; p < 2; p++) begin
       column = $signed({2'b0, beat, 1'(p)}) + $signed({{7{~beat_shift_index[3]}}, beat_shift_index[2:0]});
-      select_tag.inspected[p] = beat_inside
-                                && !(lane_id == 2'd0 && column < FIRST_COLUMN)
-                                && !(lane_id == 2'd3 && column > LAST_COLUMN);
-      select_tag.counted[p] = select_tag.inspected[p] && column >= 10'sd0 && column <= OWN_LAST;
+      inspected[p] = beat_inside
+                     && !(lane_id == 2'd0 && column < FIRST_COLUMN)
+                     && !(lane_id == 2'd3 && column > LAST_COLUMN);
+      counted[p] = inspected[p] && column >= 10'sd0 && column <= OWN_LAST;
     end
+    select_tag.inspected = inspected;
+    select_tag.counted = counted;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

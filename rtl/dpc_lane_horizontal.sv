@@ -81,6 +81,8 @@ module dpc_lane_horizontal (
   logic [21:0][8:0]  flat_gradient;
 
   always_comb begin
+    logic [25:0] pair;
+    logic [17:0] gradient_pair;
     for (int k = 0; k < 11; k++) begin
       effective[k] = position[k];
       if (k < 5 && {1'b0, beat} >= 8'(123 + k)) begin
@@ -88,8 +90,10 @@ module dpc_lane_horizontal (
       end
     end
     for (int m = 0; m < 22; m++) begin
-      flat[m] = effective[10 - m / 2][13 * (m % 2) +: 13];
-      flat_gradient[m] = gradient_position[10 - m / 2][9 * (m % 2) +: 9];
+      pair = effective[10 - m / 2];
+      gradient_pair = gradient_position[10 - m / 2];
+      flat[m] = pair[13 * (m % 2) +: 13];
+      flat_gradient[m] = gradient_pair[9 * (m % 2) +: 9];
     end
   end
 
@@ -117,12 +121,27 @@ module dpc_lane_horizontal (
 
   // Products
   logic signed [20:0] product [2][TAPS];
+  logic [1:0][13:0]   column_step;
   logic [1:0][10:0]   gradient_x;
   logic [1:0][8:0]    gradient_y;
 
+  always_comb begin
+    logic [12:0] left;
+    logic [12:0] right;
+    for (int p = 0; p < 2; p++) begin
+      left = window[HALF + p];
+      right = window[HALF + p + 1];
+      column_step[p] = {right[12], right} - {left[12], left};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product <= '{default: '{default: '0}};
+      for (int p = 0; p < 2; p++) begin
+        for (int k = 0; k < TAPS; k++) begin
+          product[p][k] <= '0;
+        end
+      end
       gradient_x <= '0;
       gradient_y <= '0;
     end else begin
@@ -130,8 +149,7 @@ module dpc_lane_horizontal (
         for (int k = 0; k < TAPS; k++) begin
           product[p][k] <= $signed(window[k + p]) * $signed(weight[k]);
         end
-        gradient_x[p] <= 11'(($signed({window[HALF + p + 1][12], window[HALF + p + 1]})
-                             - $signed({window[HALF + p][12], window[HALF + p]})) >>> 3);
+        gradient_x[p] <= 11'($signed(column_step[p]) >>> 3);
       end
       gradient_y <= gradient_pick;
     end

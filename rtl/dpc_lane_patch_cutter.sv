@@ -519,10 +519,14 @@ module dpc_lane_patch_cutter (
       back_ref_odd   <= {back_ref_odd[0], commit && ref_p3_free && pr_odd_en};
       back_hold      <= {back_hold[0], commit && plan_hold};
       back_bank      <= {back_bank[0], plan_bank};
-      back_offset[0] <= '{pt_even_offset, back_offset[0][0]};
-      back_offset[1] <= '{pt_odd_offset, back_offset[1][0]};
-      back_offset[2] <= '{pr_even_offset, back_offset[2][0]};
-      back_offset[3] <= '{pr_odd_offset, back_offset[3][0]};
+      back_offset[0][0] <= pt_even_offset;
+      back_offset[0][1] <= back_offset[0][0];
+      back_offset[1][0] <= pt_odd_offset;
+      back_offset[1][1] <= back_offset[1][0];
+      back_offset[2][0] <= pr_even_offset;
+      back_offset[2][1] <= back_offset[2][0];
+      back_offset[3][0] <= pr_odd_offset;
+      back_offset[3][1] <= back_offset[3][0];
     end
   end
 

@@ -158,15 +158,13 @@ module dpc_lane_ref_buffer (
   read_tag_t [2:0] tag_pipe;
   logic [1:0] patch_read;
 
-  assign tag_request = '{
-    lower:       read_lower,
-    upper:       read_upper,
-    start:       read_word == '0,
-    seam:        seam_take,
-    slot:        seam_slot,
-    first_bank:  first_line[0],
-    second_bank: second_line[0]
-  };
+  assign tag_request.lower = read_lower;
+  assign tag_request.upper = read_upper;
+  assign tag_request.start = read_word == '0;
+  assign tag_request.seam = seam_take;
+  assign tag_request.slot = seam_slot;
+  assign tag_request.first_bank = first_line[0];
+  assign tag_request.second_bank = second_line[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

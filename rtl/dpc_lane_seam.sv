@@ -100,8 +100,10 @@ module dpc_lane_seam (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_first <= '{default: '0};
-      product_second <= '{default: '0};
+      for (int p = 0; p < 2; p++) begin
+        product_first[p] <= '0;
+        product_second[p] <= '0;
+      end
       product_valid <= 1'b0;
       product_upper <= 1'b0;
       product_pair <= '0;
@@ -122,7 +124,11 @@ module dpc_lane_seam (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      accumulator <= '{default: '{default: '0}};
+      for (int pair = 0; pair < 5; pair++) begin
+        for (int p = 0; p < 2; p++) begin
+          accumulator[pair][p] <= '0;
+        end
+      end
     end else if (product_valid) begin
       for (int p = 0; p < 2; p++) begin
         accumulator[product_pair][p] <= (product_upper ? accumulator[product_pair][p] : 16'sd0)

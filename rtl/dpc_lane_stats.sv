@@ -64,9 +64,11 @@ module dpc_lane_stats (
 
   always_ff @(posedge stats_clk or negedge rst_n) begin
     if (!rst_n) begin
-      gx <= '{default: '0};
-      gy <= '{default: '0};
-      e <= '{default: '0};
+      for (int p = 0; p < 2; p++) begin
+        gx[p] <= '0;
+        gy[p] <= '0;
+        e[p] <= '0;
+      end
     end else begin
       for (int p = 0; p < 2; p++) begin
         gx[p] <= counted[p] ? $signed(column_gradient[p]) : 11'sd0;
@@ -78,10 +80,12 @@ module dpc_lane_stats (
 
   always_ff @(posedge stats_clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_xe <= '{default: '0};
-      product_xx <= '{default: '0};
-      product_ye <= '{default: '0};
-      product_yy <= '{default: '0};
+      for (int p = 0; p < 2; p++) begin
+        product_xe[p] <= '0;
+        product_xx[p] <= '0;
+        product_ye[p] <= '0;
+        product_yy[p] <= '0;
+      end
     end else begin
       for (int p = 0; p < 2; p++) begin
         product_xe[p] <= gx[p] * e[p];

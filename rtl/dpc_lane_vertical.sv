@@ -77,10 +77,12 @@ module dpc_lane_vertical (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_a <= '{default: '0};
-      product_b <= '{default: '0};
-      product_c <= '{default: '0};
-      product_d <= '{default: '0};
+      for (int p = 0; p < 2; p++) begin
+        product_a[p] <= '0;
+        product_b[p] <= '0;
+        product_c[p] <= '0;
+        product_d[p] <= '0;
+      end
       pixels_b <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
@@ -96,8 +98,10 @@ module dpc_lane_vertical (
   // Sums
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_lower <= '{default: '0};
-      gradient <= '{default: '0};
+      for (int p = 0; p < 2; p++) begin
+        sum_lower[p] <= '0;
+        gradient[p] <= '0;
+      end
       vertical <= '0;
       row_gradient <= '0;
     end else begin

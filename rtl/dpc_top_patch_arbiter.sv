@@ -82,20 +82,22 @@ module dpc_top_patch_arbiter (
   logic [63:0] desc_data;
   logic [2:0]  desc_slot;
   logic        desc_release;
+  logic [2:0]  waiting_records;
 
   dpc_top_patch_queue u_queue (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .push_valid   (beat_valid && beat_desc),
-    .push_data    ({beat_data[63:36], 1'b0, beat_slot, beat_data[31:0]}),
-    .inflight     (pd_ready != 4'd0),
-    .space        (queue_space),
-    .room         (queue_room),
-    .desc_valid   (desc_valid),
-    .desc_data    (desc_data),
-    .desc_slot    (desc_slot),
-    .desc_release (desc_release),
-    .queued       (status_queued)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .push_valid      (beat_valid && beat_desc),
+    .push_data       ({beat_data[63:36], 1'b0, beat_slot, beat_data[31:0]}),
+    .inflight        (pd_ready != 4'd0),
+    .space           (queue_space),
+    .room            (queue_room),
+    .desc_valid      (desc_valid),
+    .desc_data       (desc_data),
+    .desc_slot       (desc_slot),
+    .desc_release    (desc_release),
+    .waiting_records (waiting_records),
+    .queued          (status_queued)
   );
 
   // Staging SRAM
@@ -132,6 +134,7 @@ module dpc_top_patch_arbiter (
     .read_data          (read_data),
     .sent_valid         (sent_valid),
     .sent_slot          (sent_slot),
+    .waiting_records    (waiting_records),
     .patch_valid        (patch_valid),
     .patch_ready        (patch_ready),
     .patch_last         (patch_last),

@@ -20,6 +20,7 @@ module dpc_top_patch_output (
 
   output logic        sent_valid,
   output logic [2:0]  sent_slot,
+  output logic [2:0]  waiting_records,
 
   output logic        patch_valid,
   input  logic        patch_ready,
@@ -163,6 +164,23 @@ module dpc_top_patch_output (
       end
       fifo_count <= fifo_count + 3'(item_valid[2]) - 3'(moved_out);
       credits    <= credits_next;
+    end
+  end
+
+  // Records not yet started
+  // A descriptor that has reached the prefetch FIFO but not the output register still waits,
+  // so it is counted in STATUS and against the queue capacity.
+  logic head_desc;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_desc       <= 1'b1;
+      waiting_records <= 3'd0;
+    end else begin
+      if (moved_out) begin
+        head_desc <= fifo_last[fifo_head];
+      end
+      waiting_records <= waiting_records + 3'(desc_release) - 3'(moved_out && head_desc);
     end
   end
 

@@ -17,6 +17,7 @@ module dpc_top_patch_queue (
   output logic [63:0] desc_data,
   output logic [2:0]  desc_slot,
   input  logic        desc_release,
+  input  logic [2:0]  waiting_records,
 
   output logic [7:0]  queued
 );
@@ -54,16 +55,19 @@ module dpc_top_patch_queue (
   // A beat can still move in this cycle on a pd_ready given last cycle, so the checks keep a
   // place for it as well as for the beat that the next grant may bring. space is the queue's
   // capacity alone, room adds the push buffer, which empties within a few cycles. The capacity
-  // counts the descriptor held for the output, so at most 128 wait in all.
+  // counts the descriptor held for the output and those in the output's prefetch, so at most
+  // 128 wait in all.
   logic [7:0] stored;
+  logic       loading;
+  logic [7:0] waiting;
 
-  assign space = {6'd0, buffer_count} + stored + 8'(loading || desc_valid) + 8'(inflight) < CAPACITY;
+  assign waiting = {6'd0, buffer_count} + stored + 8'(loading || desc_valid) + {5'd0, waiting_records};
+  assign space = waiting + 8'(inflight) < CAPACITY;
   assign room  = space && buffer_count + 2'(inflight) <= 2'd1;
 
   // Port sequencing
   logic        second_word;
   logic        second_is_pop;
-  logic        loading;
   logic        pop_start;
   logic        push_start;
   logic [6:0]  write_index;
@@ -171,13 +175,13 @@ module dpc_top_patch_queue (
   assign desc_slot = word1[2:0];
 
   // Status
-  // A descriptor popped into the output register still counts as queued until the output
-  // takes it, so that only the record being sent is left out.
+  // A popped descriptor still counts as queued until its record starts on the port, so that
+  // only the record being sent is left out.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queued <= 8'd0;
     end else begin
-      queued <= {6'd0, buffer_count} + stored + 8'(loading || desc_valid);
+      queued <= waiting;
     end
   end
 
