@@ -1,0 +1,49 @@
+# Medick-DPC: flow stages come from flow/*.mk, checks and sign-off from here
+include flow/flow.mk
+-include flow/backend.mk
+
+SIGNOFF := signoff
+OUT := $(BUILD)/signoff
+
+.PHONY: all bench mutants coverage early signoff \
+        ci ci-bench ci-mutants ci-lane-place ci-floorplan ci-withdrawn ci-early
+
+all: place
+
+# Function checks on the sources
+bench:
+	$(SIGNOFF) run signoff/dpc_lane.toml --only lock,design,bench -j $(NUM_THREADS) --out $(OUT)/lane_bench
+	$(SIGNOFF) run signoff/dpc_top.toml --only lock,design,bench -j $(NUM_THREADS) --out $(OUT)/top_bench
+
+mutants:
+	$(SIGNOFF) run signoff/dpc_top.toml --only mutants -j $(NUM_THREADS) --out $(OUT)/top_mutants
+
+coverage:
+	$(SIGNOFF) run signoff/dpc_top.toml --only coverage -j $(NUM_THREADS) --out $(OUT)/top_coverage
+
+# Constraints and taps before routing, on the placed lane and the synthesized top
+early:
+	$(MAKE) LEVEL=dpc_lane place
+	$(SIGNOFF) run signoff/dpc_lane.toml --early $(BUILD)/dpc_lane/3_place.odb -j $(NUM_THREADS)
+	$(MAKE) LEVEL=dpc_top synth
+	$(SIGNOFF) run signoff/dpc_top.toml --early $(BUILD)/dpc_top/1_synth.v -j $(NUM_THREADS)
+
+# Landing checks, one target a step of .ci/run
+ci: ci-bench ci-mutants ci-lane-place ci-floorplan ci-withdrawn ci-early
+
+ci-bench: bench
+
+ci-mutants: mutants
+
+ci-lane-place:
+	$(MAKE) LEVEL=dpc_lane place
+
+ci-floorplan: ci-lane-place
+	$(MAKE) LEVEL=dpc_lane check-floorplan check-floorplan-planted
+
+ci-withdrawn: ci-lane-place
+	$(MAKE) LEVEL=dpc_top synth
+	flow/check_withdrawn.sh $(BUILD)/platform $(BUILD)/dpc_lane
+	flow/check_withdrawn.sh --planted $(BUILD)/check_withdrawn
+
+ci-early: early

@@ -1,0 +1,54 @@
+# Medick-DPC top, scan shift at 25 MHz
+source /opt/signoff/sdc.tcl
+
+# Clocks
+# Both clock ports carry the 25 MHz shift clock.
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+create_clock -name clk_cfg -period 40.0 [get_ports clk_cfg]
+set_clock_uncertainty -setup 0.26 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test controls
+# Shift holds scan enable and scan mode high, so every flop takes its chain
+# input, every clock gate is open and the synchronized resets are released.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# Port drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+set core_edge [at_mean_arrival clk_core]
+set cfg_edge [at_mean_arrival clk_cfg]
+
+# South, scan chains
+set_input_delay {*}$core_edge -max 10.0 [get_ports scan_in*]
+set_input_delay {*}$core_edge -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core_edge -max 10.0 [get_ports scan_out*]
+set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
+
+# Every other port keeps a budget at the shift clock
+set core_inputs [get_ports {px_* patch_ready}]
+set core_outputs [get_ports {diff_* patch_valid patch_last patch_data*}]
+set_input_delay {*}$core_edge -max 10.0 $core_inputs
+set_input_delay {*}$core_edge -min 0.0 $core_inputs
+set_output_delay {*}$core_edge -max 10.0 $core_outputs
+set_output_delay {*}$core_edge -min 0.0 $core_outputs
+set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp*}]
+set_input_delay {*}$cfg_edge -max 10.0 $axi_inputs
+set_input_delay {*}$cfg_edge -min 0.0 $axi_inputs
+set_output_delay {*}$cfg_edge -max 10.0 $axi_outputs
+set_output_delay {*}$cfg_edge -min 0.0 $axi_outputs
+
+# Asynchronous resets
+# Both resets are asserted at any time and released through two-flop
+# synchronizers, so each is bounded to one clk_core period and has no hold check.
+set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]

@@ -1,0 +1,21 @@
+rtl/dpc_pkg.sv
+rtl/dpc_sram_512x64.sv
+rtl/dpc_clock_gate.sv
+rtl/dpc_lane_compare.sv
+rtl/dpc_lane_config.sv
+rtl/dpc_lane_control.sv
+rtl/dpc_lane_hcoeff.sv
+rtl/dpc_lane_horizontal.sv
+rtl/dpc_lane_input.sv
+rtl/dpc_lane_patch_cutter.sv
+rtl/dpc_lane_patch_geometry.sv
+rtl/dpc_lane_patch_item.sv
+rtl/dpc_lane_ref_buffer.sv
+rtl/dpc_lane_seam.sv
+rtl/dpc_lane_shift.sv
+rtl/dpc_lane_stats.sv
+rtl/dpc_lane_test_buffer.sv
+rtl/dpc_lane_timer.sv
+rtl/dpc_lane_vcoeff.sv
+rtl/dpc_lane_vertical.sv
+rtl/dpc_lane.sv

@@ -1,0 +1,34 @@
+rtl/dpc_pkg.sv
+rtl/dpc_sram_512x64.sv
+rtl/dpc_sram_256x32.sv
+rtl/dpc_clock_gate.sv
+rtl/dpc_sync2.sv
+rtl/dpc_reset_sync.sv
+rtl/dpc_top_axi.sv
+rtl/dpc_top_divider.sv
+rtl/dpc_top_estimator.sv
+rtl/dpc_top_patch_arbiter.sv
+rtl/dpc_top_patch_output.sv
+rtl/dpc_top_patch_queue.sv
+rtl/dpc_top_patch_slots.sv
+rtl/dpc_top_patch_staging.sv
+rtl/dpc_top_regs.sv
+rtl/dpc_top.sv
+rtl/dpc_lane_compare.sv
+rtl/dpc_lane_config.sv
+rtl/dpc_lane_control.sv
+rtl/dpc_lane_hcoeff.sv
+rtl/dpc_lane_horizontal.sv
+rtl/dpc_lane_input.sv
+rtl/dpc_lane_patch_cutter.sv
+rtl/dpc_lane_patch_geometry.sv
+rtl/dpc_lane_patch_item.sv
+rtl/dpc_lane_ref_buffer.sv
+rtl/dpc_lane_seam.sv
+rtl/dpc_lane_shift.sv
+rtl/dpc_lane_stats.sv
+rtl/dpc_lane_test_buffer.sv
+rtl/dpc_lane_timer.sv
+rtl/dpc_lane_vcoeff.sv
+rtl/dpc_lane_vertical.sv
+rtl/dpc_lane.sv

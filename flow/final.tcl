@@ -1,0 +1,48 @@
+# Parasitics, netlist, DEF and picture of the routed level
+source flow/setup.tcl
+read_stage $level_dir/5_route.odb
+set block [ord::get_db_block]
+set reports $level_dir/reports
+
+write_db $level_dir/6_final.odb
+write_def $level_dir/6_final.def
+write_verilog -remove_cells [get_lib_cells {*/sg13g2_fill_* */sg13g2_antennanp}] $level_dir/6_final.v
+
+# Parasitics
+# The kit's rules are nominal only. Slow and fast take the capacitance spread of
+# its other rule sets (+12% and -12%) through the SPEF's unit, as sign-off does.
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+write_spef $level_dir/6_final_typ.spef
+set handle [open $level_dir/6_final_typ.spef]
+set nominal [read $handle]
+close $handle
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set handle [open $level_dir/6_final_$corner.spef w]
+  puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $nominal]
+  close $handle
+}
+
+# Timing on extracted parasitics
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $level_dir/6_final_$corner.spef
+}
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+  > $reports/6_final_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/6_final_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.txt
+report_clock_skew -digits 3 > $reports/6_final_skew.txt
+check_antennas -report_file $reports/6_final_antenna.txt
+set summary [open $reports/6_final_summary.txt w]
+puts $summary "wns [format %.3f [sta::worst_slack -max -corner slow]]"
+puts $summary "tns [format %.3f [sta::total_negative_slack -max -corner slow]]"
+puts $summary "hold [format %.3f [sta::worst_slack -min -corner fast]]"
+puts $summary "area [format %.0f [expr {[rsz::design_area] * 1e12}]]"
+close $summary
+
+# Picture
+save_image -resolution 4 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $level_dir/6_final.png

@@ -1,0 +1,333 @@
+# Scan flops, outline, macros and pins
+source flow/setup.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lef_files {
+  read_lef $lef
+}
+read_verilog $level_dir/1_synth.v
+link_design $level
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Scan flops
+# IHP's scan_replace crashes once the grid exists, so the swap is done here.
+scan_replace
+
+# ABC buffers
+remove_buffers
+
+# Scan netlist area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "scan netlist: %.0f um2 of cells, %.0f um2 of macros" $cell_area $macro_area]
+
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc snap {value pitch} {
+  return [expr {ceil($value / $pitch - 1e-9) * $pitch}]
+}
+
+proc macros_of {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc place_fixed {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [um $x] [um $y]
+  set box [$inst getBBox]
+  $inst setLocation [expr {[um $x] - ([$box xMin] - [um $x])}] [expr {[um $y] - ([$box yMin] - [um $y])}]
+  $inst setPlacementStatus FIRM
+}
+
+# Hard keep-out around a macro, on every side or on the given ones
+proc keep_out {inst west south east north} {
+  set box [$inst getBBox]
+  set die [$::block getDieArea]
+  set x0 [expr {max([$die xMin], [$box xMin] - [um $west])}]
+  set y0 [expr {max([$die yMin], [$box yMin] - [um $south])}]
+  set x1 [expr {min([$die xMax], [$box xMax] + [um $east])}]
+  set y1 [expr {min([$die yMax], [$box yMax] + [um $north])}]
+  odb::dbBlockage_create $::block $x0 $y0 $x1 $y1
+}
+
+# Pins spread along one edge between two coordinates, in the given order
+proc spread_pins {names edge from to} {
+  set count [llength $names]
+  if {$count == 0} return
+  set die [$::block getDieArea]
+  set width [expr {double([$die xMax]) / $::dbu}]
+  set height [expr {double([$die yMax]) / $::dbu}]
+  set step [expr {($to - $from) / $count}]
+  set index 0
+  foreach name $names {
+    set along [expr {$from + ($index + 0.5) * $step}]
+    switch $edge {
+      west  { set location [list 0 [snap $along 0.42]]; set layer Metal3; set size {0.8 0.2} }
+      east  { set location [list $width [snap $along 0.42]]; set layer Metal3; set size {0.8 0.2} }
+      south { set location [list [snap $along 0.48] 0]; set layer Metal2; set size {0.2 0.8} }
+      north { set location [list [snap $along 0.48] $height]; set layer Metal2; set size {0.2 0.8} }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    incr index
+  }
+}
+
+proc ports_matching {pattern} {
+  set found {}
+  foreach bterm [$::block getBTerms] {
+    if {[regexp $pattern [$bterm getName]]} {
+      lappend found [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# Every port must fall on one edge.
+proc check_edges {edges} {
+  foreach bterm [$::block getBTerms] {
+    set name [$bterm getName]
+    set hits 0
+    foreach {edge pattern} $edges {
+      if {[regexp $pattern $name]} {
+        incr hits
+      }
+    }
+    if {$hits != 1} {
+      error "port $name matches $hits edge rules"
+    }
+  }
+}
+
+# Outline
+# The lane height closes the 3:2 die with four bands, their channels and the top's
+# column, and its width then gives the starting utilization.
+set utilization 0.52
+set row_height 3.78
+set site_width 0.48
+set lane_channel 30.0
+set die_margin 18.9
+set column_width 500.0
+
+# Rows stop short of the die by one row, so the followpin rails stay inside it and
+# the core keeps to the row grid.
+set rail_margin $row_height
+
+if {$level eq "dpc_lane"} {
+  set core_area [expr {$cell_area / $utilization + $macro_area}]
+  set linear [expr {4.5 * $lane_channel + $die_margin - $column_width}]
+  set height [expr {(-$linear + sqrt($linear * $linear + 24.0 * $core_area)) / 12.0}]
+  set height [expr {[snap [expr {$height - 2 * $rail_margin}] $row_height] + 2 * $rail_margin}]
+  set width [snap [expr {$core_area / ($height - 2 * $rail_margin)}] $site_width]
+  set strip_master [[lindex [macros_of RM_IHPSG13_1P_512x64*] 0] getMaster]
+  set strip_height [expr {double([$strip_master getHeight]) / $dbu}]
+  set strip_width [expr {double([$strip_master getWidth]) / $dbu}]
+  set strip_channel [expr {$height - 2 * $rail_margin - 2 * $strip_height}]
+  puts [format "lane outline: %.2f x %.2f um, %.1f um between strip rows" $width $height $strip_channel]
+  if {$strip_channel < 60.0} {
+    error "the strip channel of $strip_channel um is too narrow for the bank select and read registers"
+  }
+} else {
+  set lanes [macros_of dpc_lane]
+  set lane_master [[lindex $lanes 0] getMaster]
+  set lane_width [expr {double([$lane_master getWidth]) / $dbu}]
+  set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
+  set height [expr {4 * $lane_height + 3 * $lane_channel + 2 * $die_margin}]
+  set width [snap [expr {1.5 * $height}] $site_width]
+  set column [expr {$width - 2 * $die_margin - $lane_width}]
+  puts [format "top outline: %.2f x %.2f um, column %.1f um" $width $height $column]
+}
+
+# The top's core spans the lane bands only, so no strip of grid is left north of
+# lane 0 or south of lane 3.
+set core_margin [expr {$level eq "dpc_lane" ? $rail_margin : $die_margin}]
+initialize_floorplan -die_area [list 0 0 $width $height] \
+  -core_area [list 0 $core_margin $width [expr {$height - $core_margin}]] -site CoreSite
+set die [$block getDieArea]
+
+# Tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+if {$level eq "dpc_lane"} {
+  # Strips
+  # Test buffer west, reference east, bank 0 in the north row facing down and
+  # bank 1 in the south row mirrored, so each bit's two DOUT pins face each other.
+  set strip_halo 10.0
+  set strips [macros_of RM_IHPSG13_1P_512x64*]
+  if {[llength $strips] != 4} {
+    error "expected 4 buffer strips, found [llength $strips]"
+  }
+  set east_column [snap [expr {$strip_width + 2 * $strip_halo}] $site_width]
+  foreach inst $strips {
+    set name [$inst getName]
+    if {[regexp -nocase {test} $name]} {
+      set x 0.0
+    } elseif {[regexp -nocase {ref} $name]} {
+      set x $east_column
+    } else {
+      error "strip $name belongs to neither buffer"
+    }
+    if {[regexp {even|bank_?0} $name]} {
+      place_fixed $inst $x [expr {$height - $rail_margin - $strip_height}] R0
+    } elseif {[regexp {odd|bank_?1} $name]} {
+      place_fixed $inst $x $rail_margin MX
+    } else {
+      error "strip $name has no bank in its name"
+    }
+    keep_out $inst $strip_halo $strip_halo $strip_halo $strip_halo
+  }
+  set block_east [expr {$east_column + $strip_width + $strip_halo}]
+
+  # Pins
+  set edges {
+    west  {^px_}
+    north {^seam_prev_}
+    south {^seam_next_}
+    east  {^(?!px_|seam_)}
+  }
+  check_edges $edges
+  set low [expr {$rail_margin + $strip_height + $strip_halo}]
+  set high [expr {$height - $rail_margin - $strip_height - $strip_halo}]
+  spread_pins [concat [ports_matching {^px_test_}] [ports_matching {^px_ref_}]] west $low $high
+
+  # Seam pins pair up across the channel between lanes: what lane k sends south
+  # lies exactly under what lane k+1 takes in on its north edge.
+  set north_pins [concat [ports_matching {^seam_prev_in_}] [ports_matching {^seam_prev_out_}]]
+  set south_pins {}
+  foreach name $north_pins {
+    set partner [string map {seam_prev_in_ seam_next_out_ seam_prev_out_ seam_next_in_} $name]
+    if {[$block findBTerm $partner] eq "NULL"} {
+      error "seam port $name has no partner $partner"
+    }
+    lappend south_pins $partner
+  }
+  if {[llength $south_pins] != [llength [ports_matching {^seam_next_}]]} {
+    error "seam ports on the south edge do not pair with the north edge"
+  }
+  set seam_pitch 4.0
+  set seam_span [expr {[llength $north_pins] * $seam_pitch}]
+  set seam_from [expr {($block_east + $width - $seam_span) / 2}]
+  spread_pins $north_pins north $seam_from [expr {$seam_from + $seam_span}]
+  spread_pins $south_pins south $seam_from [expr {$seam_from + $seam_span}]
+
+  # East edge, clock and reset at mid-height
+  set middle [expr {$height / 2}]
+  spread_pins {clk_core rst_core_n} east [expr {$middle - 2.0}] [expr {$middle + 2.0}]
+  set east_order {^shift_ ^cfg_ ^stat_ ^evt_ ^lane_id ^diff_ ^slot_ ^pd_ ^scan_}
+  set east_pins {}
+  foreach pattern $east_order {
+    set east_pins [concat $east_pins [ports_matching $pattern]]
+  }
+  foreach name [ports_matching {^(?!px_|seam_|clk_core$|rst_core_n$)}] {
+    if {$name ni $east_pins} {
+      lappend east_pins $name
+    }
+  }
+  set half [expr {[llength $east_pins] / 2}]
+  spread_pins [lreverse [lrange $east_pins 0 [expr {$half - 1}]]] east [expr {$middle + 10.0}] [expr {$height - 5.0}]
+  spread_pins [lreverse [lrange $east_pins $half end]] east 5.0 [expr {$middle - 10.0}]
+} else {
+  # Lanes as bands, lane 0 north
+  if {[llength $lanes] != 4} {
+    error "expected 4 lanes, found [llength $lanes]"
+  }
+  foreach inst $lanes {
+    regexp {(\d+)$} [$inst getName] -> index
+    set y [expr {$die_margin + (3 - $index) * ($lane_height + $lane_channel)}]
+    place_fixed $inst $die_margin $y R0
+    keep_out $inst 2.0 [expr {$lane_channel / 2}] 2.0 [expr {$lane_channel / 2}]
+  }
+  set column_west [expr {$die_margin + $lane_width}]
+
+  # SRAMs against the east edge, pins facing the column's logic to the west,
+  # with a gap at mid-height for the clock and reset pins
+  set middle [expr {$height / 2}]
+  set sram_halo 10.0
+  set staging [macros_of RM_IHPSG13_1P_512x64*]
+  set queue [macros_of RM_IHPSG13_1P_256x32*]
+  if {[llength $staging] != 1 || [llength $queue] != 1} {
+    error "expected one staging and one queue SRAM"
+  }
+  set staging_master [$staging getMaster]
+  set queue_master [$queue getMaster]
+  set staging_x [expr {$width - $die_margin - double([$staging_master getHeight]) / $dbu}]
+  set staging_y [expr {$middle + 15.0}]
+  set queue_x [expr {$width - $die_margin - double([$queue_master getHeight]) / $dbu}]
+  set queue_y [expr {$middle - 15.0 - double([$queue_master getWidth]) / $dbu}]
+  place_fixed $staging [expr {floor($staging_x / $site_width) * $site_width}] $staging_y R270
+  place_fixed $queue [expr {floor($queue_x / $site_width) * $site_width}] $queue_y R270
+  foreach inst [list $staging $queue] {
+    keep_out $inst $sram_halo $sram_halo $die_margin $sram_halo
+  }
+  set staging_top [expr {double([[$staging getBBox] yMax]) / $dbu}]
+  set queue_bottom [expr {double([[$queue getBBox] yMin]) / $dbu}]
+
+  # Pins
+  set edges {
+    west  {^px_}
+    east  {^(diff_|patch_|clk_core$|rst_core_n$)}
+    north {^(s_axi_|clk_cfg$|rst_cfg_n$)}
+    south {^scan_}
+  }
+  check_edges $edges
+  spread_pins {clk_core rst_core_n} east [expr {$middle - 2.0}] [expr {$middle + 2.0}]
+  spread_pins [ports_matching {^diff_}] east [expr {$staging_top + $sram_halo}] [expr {$height - $die_margin}]
+  spread_pins [ports_matching {^patch_}] east $die_margin [expr {$queue_bottom - $sram_halo}]
+  spread_pins [concat {clk_cfg rst_cfg_n} [ports_matching {^s_axi_}]] north $column_west [expr {$width - $die_margin}]
+  spread_pins [ports_matching {^scan_}] south $column_west [expr {$width - $die_margin}]
+
+  # Pixel pins at the height of the lane pins that they feed, so a port shared
+  # by two lanes lands in the channel between them
+  foreach name [ports_matching {^px_}] {
+    set net [[$block findBTerm $name] getNet]
+    set total 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "dpc_lane"} {
+        lassign [$iterm getAvgXY] found x y
+        set total [expr {$total + double($y) / $dbu}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error "pixel port $name feeds no lane"
+    }
+    place_pin -pin_name $name -layer Metal3 -location [list 0 [snap [expr {$total / $count}] 0.42]] \
+      -pin_size {0.8 0.2} -force_to_die_boundary
+  }
+}
+
+# Rows under macros and their keep-outs
+# Rows in the lane channels and the die margins are cut too, so that no rail is
+# left there for the grid to reach.
+if {$level eq "dpc_lane"} {
+  cut_rows -halo_width_x $strip_halo -halo_width_y $strip_halo
+} else {
+  cut_rows -halo_width_x 2.0 -halo_width_y [expr {$lane_channel / 2}]
+}
+
+write_db $level_dir/2_1_floorplan.odb
+report_design_area
