@@ -37,6 +37,8 @@ ci-mutants: mutants
 
 ci-lane-place:
 	$(MAKE) LEVEL=dpc_lane place
+	LEVEL=dpc_lane LEVEL_DIR=$(BUILD)/dpc_lane PLATFORM_TCL=$(PLATFORM_TCL) \
+	  flow/check_place.sh $(BUILD)/dpc_lane $(BUILD)/dpc_lane/logs
 
 ci-floorplan: ci-lane-place
 	$(MAKE) LEVEL=dpc_lane check-floorplan check-floorplan-planted
