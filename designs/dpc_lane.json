@@ -71,7 +71,9 @@
    "+test=edges",
    "+test=patch",
    "+test=axi",
-   "+test=resets"
+   "+test=resets",
+   "+test=init",
+   "+test=cutter"
   ]
  },
  "spec": "doc/specification.rst",

@@ -1027,6 +1027,19 @@ module dpc_top_tb;
     check_segment("estimator saturation on random images", 0);
     clear_segment();
     expect_shift_register("estimator saturated shift", third);
+
+    // Above L = 196 the next line's shift arrives before this line loads its own, so both
+    // table entries are live at once and the jumping shifts flip most of their bits.
+    set_line_period(256);
+    start = cycle + 20;
+    random_scene(third, 24);
+    start_swath(third, start, 256);
+    expect_moving_shifts("estimator stimulus at L=256", third);
+    drain_segment();
+    check_segment("estimator saturation at L=256, two table entries pending", 0);
+    clear_segment();
+    expect_shift_register("estimator saturated shift at L=256", third);
+    set_line_period(128);
     check_counters("estimator counters (no late shift)");
   endtask
 
@@ -1740,6 +1753,9 @@ module dpc_top_tb;
     join
     read_reg(entry, after, OKAY, check);
     outcomes[!done ? 0 : resp === OKAY ? 1 : 2]++;
+    if (u_axi.r_edge - u_axi.ar_edge != 7)
+      fail(check, $sformatf("first read after the reset answered %0d clk_cfg edges after AR, expected 7",
+           u_axi.r_edge - u_axi.ar_edge));
 
     if (cfg_side && done && resp !== OKAY)
       fail(check, $sformatf("response %0d", resp));
@@ -1838,6 +1854,135 @@ module dpc_top_tb;
   endtask
 
 
+  // INIT_SHIFT values with every bit at 0 and at 1 on both axes, each followed by writes to the
+  // lanes' other fields. Lines 0 and 1 use only the lanes' own copy, and the y values keep i at
+  // -1 or above, so that any flipped bit changes what those lines inspect or interpolate.
+  task automatic test_init();
+    int values [3][2] = '{'{341, 341}, '{-342, 170}, '{-57, -8}};
+
+    set_count_enable(1);
+    foreach (values[k]) begin
+      dpc_swath s;
+      string check = $sformatf("INIT_SHIFT %0d,%0d after period and threshold writes", values[k][0], values[k][1]);
+      apply_settings(flat_settings(255, values[k][0], values[k][1], 0, 0));
+      set_line_period(128);
+      write_reg(THRESHOLD + 12'(4 * k), 32'd255);
+      random_scene(s, 12);
+      start_swath(s, cycle + 20, 128);
+      drain_segment();
+      check_segment(check, 1);
+      clear_segment();
+    end
+    check_counters("INIT_SHIFT counters");
+  endtask
+
+  // Window triples in every lane. The second window opens on the next line, before the first has
+  // sent its descriptor, and the third five lines later, before the second has sent its own, so
+  // each takes over the table head in whatever bank phase the one before leaves in. The lines
+  // sit before a multiple of 16, each triple moves the first window to another table entry,
+  // and the beats move from lane to lane and triple to triple to vary that phase.
+  task automatic cutter_triples();
+    dpc_swath s;
+    dpc_window windows [$];
+    int drops [4];
+
+    apply_settings(flat_settings(40, 0, 0, 0, 0));
+    scene(s, 140, 0, 0);
+    for (int k = 0; k < 8; k++) begin
+      int t;
+      t = 15 + 16 * k;
+      for (int lane = 0; lane < 4; lane++) begin
+        add_defect(s, t, LANE_PIXELS * lane + 2 * (96 + k + 2 * lane), 1, 1, 90);
+        add_defect(s, t + 1, LANE_PIXELS * lane + 8 + 2 * ((k + lane) % 4), 1, 1, 90);
+        add_defect(s, t + 6, LANE_PIXELS * lane + 40, 1, 1, 90);
+      end
+    end
+    start_swath(s, cycle + 20, 128);
+    find_windows(s, windows, drops);
+    if (windows.size() != 96 || drops.sum() != 0)
+      fail("cutter triples stimulus", $sformatf("%0d windows and %0d drops, expected 96 and 0", windows.size(), drops.sum()));
+    drain_segment();
+    check_segment("cutter window triples across line ends", 1);
+    clear_segment();
+  endtask
+
+  // A swath shorter than a window, whose rows past N-1 repeat its last row, and a swath right
+  // after it that detects in the same words before its own line 15
+  task automatic cutter_short_swath();
+    dpc_settings next = flat_settings(40, -30, 20, 0, 0);
+    dpc_swath short_swath;
+    dpc_swath after;
+    longint start;
+
+    apply_settings(next);
+    scene(short_swath, 10, -30, 20);
+    scene(after, 24, -30, 20);
+    for (int lane = 0; lane < 4; lane++) begin
+      add_defect(short_swath, 2, LANE_PIXELS * lane + 60, 1, 1, 90);
+      add_defect(short_swath, 5, LANE_PIXELS * lane + 180, 1, 1, 90);
+      add_defect(after, 3, LANE_PIXELS * lane + 60, 1, 1, 90);
+      add_defect(after, 6, LANE_PIXELS * lane + 180, 1, 1, 90);
+    end
+    start = cycle + 20;
+    start_swath(short_swath, start, 128);
+    start_swath(after, start + 10 * 128, 128);
+    drain_segment();
+    check_segment("cutter 10-line swath and the same columns right after it", 1);
+    clear_segment();
+  endtask
+
+  // Windows of an old swath wait behind a full descriptor queue while the next swath opens a
+  // window that waits for reference rows and learns its swath end at the end of line 1. Lane 1
+  // opens four windows on line 117: the first descriptor leaves the table for the lane's pd_
+  // register and its entry frees at the swath end, so the new window finds exactly one free entry.
+  task automatic cutter_held_windows();
+    dpc_settings old_settings = flat_settings(40, 0, 0, 0, 0);
+    dpc_settings new_settings = flat_settings(40, 0, 458, 0, 0);
+    dpc_swath old_swath;
+    dpc_swath new_swath;
+    logic [31:0] status;
+    longint start;
+
+    apply_settings(old_settings);
+    u_patch.ready_mode = 1;
+
+    // random lanes 0, 2 and 3 fill the queue
+    scene(old_swath, 120, 0, 0);
+    foreach (old_swath.test_image[k])
+      if ((k % SWATH_COLUMNS) / LANE_PIXELS != 1) begin
+        old_swath.test_image[k] = 8'($urandom);
+        old_swath.ref_image[k] = 8'($urandom);
+      end
+    for (int k = 0; k < 4; k++)
+      add_defect(old_swath, 117, LANE_PIXELS + 40 + 60 * k, 1, 1, 90);
+    scene(new_swath, 17, 0, 458);
+    add_defect(new_swath, 0, LANE_PIXELS + 100, 1, 1, 90);
+
+    start = cycle + 20;
+    start_swath(old_swath, start, 128);
+    start_swath(new_swath, start + 120 * 128, 128, new_settings);
+    wait_edge(start + 60 * 128);
+    apply_settings(new_settings);
+    wait_edge(start + 134 * 128);
+    read_reg(STATUS, status);
+    if (status[15:8] != 128)
+      fail("cutter held windows stimulus", $sformatf("%0d descriptors queued at line 118, expected 128", status[15:8]));
+    wait_edge(start + 140 * 128);
+    u_patch.ready_mode = 0;
+    drain_segment();
+    compare_diff("cutter held windows");
+    compare_records("cutter held windows", 0, -1, 1);
+    clear_segment();
+  endtask
+
+  task automatic test_cutter();
+    set_count_enable(1);
+    cutter_triples();
+    cutter_short_swath();
+    cutter_held_windows();
+    check_counters("cutter counters");
+  endtask
+
   // Each test in its own process, which keeps every generated routine small
   bit running = 0;
 
@@ -1882,7 +2027,23 @@ module dpc_top_tb;
 
   initial begin
     wait (running);
-    if (!(test_name inside {"workload", "latency", "estimator", "edges", "patch", "axi", "resets"})) begin
+    if (test_name == "init") begin
+      test_init();
+      running = 0;
+    end
+  end
+
+  initial begin
+    wait (running);
+    if (test_name == "cutter") begin
+      test_cutter();
+      running = 0;
+    end
+  end
+
+  initial begin
+    wait (running);
+    if (!(test_name inside {"workload", "latency", "estimator", "edges", "patch", "axi", "resets", "init", "cutter"})) begin
       fail("plusargs", {"no test named ", test_name});
       running = 0;
     end
