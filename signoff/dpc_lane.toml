@@ -27,3 +27,53 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones and chains are stitched by location after global placement"
+
+# Port budgets of the lane, shared out from the top's (see the specification, Lane
+# interface budgets); the top's own port limits are the specification's.
+[[timing.port]]
+name = "px_test*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "px_ref*"
+modes = ["func"]
+input_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = "cfg_addr*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "cfg_rdata*"
+modes = ["func"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "rst_core_n"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "seam_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
