@@ -1,6 +1,11 @@
 # Medick-DPC: flow stages come from flow/*.mk, checks and sign-off from here
 include flow/flow.mk
+
+# The back end (clock tree to GDS) stays out of the landing checks, which place
+# the top on the placed lane's abstract: .ci/run sets NO_BACKEND=1.
+ifneq ($(NO_BACKEND),1)
 -include flow/backend.mk
+endif
 
 SIGNOFF := signoff
 OUT := $(BUILD)/signoff
@@ -44,8 +49,8 @@ ci-floorplan: ci-lane-place
 	$(MAKE) LEVEL=dpc_lane check-floorplan check-floorplan-planted
 
 ci-withdrawn: ci-lane-place
-	$(MAKE) LEVEL=dpc_top synth
-	flow/check_withdrawn.sh $(BUILD)/platform $(BUILD)/dpc_lane
+	$(MAKE) LEVEL=dpc_top place
+	flow/check_withdrawn.sh $(BUILD)/platform $(BUILD)/dpc_lane $(BUILD)/dpc_top
 	flow/check_withdrawn.sh --planted $(BUILD)/check_withdrawn
 
 ci-early: early

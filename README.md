@@ -1,0 +1,79 @@
+# Medick-DPC
+
+Medick-DPC is the die-to-die compare and defect patch engine of a wafer
+inspector's image ASIC. It compares a test image of one die with the reference
+image of its neighbour at 8 pixels per cycle on each stream (920 Mpixel/s at
+115 MHz), shifts the reference by a tracked subpixel alignment, flags every pixel
+whose difference beats a gray-level threshold, and cuts a 16 x 16 patch from both
+images around each defect. The swath is split into four 256-pixel column bands,
+each handled by one hardened lane partition (`dpc_lane`, placed four times); the
+top (`dpc_top`) holds the alignment estimator, the patch arbiter with its two
+SRAMs and the AXI4-Lite registers. The design is built for IHP SG13G2 with 18
+SRAMs: every 32-line buffer of a lane sits on two RM_IHPSG13_1P_512x64 banks
+(even and odd lines) since the single 1024x64 macro was withdrawn.
+
+![Placed top with its four lanes](runs/img/dpc_top_place.png)
+
+The specification is in `doc/specification.rst`, the ports and registers in
+`doc/interface.rst`, the integration notes in `doc/integration.rst`, the rebank
+note in `doc/rebank.rst` and the review table in `doc/design_review.rst`.
+
+## Targets and results
+
+Each figure names the run that made it (records in `runs/`) and the commit it
+was made on. Nothing is signed off yet: no `signoff run` has passed every check
+at either level.
+
+| target (the specification's) | limit | measured | run | commit |
+|---|---|---|---|---|
+| clk_core period | 8.695 ns | lane placed WNS -0.201 ns, top +0.935 ns (slow, 5% OCV, 260 ps, ideal clocks) | place-1 | 6144c5e |
+| trial placement goal | WNS no worse than -0.43 ns | met at both levels | place-1 | 6144c5e |
+| throughput | at least 920 Mpixel/s | 920.07 Mpixel/s (`FIGURE diff_mpixel_s`) | bench test=workload | 6144c5e |
+| patch pair record | at most 65 beats | 65 (`FIGURE patch_pair_beats`) | bench test=workload | 6144c5e |
+| pixel to difference latency | 16 L + 12 cycles, fixed | exact in every beat at L = 128, 200, 333, through drains and back-to-back swaths | bench test=latency | 6144c5e |
+| n to n+2 shift | line n sets line n+2 | checked at +7.9 and -7.9 px, L = 128 and 256 | bench test=estimator | 6144c5e |
+| lane size | about 17,000 cells (ceiling 34,000) | 31,560 cells less buffers, 38,112 in all (HTAPS = 2) | synth-htaps | b63119f |
+| SRAMs | 18, no 1024x64 | 16 x 512x64 in the lanes, 512x64 and 256x32 in the top; withdrawn-macro search passes | place-1 | 6144c5e |
+| lane starting utilization | 52% | 52.0% | place-1 | 6144c5e |
+| outline | 3:2, lanes as bands, channels at most 30 um | 3,616.80 x 2,410.92 um, 30 um channels, lane 3,104.16 x 570.78 um | place-1 | 6144c5e |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | mutants-1 | 6144c5e |
+| coverage | 90% lines and branches | 100% lines, 99.4% branches | mutants-1 | 6144c5e |
+| setup and hold after routing, IR drop, DRC, LVS | clean, 1.5% a level | not run yet | | |
+
+The routed back end, the full sign-off runs, flat timing, the scan shift and
+four-state simulations and RTL freeze are open.
+
+## Tools
+
+The build needs the design machine's installed tools: `signoff` (the project's
+sign-off command; only its SIGNOFF PASS counts as signed off), Yosys with
+read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make and the IHP
+SG13G2 PDK under `$PDK_ROOT` with OpenROAD-flow-scripts' platform files under
+`$FLOW_HOME`. Nothing is downloaded.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make LEVEL=dpc_lane place` | platform copy, synthesis, floorplan, power grid, placement and scan of the lane, in `build/dpc_lane/` |
+| `make LEVEL=dpc_top place` | the same for the top, after the lane's views |
+| `make bench` | `signoff run --only lock,design,bench` at both levels |
+| `make mutants`, `make coverage` | the bench's mutant and coverage checks |
+| `make early` | `signoff run --early` on the placed lane and the synthesized top |
+| `make ci` | everything that CI runs |
+
+The test command is `.ci/run`, which runs `make ci` step by step and closes with
+a line `ci: N passed, N failed`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file (`dpc_lane_*` for the lane, `dpc_top_*` for the top) |
+| model/ | reference model (SystemVerilog package) |
+| tb/ | self-checking top-level testbench |
+| constraints/ | SDC by level and mode |
+| flow/ | Yosys and OpenROAD scripts, one a stage, and the project's own checks |
+| signoff/ | sign-off configurations, the specification's limits and the pending list |
+| doc/ | specification, interface, integration and rebank notes, review table |
+| runs/ | run table and run records |
