@@ -73,7 +73,8 @@
    "+test=axi",
    "+test=resets",
    "+test=init",
-   "+test=cutter"
+   "+test=cutter",
+   "+test=review"
   ]
  },
  "spec": "doc/specification.rst",

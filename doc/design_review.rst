@@ -161,7 +161,8 @@ with the numbers against the specification, and each held for the plan.
        against its deadline, and a window that misses one becomes a bare
        descriptor with reason 2. A 16-cycle gap between records keeps lanes
        writing while complete records drain.
-     - ``test=patch``
+     - ``test=review``, check "review stall at record beat 20, lane 1 window
+       at i=-8 records"
    * - S2
      - serious
      - A new swath could start in any cycle of the old one's drain. With an old period
@@ -171,7 +172,10 @@ with the numbers against the specification, and each held for the plan.
      - Fixed. A new swath starts only in the first cycle of a line slot of the
        running timer, keeping its L, or after the drain. Any other sof is
        ignored and counted in ``TIMING_ERRORS``.
-     - ``test=latency``
+     - ``test=review``, checks "review sofs on and off the L=200 timer with
+       LINE_PERIOD 128 latency", "review source 2 cycles off the L=200 timer
+       in the drain latency", "review TIMING_ERRORS after sofs on and off
+       the timer" and "review TIMING_ERRORS after a source off the timer"
    * - S3
      - serious
      - With two swaths back to back and the old one ending at i = -3 or below,
@@ -180,7 +184,9 @@ with the numbers against the specification, and each held for the plan.
      - Fixed. Shift entries carry the swath tag and the line index mod 4, lines
        0 and 1 always use ``INIT_SHIFT``, and the first statistics of a swath
        restart the estimator from it.
-     - ``test=estimator``
+     - ``test=review``, checks "review swath after one ending at i=-3
+       differences" and "review swath after one ending at i=-8
+       differences"
    * - S4
      - serious
      - When the reference window was clamped, the descriptor's remainder missed
@@ -190,4 +196,6 @@ with the numbers against the specification, and each held for the plan.
      - Fixed. The descriptor carries rem_y and rem_x, the whole offset between
        the two windows after rounding and clamping, as 12-bit signed numbers in
        1/64 pixel. Both stay within -512 to 511 in every clamped case.
-     - ``test=edges``, ``test=patch``
+     - ``test=review``, checks "review windows clamped at the first rows and
+       words remainders" and "review windows clamped at the last rows and
+       words remainders"

@@ -280,6 +280,10 @@ module dpc_top_tb;
   localparam int CHECK_EDGE_CODE = 4;
   localparam int MAKE_SCENE = 5;
   localparam int MAKE_RANDOM = 6;
+  localparam int CHANGED_PIXELS = 7;
+  localparam int CHECK_REMAINDERS = 8;
+  int service_line;
+  int service_changed;
 
   initial forever begin
     wait (service_call != 0);
@@ -289,6 +293,8 @@ module dpc_top_tb;
       CHECK_RECORDS:   check_records(service_check, service_strict, service_cut, service_free);
       CHECK_EDGE_CODE: check_edge_code(service_check);
       MAKE_SCENE:      service_swath = make_swath(service_rows, service_dx, service_dy, service_noise, 60);
+      CHANGED_PIXELS:  service_changed = changed_pixels(service_swath, service_line, service_dx, service_dy, service_settings);
+      CHECK_REMAINDERS: check_remainders(service_check);
       default:         service_swath = make_random_swath(service_rows);
     endcase
     service_call = 0;
@@ -1983,6 +1989,260 @@ module dpc_top_tb;
     check_counters("cutter counters");
   endtask
 
+  // Host stall in mid-record. A lane 0 record stops for 400 cycles at its 20th beat while lane 1
+  // stages a window at i = -8, whose next two reference rows are overwritten about 232 and 360
+  // cycles after its detection at L = 128. Lane 1 detects from about 50 cycles before the stall
+  // to just after it, so in most pairs its holding read is done and the rest waits for the port.
+  task automatic review_stall();
+    int lane1_line [4] = '{0, 1, 1, 1};
+    int lane1_beat [4] = '{120, 7, 23, 42};
+    dpc_swath s;
+    longint start;
+
+    apply_settings(flat_settings(40, 0, -512, 0, 0));
+    scene(s, 104, 0, -512);
+    for (int k = 0; k < 4; k++) begin
+      add_defect(s, 16 + 24 * k, 40, 1, 1, 90);
+      add_defect(s, 16 + 24 * k + lane1_line[k], LANE_PIXELS + 2 * lane1_beat[k], 1, 1, 90);
+    end
+    start = cycle + 20;
+    start_swath(s, start, 128);
+
+    for (int k = 0; k < 4; k++) begin
+      int t = 16 + 24 * k;
+      longint detected = line_out(s, t + lane1_line[k]) + lane1_beat[k];
+      longint stall_from;
+      longint stalls;
+      int first;
+      wait_edge(line_out(s, t));
+      first = u_patch.beat_data.size();
+      while (u_patch.beat_data.size() < first + 20)
+        @(posedge clk_core);
+      u_patch.ready_mode = 1;
+      stall_from = cycle;
+      stalls = u_patch.stalls;
+      while (u_patch.stalls - stalls < 400)
+        @(posedge clk_core);
+      u_patch.ready_mode = 0;
+      if (u_patch.beat_data[first][31:29] != 3'b100 || u_patch.beat_data[first][26:16] != t)
+        fail("review stall stimulus", $sformatf("record at beat %0d is not lane 0's patch of line %0d", first, t));
+      else if (detected < stall_from - 60 || detected > stall_from + 20)
+        fail("review stall stimulus", $sformatf("lane 1 detects %0d cycles before the stall", stall_from - detected));
+      else
+        $display("note: review stall %0d at edge %0d, lane 1 detection at %0d cycles from it", k, stall_from, detected - stall_from);
+    end
+    drain_segment();
+    check_segment("review stall at record beat 20, lane 1 window at i=-8", 1);
+    clear_segment();
+  endtask
+
+  // New swaths against a running 200-cycle timer after LINE_PERIOD has been set to 128. The sof
+  // on the first slot after the last line is taken with the old timer, so the 128-cycle sols
+  // after it are ignored and the new swath is one line long. A sof 2 cycles off the timer in
+  // the drain is ignored, one on a slot start is taken, and one after the drain samples 128.
+  task automatic review_swath_change();
+    dpc_swath old_swath;
+    dpc_swath one_line;
+    dpc_swath on_timer;
+    dpc_swath after_drain;
+    dpc_swath junk;
+    longint start;
+    longint last_line;
+    longint errors;
+
+    apply_settings(flat_settings(40, 20, -30, 0, 0));
+    random_scene(junk, 6);
+
+    // sofs on and off the old timer
+    set_line_period(200);
+    start = cycle + 20;
+    scene(old_swath, 10, 20, -30);
+    add_defect(old_swath, 6, 300, 1, 1, 90);
+    start_swath(old_swath, start, 200);
+    last_line = start + 9 * 200;
+    scene(one_line, 1, 20, -30);
+    start_swath(one_line, last_line + 200, 200);
+    for (int r = 1; r < 5; r++)
+      u_pixels.queue_line(junk, r, 0, last_line + 200 + 128 * r);
+    u_pixels.queue_line(junk, 5, 1, last_line + 200 + 6 * 200 + 2);
+    scene(on_timer, 10, 20, -30);
+    add_defect(on_timer, 5, 700, 1, 1, 90);
+    start_swath(on_timer, last_line + 200 + 9 * 200, 200);
+    scene(after_drain, 10, 20, -30);
+    add_defect(after_drain, 7, 100, 1, 1, 90);
+    start_swath(after_drain, timer_idle + 37, 128);
+    counter_expected[TIMING_ERRORS] += 4 * 4 + 4;
+    wait_edge(start + 3 * 200);
+    set_line_period(128);
+    drain_segment();
+    check_segment("review sofs on and off the L=200 timer with LINE_PERIOD 128", 1);
+    clear_segment();
+    errors = counter_expected[TIMING_ERRORS];
+    expect_reg("review TIMING_ERRORS after sofs on and off the timer", COUNTERS + 12'(4 * TIMING_ERRORS), 32'(errors));
+    pass("review TIMING_ERRORS after sofs on and off the timer");
+
+    // a source 2 cycles off the timer in the old swath's drain: its sof and sols are all ignored
+    set_line_period(200);
+    start = cycle + 20;
+    scene(old_swath, 8, 20, -30);
+    add_defect(old_swath, 4, 500, 1, 1, 90);
+    start_swath(old_swath, start, 200);
+    last_line = start + 7 * 200;
+    for (int r = 0; r < 6; r++)
+      u_pixels.queue_line(junk, r, r == 0, last_line + 3 * 200 + 2 + 128 * r);
+    scene(after_drain, 12, 20, -30);
+    add_defect(after_drain, 9, 900, 1, 1, 90);
+    start_swath(after_drain, timer_idle + 5, 128);
+    counter_expected[TIMING_ERRORS] += 6 * 4;
+    wait_edge(start + 2 * 200);
+    set_line_period(128);
+    drain_segment();
+    check_segment("review source 2 cycles off the L=200 timer in the drain", 1);
+    clear_segment();
+    errors = counter_expected[TIMING_ERRORS];
+    expect_reg("review TIMING_ERRORS after a source off the timer", COUNTERS + 12'(4 * TIMING_ERRORS), 32'(errors));
+    pass("review TIMING_ERRORS after a source off the timer");
+  endtask
+
+  // Model differences of line t at another shift, counted against the swath's own
+  function automatic int changed_pixels(dpc_swath s, int t, int sx, int sy, dpc_settings settings);
+    dpc_swath other = new(s.rows);
+    int changed = 0;
+    other.test_image = s.test_image;
+    other.ref_image = s.ref_image;
+    compute_line(other, t, sx, sy, settings);
+    for (int c = 0; c < SWATH_COLUMNS; c++)
+      if (other.diff_pixel(t, c) != s.diff_pixel(t, c))
+        changed++;
+    return changed;
+  endfunction
+
+  // Two swaths back to back at gain 1.0. The old one ends at i = old_y >>> 6 with a residual, and
+  // its last line's correction arrives after the new swath's line 0 has loaded its shift.
+  task automatic review_back_to_back(int old_x, int old_y, int rows);
+    dpc_settings old_settings = flat_settings(40, old_x, old_y, 16, 16);
+    dpc_settings new_settings = flat_settings(40, 128, 128, 16, 16);
+    string check = $sformatf("review swath after one ending at i=%0d", old_y >>> 6);
+    dpc_swath old_swath;
+    dpc_swath new_swath;
+    longint start;
+    int late_x;
+    int late_y;
+
+    apply_settings(old_settings);
+    scene(old_swath, rows, old_x + 50, old_y + 64);
+    scene(new_swath, 24, 128 + 40, 128 - 30);
+    start = cycle + 20;
+    start_swath(old_swath, start, 128);
+    start_swath(new_swath, start + rows * 128, 128, new_settings);
+
+    // the old swath's last correction, which must reach no line of the new swath
+    late_x = estimator_step(old_swath.sum_xe[rows - 1], old_swath.sum_xx[rows - 1], 16, old_swath.shift_x[rows]);
+    late_y = estimator_step(old_swath.sum_ye[rows - 1], old_swath.sum_yy[rows - 1], 16, old_swath.shift_y[rows]);
+    if (old_swath.shift_y[rows - 1] >>> 6 != old_y >>> 6 || (late_x == old_swath.shift_x[rows] && late_y == old_swath.shift_y[rows]))
+      fail({check, " stimulus"}, $sformatf("old swath's last line at %0d,%0d with a correction to %0d,%0d",
+           old_swath.shift_x[rows - 1], old_swath.shift_y[rows - 1], late_x, late_y));
+    if (new_swath.shift_x[2] == 128 && new_swath.shift_y[2] == 128)
+      fail({check, " stimulus"}, "the new swath's line 0 does not move its line 2");
+    service_swath = new_swath;
+    service_settings = new_settings;
+    service_line = 1;
+    service_dx = 128 + late_x - old_swath.shift_x[rows];
+    service_dy = 128 + late_y - old_swath.shift_y[rows];
+    call_service(CHANGED_PIXELS);
+    if (service_changed == 0)
+      fail({check, " stimulus"}, "the old correction would not change the new swath's line 1");
+    else
+      $display("note: %s: the old correction would change %0d pixels of the new line 1", check, service_changed);
+
+    // INIT_SHIFT after the old swath's line 1 has loaded it and the estimator has read it
+    wait_edge(start + 18 * 128 + 64);
+    apply_settings(new_settings);
+    drain_segment();
+    check_segment(check, 1);
+    clear_segment();
+    expect_shift_register({check, " last shift"}, new_swath);
+  endtask
+
+  // Descriptor remainders that the window rules give by hand, for lane 1
+  int remainder_t [$];
+  int remainder_x [$];
+  int remainder_rows [$];
+  int remainder_columns [$];
+
+  function automatic void expect_remainders(int t, int x, int rem_y, int rem_x);
+    remainder_t.push_back(t);
+    remainder_x.push_back(x);
+    remainder_rows.push_back(rem_y);
+    remainder_columns.push_back(rem_x);
+  endfunction
+
+  function automatic void check_remainders(string check);
+    int beat = 0;
+    int found = 0;
+    while (beat < u_patch.beat_data.size()) begin
+      logic [63:0] descriptor = u_patch.beat_data[beat];
+      beat += descriptor[31] ? 65 : 1;
+      if (descriptor[30:29] != 2'd1)
+        continue;
+      foreach (remainder_t[k])
+        if (descriptor[26:16] == remainder_t[k] && descriptor[15:8] == remainder_x[k]) begin
+          int rem_y = int'($signed(descriptor[63:52]));
+          int rem_x = int'($signed(descriptor[51:40]));
+          found++;
+          if (!descriptor[31] || rem_y != remainder_rows[k] || rem_x != remainder_columns[k]) begin
+            fail(check, $sformatf("lane 1 line %0d column %0d: patch %0d, rem_y %0d, rem_x %0d, expected a patch with %0d and %0d",
+                 remainder_t[k], remainder_x[k], descriptor[31], rem_y, rem_x, remainder_rows[k], remainder_columns[k]));
+            return;
+          end
+        end
+    end
+    if (found != remainder_t.size())
+      fail(check, $sformatf("%0d of %0d lane 1 windows came out", found, remainder_t.size()));
+    else
+      pass($sformatf("%s (%0d windows)", check, found));
+    remainder_t.delete();
+    remainder_x.delete();
+    remainder_rows.delete();
+    remainder_columns.delete();
+  endfunction
+
+  // Lane 1 windows whose reference rows or words are clamped at a swath edge
+  task automatic review_clamped(string check, int sx, int sy);
+    dpc_swath s;
+    apply_settings(flat_settings(40, sx, sy, 0, 0));
+    scene(s, 40, sx, sy);
+    for (int k = 0; k < remainder_t.size(); k++)
+      add_defect(s, remainder_t[k], LANE_PIXELS + remainder_x[k], 1, 1, 90);
+    start_swath(s, cycle + 20, 128);
+    drain_segment();
+    check_segment(check, 1);
+    service_check = {check, " remainders"};
+    call_service(CHECK_REMAINDERS);
+    clear_segment();
+  endtask
+
+  task automatic test_review();
+    set_count_enable(1);
+    review_stall();
+    review_swath_change();
+    review_back_to_back(-100, -170, 6);
+    review_back_to_back(-300, -492, 11);
+
+    // j = -8 clamps words -1 and 0 to 0 and 1, i = -8 at t = 9 clamps rows -6 to 9 to 0 to 15
+    expect_remainders(9, 3, 128 - 492, -512);
+    expect_remainders(9, 100, 128 - 492, 0);
+    expect_remainders(30, 3, 20, -512);
+    review_clamped("review windows clamped at the first rows and words", -512, -492);
+
+    // the mirror case at the last rows and words, N = 40
+    expect_remainders(30, 252, -64 + 470, 448);
+    expect_remainders(30, 100, -64 + 470, -64);
+    expect_remainders(5, 252, -448 + 470, 448);
+    review_clamped("review windows clamped at the last rows and words", 448, 470);
+    check_counters("review counters");
+  endtask
+
   // Each test in its own process, which keeps every generated routine small
   bit running = 0;
 
@@ -2043,7 +2303,15 @@ module dpc_top_tb;
 
   initial begin
     wait (running);
-    if (!(test_name inside {"workload", "latency", "estimator", "edges", "patch", "axi", "resets", "init", "cutter"})) begin
+    if (test_name == "review") begin
+      test_review();
+      running = 0;
+    end
+  end
+
+  initial begin
+    wait (running);
+    if (!(test_name inside {"workload", "latency", "estimator", "edges", "patch", "axi", "resets", "init", "cutter", "review"})) begin
       fail("plusargs", {"no test named ", test_name});
       running = 0;
     end
