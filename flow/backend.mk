@@ -17,7 +17,7 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb flow/route.tcl
 $(BUILD)/%/6_final.gds: $(BUILD)/%/5_route.odb flow/final.tcl flow/stream.py
 	$(stage_env) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl > $(@D)/logs/6_final.log 2>&1 \
 	  || (tail -20 $(@D)/logs/6_final.log; exit 1)
-	klayout -zz -r flow/stream.py -rd layout_def=$(@D)/6_final.def -rd platform=$(PLATFORM_DIR) -rd output=$@ \
+	klayout -zz -r flow/stream.py -rd layout_def=$(@D)/6_final.def -rd top=$* -rd platform=$(PLATFORM_DIR) -rd output=$@ \
 	  $(if $(filter dpc_top,$*),-rd lane_gds=$(BUILD)/dpc_lane/6_final.gds) \
 	  > $(@D)/logs/6_stream.log 2>&1 || (tail -20 $(@D)/logs/6_stream.log; exit 1)
 	cat $(@D)/reports/6_final_summary.txt

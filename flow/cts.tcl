@@ -146,7 +146,7 @@ foreach driver $clock_drivers {
   for {set first 0} {$first < [llength $loads]} {incr first 8} {
     set group [lrange $loads $first [expr {$first + 7}]]
     set branch [odb::dbInst_create $block $root_master [$net getName]_split_$first]
-    set output [odb::dbNet_create $block [$net getName]_split_$first]
+    set output [odb::dbNet_create $block [$net getName]_branch_$first]
     [$branch findITerm A] connect $net
     [$branch findITerm X] connect $output
     foreach entry $group {
@@ -229,7 +229,7 @@ proc delay_input {inst amount} {
     incr index
     set name [$inst getName]_delay_$index
     set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $::block $name]
+    set output [odb::dbNet_create $::block [$inst getName]_delayed_$index]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm X] connect $output
     $buffer setLocation $x $y
@@ -241,9 +241,10 @@ proc delay_input {inst amount} {
   return [llength $cells]
 }
 
-# Mean latency of each tree at the slow corner, in ns
+# Mean latency of each tree at the slow corner, in ns, over its registers only
+# (macros are left out, as in the port budgets' mean arrival)
 set sums [dict create]
-dict for {clock pins} [::clock_arrival::latencies] {
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
   dict for {pin corners} $pins {
     set tree [tree_of [sta::sta_to_db_pin $pin]]
     if {$tree eq "" || ![dict exists $corners slow]} continue
@@ -252,9 +253,8 @@ dict for {clock pins} [::clock_arrival::latencies] {
 }
 if {[info exists lane_latency]} {
   foreach iterm $lane_pins {
-    set pin [get_pins [[$iterm getInst] getName]/clk_core]
-    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    dict lappend sums clk_core_lanes [expr {[dict get $arrival clk_core slow] + $lane_latency * 1e-9}]
+    set arrival [get_property [get_pins [[$iterm getInst] getName]/clk_core] arrival_max_rise]
+    dict lappend sums clk_core_lanes [expr {($arrival + $lane_latency) * 1e-9}]
   }
 }
 set means [dict map {tree values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e9}}]
@@ -285,6 +285,9 @@ foreach owner [dict keys $need] {
 
 set balance [open $reports/4_cts_balance.txt w]
 puts $balance [format "target %.3f ns" $target]
+dict for {tree mean} $means {
+  puts $balance [format "tree %-40s %5d sinks, mean %6.3f ns" $tree [llength [dict get $sums $tree]] $mean]
+}
 dict for {inst amount} $need {
   set above [dict get $parent $inst]
   set extra [expr {$above eq "" ? $amount : $amount - [dict get $need $above]}]

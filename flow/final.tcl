@@ -6,7 +6,7 @@ set reports $level_dir/reports
 
 write_db $level_dir/6_final.odb
 write_def $level_dir/6_final.def
-write_verilog -remove_cells [get_lib_cells {*/sg13g2_fill_* */sg13g2_antennanp}] $level_dir/6_final.v
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $level_dir/6_final.v
 
 # Parasitics
 # The kit's rules are nominal only. Slow and fast take the capacitance spread of

@@ -59,7 +59,7 @@ proc place_fixed {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# Hard keep-out around a macro, on every side or on the given ones
+# Hard keep-out around a macro, in um on each side
 proc keep_out {inst west south east north} {
   set box [$inst getBBox]
   set die [$::block getDieArea]
@@ -102,7 +102,7 @@ proc ports_matching {pattern} {
   return [lsort -dictionary $found]
 }
 
-# Every port must fall on one edge.
+# Every port on exactly one edge
 proc check_edges {edges} {
   foreach bterm [$::block getBTerms] {
     set name [$bterm getName]
@@ -126,6 +126,9 @@ set row_height 3.78
 set site_width 0.48
 set lane_channel 30.0
 set die_margin 18.9
+
+# The column is wider than the first estimate of 340 um, which left the lanes'
+# east-edge signals too few tracks beside the top's SRAMs.
 set column_width 500.0
 
 # Rows stop short of the die by one row, so the followpin rails stay inside it and
@@ -262,8 +265,9 @@ if {$level eq "dpc_lane"} {
   }
   set column_west [expr {$die_margin + $lane_width}]
 
-  # SRAMs against the east edge, pins facing the column's logic to the west,
-  # with a gap at mid-height for the clock and reset pins
+  # SRAMs against the east edge at the ends of the column, pins facing its logic
+  # to the west, so the middle of the column keeps its full width for the lanes'
+  # signals that meet there. The staging SRAM sits south, near the patch pins.
   set middle [expr {$height / 2}]
   set sram_halo 10.0
   set staging [macros_of RM_IHPSG13_1P_512x64*]
@@ -274,13 +278,15 @@ if {$level eq "dpc_lane"} {
   set staging_master [$staging getMaster]
   set queue_master [$queue getMaster]
   set staging_x [expr {$width - $die_margin - double([$staging_master getHeight]) / $dbu}]
-  set staging_y [expr {$middle + 15.0}]
   set queue_x [expr {$width - $die_margin - double([$queue_master getHeight]) / $dbu}]
-  set queue_y [expr {$middle - 15.0 - double([$queue_master getWidth]) / $dbu}]
-  place_fixed $staging [expr {floor($staging_x / $site_width) * $site_width}] $staging_y R270
+  set queue_y [expr {$height - $die_margin - double([$queue_master getWidth]) / $dbu}]
+  place_fixed $staging [expr {floor($staging_x / $site_width) * $site_width}] $die_margin R270
   place_fixed $queue [expr {floor($queue_x / $site_width) * $site_width}] $queue_y R270
+
+  # The pin side keeps 30 um clear, so the SRAM pins and their tie cells have
+  # room to escape.
   foreach inst [list $staging $queue] {
-    keep_out $inst $sram_halo $sram_halo $die_margin $sram_halo
+    keep_out $inst 30.0 $sram_halo $die_margin $sram_halo
   }
   set staging_top [expr {double([[$staging getBBox] yMax]) / $dbu}]
   set queue_bottom [expr {double([[$queue getBBox] yMin]) / $dbu}]
@@ -294,10 +300,12 @@ if {$level eq "dpc_lane"} {
   }
   check_edges $edges
   spread_pins {clk_core rst_core_n} east [expr {$middle - 2.0}] [expr {$middle + 2.0}]
-  spread_pins [ports_matching {^diff_}] east [expr {$staging_top + $sram_halo}] [expr {$height - $die_margin}]
-  spread_pins [ports_matching {^patch_}] east $die_margin [expr {$queue_bottom - $sram_halo}]
-  spread_pins [concat {clk_cfg rst_cfg_n} [ports_matching {^s_axi_}]] north $column_west [expr {$width - $die_margin}]
-  spread_pins [ports_matching {^scan_}] south $column_west [expr {$width - $die_margin}]
+  spread_pins [ports_matching {^diff_}] east [expr {$middle + 10.0}] [expr {$queue_bottom - $sram_halo}]
+  spread_pins [ports_matching {^patch_}] east [expr {$staging_top + $sram_halo}] [expr {$middle - 10.0}]
+  set queue_west [expr {double([[$queue getBBox] xMin]) / $dbu - 30.0}]
+  set staging_west [expr {double([[$staging getBBox] xMin]) / $dbu - 30.0}]
+  spread_pins [concat {clk_cfg rst_cfg_n} [ports_matching {^s_axi_}]] north $column_west $queue_west
+  spread_pins [ports_matching {^scan_}] south $column_west $staging_west
 
   # Pixel pins at the height of the lane pins that they feed, so a port shared
   # by two lanes lands in the channel between them

@@ -5,6 +5,7 @@ BUILD ?= build
 
 export FLOW_HOME PDK_ROOT
 export NUM_THREADS
+# ABC hangs under a long TMPDIR, so synthesis gets a short one.
 export TMPDIR := /tmp
 PLATFORM_DIR := $(BUILD)/platform
 PLATFORM_TCL := $(PLATFORM_DIR)/platform.tcl

@@ -12,8 +12,8 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 buffer_ports
 
 # Tie cells
-# Synthesis leaves one tie cell for every constant, which here drives the SRAMs'
-# BIST pins, so each load gets its own tie cell beside it.
+# Synthesis leaves one tie cell for every constant, which here drives all the
+# SRAMs' BIST pins, so each load gets its own tie cell beside it.
 foreach {cell pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
   set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
   repair_tie_fanout -separation 5.0 $library/$cell/$pin
@@ -35,6 +35,9 @@ detailed_placement
 optimize_mirroring
 check_placement
 estimate_parasitics -placement
+
+# Supplies of the port, tie and repair buffers added above
+global_connect
 
 write_db $level_dir/3_place.odb
 
@@ -61,5 +64,5 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 > $reports/3_place_global_route_wns.txt
 
 # Picture
-save_image -resolution 2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $level_dir/3_place.png

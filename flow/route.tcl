@@ -8,12 +8,23 @@ set block [ord::get_db_block]
 set reports $level_dir/reports
 
 # Layers
-# Metal2 gets the largest derating because a crowded Metal2 slows detailed
-# routing more than anything else on this kit.
+# The band carries nearly all of its wiring east to west, through the channel
+# between the strip rows, so the horizontal layers overflow first. Metal2 and
+# Metal3 are derated less than usual here (0.65 and 0.5 left 4494 overflows
+# and 0.45 and 0.35 left 240, all on Metal3 and Metal5).
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# Clock rules
+# The tree builder's double-spacing rules on the tree tops cost tracks at the
+# channel mouth, and the global router dropped them there anyway.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 
 # Global route
 # No -allow_congestion, so an overflow stops the stage before detailed routing.

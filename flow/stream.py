@@ -6,15 +6,16 @@ import sys
 import pya
 
 flow_platform = os.environ["FLOW_HOME"] + "/platforms/ihp-sg13g2"
-top_name = os.path.splitext(os.path.basename(layout_def))[0]
+platform = os.path.abspath(platform)
 
-# LEF files are named in full, because the technology file would look for them
+# LEF files are named by absolute path, because the technology file would look for them
 # beside the DEF and drop every via that it can't find.
 lef_files = [platform + "/lef/sg13g2_tech.lef", platform + "/lef/sg13g2_stdcell.lef"]
 lef_files += sorted(glob.glob(platform + "/lef/RM_IHPSG13_*.lef"))
 gds_files = sorted(glob.glob(platform + "/gds/*.gds"))
 lane_gds = globals().get("lane_gds", "")
 if lane_gds:
+    lane_gds = os.path.abspath(lane_gds)
     lef_files.append(os.path.dirname(lane_gds) + "/dpc_lane.lef")
     gds_files.append(lane_gds)
 for path in lef_files + gds_files:
@@ -31,9 +32,11 @@ options.lefdef_config.read_lef_with_def = False
 # Wiring from the DEF, cell outlines emptied
 layout = pya.Layout()
 layout.read(layout_def, options)
-top = layout.cell(top_name)
+top_cell = layout.cell(top)
+if top_cell is None:
+    sys.exit(f"stream: {layout_def} has no cell {top}")
 for cell in layout.each_cell():
-    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+    if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
 
 # Cell layouts
@@ -47,13 +50,16 @@ for path in gds_files:
 # Top cell and what it instantiates
 result = pya.Layout()
 result.dbu = layout.dbu
-result.create_cell(top_name).copy_tree(layout.cell(top_name))
+result.create_cell(top).copy_tree(layout.cell(top))
+# Only the cells that the DEF places are checked for a layout, because the kit's
+# SRAM GDS has empty cells of its own (RM_IHPSG13_1P_BITKIT_16x2_TAP and others).
 errors = 0
+placed = set(result.top_cell().each_child_cell())
 for cell in result.each_cell():
-    if cell.is_empty() and not cell.name.startswith("VIA_"):
+    if cell.cell_index() in placed and cell.is_empty() and not cell.name.startswith("VIA_"):
         print(f"stream: cell {cell.name} has no layout")
         errors += 1
-    if cell.name != top_name and cell.parent_cells() == 0:
+    if cell.name != top and cell.parent_cells() == 0:
         print(f"stream: cell {cell.name} is an orphan")
         errors += 1
 result.write(output)
