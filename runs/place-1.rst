@@ -11,16 +11,39 @@ of setup uncertainty and ideal clocks; hold is at the fast corner.
 ========================== ================ ================
 figure                     dpc_lane         dpc_top
 ========================== ================ ================
-outline (um)               3,104.16 x 570.78 3,616.80 x 2,410.92
+outline (um)               3,104 x 571      3,617 x 2,411
 starting utilization       0.520            0.187 (column)
-setup WNS, placed (ns)     -0.201           +0.935
+setup WNS, placed (ns)     -0.201           +1.104
 setup TNS, placed (ns)     -2.833           0
-hold, fast, ideal (ns)     -0.269           -0.177
-setup WNS, global route    -1.093           -1.807
-GR overflow                0                not recorded
-design area (um2)          1,245,091        7,548,591
+hold, fast, ideal (ns)     -0.269           -0.261
+setup WNS, global route    -1.093           -0.105
+GR overflow                0                0
+design area (um2)          1,245,091        7,551,766
 scan chains                4, 1,407-1,410   4 own (144-818) + 16 through lanes
 ========================== ================ ================
+
+How we got there
+----------------
+
+The figures above are the last of eight placement runs. The ones that decided
+something:
+
+==== ============================= ====================== ============== =========================================================
+run  change                        WNS lane / top (ns)    GR overflow    decided
+==== ============================= ====================== ============== =========================================================
+2    first real RTL                -2.635 / n/a           0              cfg_addr to cfg_rdata crosses the lane with no register: budget split 2.5 / 3.4 / 2.5 ns
+3    budget split                  -0.652 / n/a           0              the rest is the cutter's window check (RTL)
+4    top column 340 um             n/a / +0.429           about 10,000   column too narrow for the lanes' interface: 500 um asked
+5    column 500 um                 -0.126 / +0.860        63 / 71        grid stopped in the strip north of lane 0: top core limited to the bands
+6    grid fixed                    +0.050 / +0.759        8 / 22         one tie cell drove every SRAM BIST pin (7.7 ns slew): ties split before placement
+7    ties split                    -0.201 / +0.666        0 / 3,717      top congestion beside lanes 1 and 2, where the staging SRAM sat mid-column
+8    SRAMs to the column's ends    -0.201 / +1.104        0 / 0          kept
+==== ============================= ====================== ============== =========================================================
+
+Run 7's top report showed the overflow on Metal2 and Metal4 (``Metal2 126026
+60480 47.99% 0 / 2 / 1466``); with the staging SRAM at the south end and the
+queue at the north end of the column, run 8 reads ``Total 993776 254758 25.64%
+0 / 0 / 0``. The column is therefore 474.8 um wide, not the plan's 340 um.
 
 The lane meets the trial goal of -0.43 ns at placement. Its worst paths all end
 in the patch cutter's window-merge check::

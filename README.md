@@ -26,7 +26,7 @@ at either level.
 
 | target (the specification's) | limit | measured | run | commit |
 |---|---|---|---|---|
-| clk_core period | 8.695 ns | lane placed WNS -0.201 ns, top +0.935 ns (slow, 5% OCV, 260 ps, ideal clocks) | place-1 | 6144c5e |
+| clk_core period | 8.695 ns | lane placed WNS -0.201 ns, top +1.104 ns (slow, 5% OCV, 260 ps, ideal clocks) | place-1 | 6144c5e |
 | trial placement goal | WNS no worse than -0.43 ns | met at both levels | place-1 | 6144c5e |
 | throughput | at least 920 Mpixel/s | 920.07 Mpixel/s (`FIGURE diff_mpixel_s`) | bench test=workload | 6144c5e |
 | patch pair record | at most 65 beats | 65 (`FIGURE patch_pair_beats`) | bench test=workload | 6144c5e |
