@@ -5,7 +5,9 @@ Design review
 The plan was reviewed against the requirements before any design work, and each
 finding below was shown with a concrete failing case. The plan was then fixed,
 and the specification states the result. Testbench runs are named by their
-plusargs.
+plusargs and their checks by the names the testbench prints. Flow checks are
+named by their script or step, and a row whose check needs the routed design
+says so.
 
 Plan review
 ===========
@@ -26,7 +28,10 @@ Plan review
        beats took 128 cycles and a patch pair took about 129 cycles.
      - The port is shared by record. A started record reads its 64 words on
        consecutive cycles, and lanes write in the other cycles.
-     - ``test=patch``, FIGURE patch_pair_beats of ``test=workload``
+     - ``test=patch``, check "patch R1 records while lanes stage, R2 one patch per
+       window" (its 65-cycle records item) and "patch R1 stimulus", which
+       needs at least two other lanes staging while a record goes out.
+       ``test=workload`` prints FIGURE patch_pair_beats.
    * - R2
      - serious
      - With one open patch per lane, two defects in one band on the same lines,
@@ -34,7 +39,10 @@ Plan review
        the 8 staging slots.
      - Each lane keeps 4 open windows, a detection inside one merges into it,
        and only a detection outside all of them asks for a slot.
-     - ``test=patch``
+     - ``test=patch``, check "patch R1 records while lanes stage, R2 one patch per
+       window" and its "patch stimulus" (two windows for the two lane 1
+       defects, a drop for the fifth in lane 3). ``test=cutter``, check
+       "cutter window triples across line ends".
    * - R3
      - serious
      - The difference for line t came out only while line t+16 was written, so
@@ -42,21 +50,28 @@ Plan review
      - A line timer runs 16 more line slots after the last line (the drain),
        and the initial shift is loaded when the new swath's first line reaches
        the interpolator.
-     - ``test=latency``
+     - ``test=latency``, checks "latency L=128 gap and back-to-back", "latency
+       L=333 drain and rejected sof" and "latency L=200 after a period write in
+       a swath, sof in the 17th slot", each of which expects every line of
+       every swath to the cycle.
    * - R4
      - serious
      - At swath start with i = -8, lines 0 to 8 read rows -9 to -6, which hold
        power-up contents or the previous swath's lines.
      - Rows carry swath tags, rows outside the swath read the edge row, such
        pixels are not inspected, and windows are clamped to the swath.
-     - ``test=edges``, four-state Icarus run after reset
+     - ``test=edges``, check "edges stale swath" followed by "first swath after
+       reset at -8,-8" and "first swath after reset at +7,+7". The gatesim
+       check (final netlist from all ones and random starts) has not run.
    * - R5
      - serious
      - With edge replication at every seam, 3 to 9 columns a seam were not
        inspected, so a defect on a seam could not be found.
      - Neighbouring lanes exchange vertical-pass results for 10 columns.
        Only the swath's outer edges are not inspected.
-     - ``test=edges``
+     - ``test=edges``, the seam defects items of "seams at 0,0", "seams at
+       +7.5,-3.2", "range end +7.98,+7.98" and both "first swath after
+       reset" checks.
    * - R6
      - serious
      - The n to n+2 window was taken as one line period, but the lead of line
@@ -65,7 +80,10 @@ Plan review
      - The window is derived stage by stage, the sums travel in parallel, the
        two divisions run side by side and the estimator is budgeted at 48
        cycles.
-     - ``test=estimator``
+     - ``test=estimator``, checks "estimator n to n+2 at +7.9 then -7.9 back to
+       back", "estimator saturation on random images", "estimator saturation at
+       L=256, two table entries pending" and "estimator counters (no late
+       shift)".
    * - R7
      - serious
      - rst_cfg_n asserted 0.1 ns before the clk_core edge that captures an AXI
@@ -73,21 +91,29 @@ Plan review
      - The crossing registers are reset on their own clock from the
        synchronized reset, and each side ignores the other while the other is
        in reset.
-     - ``test=resets``
+     - ``test=resets``, checks "cfg reset in each cycle of a write" and "both
+       reset in each cycle of a write", which need the entry whole or
+       untouched, and "cfg reset alone: configuration kept".
    * - R8
      - serious
      - During a core reset the AXI target accepted transfers and answered
        SLVERR while the registers behind it were in reset.
      - AWREADY, WREADY and ARREADY stay low while the core reset is seen
        asserted. Only a transfer accepted before it completes, with SLVERR.
-     - ``test=resets``, ``test=axi``
+     - ``test=resets``, checks "core reset alone: readies after the reset",
+       "core reset alone: transfer in flight", "core reset between AW and W"
+       and "core reset in each cycle of a write" (and "of a read").
    * - R9
      - serious
      - An inferred clock gate mapped to a cell with no test pin, or with SCE
        tied low, so chains through it dropped bits in shift.
      - Every gate is sg13g2_slgcp_1 with SCE on scan_en, and a step after
        synthesis ties the SCE of every inferred gate.
-     - scan shift simulation through every chain
+     - Synthesis stops on an ``sg13g2_lgcp_1`` or an inferred gate left without
+       its SCE on scan_en. ``flow/check_floorplan.tcl`` checks that every
+       scan flop has a scan enable and that every chain is whole, on one
+       clock and ends on its scan_out (passes in place-1). The scan shift
+       simulation through every chain is not written yet.
    * - R10
      - minor
      - The lane's clock and reset pins were implied on the west edge, which
@@ -95,7 +121,10 @@ Plan review
        interface.
      - clk_core and rst_core_n are at mid-height on the lane's east edge, fed
        by a trunk up the top column.
-     - floorplan check of pin sides, flat timing of the top with the lanes
+     - ``flow/check_floorplan.tcl`` checks every pin side and clk_core and
+       rst_core_n at mid-height (passes in place-1). Timing of the top with
+       the routed lanes' views has not run, and place-1 timed the top on
+       the placed lane's abstract.
    * - R11
      - minor
      - The clk_core tree is about 3 ns deep and clk_cfg's about 0.4 ns, so every
@@ -103,35 +132,43 @@ Plan review
      - The clk_cfg root is delayed to match clk_core's insertion at the
        crossing registers, and the pair is related in the sign-off
        configuration.
-     - sign-off timing of the crossing paths
+     - Sign-off slack and clocks checks of dpc_top on the routed design. Not
+       run yet, because it needs the routed sign-off run.
    * - R12
      - minor
      - Every code of the 9-bit difference pixel was in use, so a pixel that was
        not inspected looked like a clean one.
      - Flag 1 with difference 0 means not inspected, which a detection cannot
        produce.
-     - ``test=edges``
+     - ``test=edges``, the "edge code at the swath edges only" item of every
+       edges check. The differences item of every run compares all 9 bits
+       with the model.
    * - R13
      - minor
      - At a horizontal shift of +7.5 pixels the reference patch was cut at the
        test patch's columns, so only 7 of its 16 columns could be aligned.
      - The reference window is offset by the horizontal shift rounded to whole
        words, and the descriptor carries the remainder.
-     - ``test=edges``
+     - ``test=edges``, records of "seams at +7.5,-3.2" and "range end
+       +7.98,+7.98" against the model. ``test=review``, checks "review
+       windows clamped at the first rows and words remainders" and "review
+       windows clamped at the last rows and words remainders".
    * - R14
      - minor
      - The plan quoted the SRAM's best table entries for clock to DOUT and for
        the hold of DIN, address and enables.
      - The figures are corrected, and the address and enable registers join the
        hold repair.
-     - sign-off timing at the slow and fast corners
+     - Sign-off slack check at the slow and fast corners with extracted
+       parasitics. Not run yet, because it needs the routed sign-off run.
    * - R15
      - minor
      - Rotated in the top column, the SRAMs' Metal4 supply pins run parallel to
        Metal5, so the lanes' strap scheme made no via to them.
      - Over the rotated SRAMs the grid uses TopMetal1 straps with stacked vias
        down to Metal4.
-     - sign-off grid and macros checks of the top
+     - The flow's ``check_power_grid`` passes on the top. The sign-off grid
+       and macros checks of the top need the routed top and have not run.
 
 Second review
 =============

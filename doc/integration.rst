@@ -40,8 +40,13 @@ Ports                           Clock     Budget outside the top
 ``diff_*``                      clk_core  output delay 3.9 ns
 ``patch_*``                     clk_core  input and output delay 4.3 ns
 ``s_axi_*``                     clk_cfg   input and output delay 7.8 ns
+``scan_*`` (func)               clk_core  input and output delay 4.0 ns
 ``scan_*`` (shift)              both      input and output delay 10 ns
 ==============================  ========  =============================
+
+Every minimum delay is 0. The lane's own port budgets, which split these paths
+between the lane and the top's column, are derived in the specification
+(:ref:`spec-lane-budgets`).
 
 Reset sequencing
 ================
@@ -89,14 +94,15 @@ and each copy learns its position from ``lane_id``, which the top ties to 0 to
 clock and reset pins (at mid-height) on the east edge, and its seam ports on
 the north and south edges, facing the neighbouring lanes across the channels.
 
-The lane uses Metal1 to Metal5 for signals and TopMetal1 for its supply pins.
-The top adds TopMetal2 for power and connects it to the lanes' TopMetal1 pins.
-The static IR drop of 3% is split as 1.5% in the lane and 1.5% at the top.
+The lane routes signals on Metal2 to Metal5, within its limit of Metal5, and
+uses TopMetal1 for its supply pins. The top adds TopMetal2 for power and
+connects it to the lanes' TopMetal1 pins. The static IR drop of 3% is split as
+1.5% in the lane and 1.5% at the top, and no IR drop has been computed yet.
 
 All four copies are placed at R0, because the north edge of lane k must face
-lane k-1 and its south edge lane k+1. The lane outline is derived in the
-specification's Floorplan section, about 3,278 x 577 um from the first
-synthesis, and is fixed at RTL freeze.
+lane k-1 and its south edge lane k+1. The lane outline is 3,104.16 x 570.78 um
+and the top's 3,616.80 x 2,410.92 um, as built in run place-1. Both are derived
+in the specification's Floorplan section.
 
 Views handed off
 ================
@@ -114,5 +120,8 @@ pin order                     the pin order of both levels
 ============================  ========================================================
 
 The flow writes the lane's abstract (``make abstract``) and timing model from
-the placed lane, which the top's floorplan and placement use. The other views
-come from the routed databases.
+the placed lane, and the top of run place-1 was floorplanned and placed on
+these, so its timing at the lane pins is an estimate. Once the lane is routed,
+its abstract and timing models are written again from the final database with
+extracted parasitics, and the top is built on those. The other views come from
+the routed databases.

@@ -60,7 +60,8 @@ Port                           Dir    Width  Clock     Edge   Notes
 
 The AXI4-Lite port has no prot signals. The RTL passes each lane's scan_out
 through and ties ``scan_out[19:16]`` to 0, and the chains are stitched in the
-netlist.
+netlist. Every chain's tail reaches its ``scan_out`` bit through an AND gate with
+``scan_en``, so ``scan_out`` is 0 whenever ``scan_en`` is 0, as in the RTL.
 
 Pixel input
 ===========
@@ -230,9 +231,11 @@ entry or resource.
 
 ``LINES`` counts the lines of lane 0 as their first beat leaves the ``diff_``
 port. ``STATUS`` counts the staging slots that are granted and not yet released
-and the descriptors accepted whose record has not started (the one being sent
-is no longer counted, the one held ready for the output is). At most 128
-descriptors wait, and both fields change one clk_core cycle after the event.
+and the descriptors accepted whose record has not started. A descriptor that
+the output has already read into its prefetch still counts until its record's
+first beat is presented, and only the record being sent is not counted. The
+same count limits the lanes, so at most 128 descriptors wait and the field never
+exceeds 128. Both fields change one clk_core cycle after the event.
 
 Resets at the ports
 ===================

@@ -33,11 +33,15 @@ top       patch arbiter        slot grants, staging SRAM, descriptor queue, patc
 top       AXI4-Lite target     registers, counters, threshold writes to the lanes
 ========  ===================  ==========================================================
 
-The horizontal tap count ``HTAPS`` in ``dpc_pkg`` is the one sizing parameter
-(4 by default, 2 and 6 are legal). The vertical pass makes two columns a cycle
-from four rows (8 multipliers) and the horizontal pass makes two outputs from
-HTAPS columns (2 x HTAPS multipliers), so the default build has 16 multipliers
-in each lane. The lane is instantiated with no parameter override and learns its
+The horizontal tap count ``HTAPS`` in ``dpc_pkg`` is the one sizing parameter.
+It is 2, and 4 and 6 are also legal. The value was set from the first synthesis
+of the lane, where 2 came nearest the plan's estimate of 17,000 cells (run
+synth-htaps gives 31,560, 35,077 and 36,302 cells less buf_1 for 2, 4 and 6
+taps). The vertical pass makes two columns a cycle from four rows (8
+multipliers) and the horizontal pass makes two outputs from HTAPS columns (2 x
+HTAPS multipliers), so the interpolator of a lane has 12 multipliers at HTAPS =
+2, 16 at 4 and 20 at 6. The seam's pre-read MAC adds four of its own in every
+build. The lane is instantiated with no parameter override and learns its
 position from the tied port ``lane_id``.
 
 Rates and formats
@@ -62,81 +66,140 @@ Floorplan
 =========
 
 The die is a 3:2 rectangle. The four lanes are bands stacked north to south,
-lane 0 at the north, with 30 um channels between them. The top's own logic is a
-column along the east edge. Pixels enter each band at its west edge and results
-leave the die at the east edge, and data flows west to east through each band.
-The estimator and the patch arbiter sit at mid-height of the column, at equal
-distance from the four lanes, and the AXI4-Lite target sits at its north end
-under its ports. Both top SRAMs are rotated by 90 degrees into the column with
-their pins facing its logic.
+lane 0 at the north, with 30 um channels between them, and the top's own logic
+is a column along the east edge. Pixels enter each band at its west edge, data
+flows west to east through the band, and results leave the die at the east
+edge. The outline given here is the one that run place-1 built and checked.
+
+Sizes
+-----
+
+A lane is sized for a starting utilization of 52%, which is the scan netlist's
+standard-cell area over the core area less the macros. The synthesis of run
+place-1 (HTAPS = 2, slow Liberty) gives:
+
+.. list-table:: Synthesis counts of run place-1
+   :header-rows: 1
+
+   * - Figure
+     - dpc_lane
+     - dpc_top (own logic)
+   * - cells from synthesis
+     - 38,138
+     - 11,440
+   * - ABC buffers removed at floorplan
+     - 7,194
+     - 668
+   * - cells after the removal
+     - 30,944
+     - 10,772
+   * - flops
+     - 5,637
+     - 2,593
+   * - clock gates (inferred and wrapper)
+     - 93 and 5
+     - 37 and 2
+   * - cell area of the scan netlist
+     - 596,792 um2
+     - 240,252 um2
+
+The lane core must hold its four strips (784.48 x 191.34 um each) and its cells
+at 52%:
+
+.. code-block:: text
+
+   A = 596,792 / 0.52 + 4 x 784.48 x 191.34 = 1,147,677 + 600,410 = 1,748,087 um2
+
+The lane height H then closes the 3:2 die. The die is 4H + 3 x 30 + 2m high and
+W_lane + W_col + 2m wide, where m is a margin of 18.9 um (five rows of 3.78 um),
+W_col is the top column, taken as 500 um (see below), and W_lane = A / H:
+
+.. code-block:: text
+
+   1.5 (4H + 90 + 2m) = A / H + W_col + 2m
+   6 H^2 + (135 + m - W_col) H - A = 0,  so H = 569.4 um
+
+The flow rounds this to 149 rows of core with one row of rail margin above and
+below, so the lane is 570.78 um high with a core of 563.22 um. Its width is
+A / 563.22 = 3,103.74 um, rounded up to 3,104.16 um (6,467 sites of 0.48 um).
+
+The top is then 4 x 570.78 + 90 + 2 x 18.9 = 2,410.92 um high. One and a half
+times that is 3,616.38 um, and the outline is 3,616.80 um wide, the next
+multiple of 0.48 um. The lanes sit at x = 18.9 um, so their east edge is at
+x = 3,123.06 um, and the column takes the 474.8 um from there to the margin.
+That is 25 um less than the 500 um in the equation, because the lane's width is
+taken over its core height and the height is rounded up to whole rows.
+
+.. list-table:: Floorplan figures
+   :header-rows: 1
+
+   * - Figure
+     - Plan (17,000 lane cells)
+     - Run place-1
+   * - lane (width x height)
+     - 2,650 x 476 um
+     - 3,104.16 x 570.78 um
+   * - channel between strip rows
+     - 93 um
+     - 180.5 um
+   * - top column width
+     - 340 um
+     - 474.8 um
+   * - die (width x height)
+     - 3,060 x 2,040 um
+     - 3,616.80 x 2,410.92 um
+   * - starting utilization of the lane
+     - 0.52
+     - 0.520
+
+The lane is about twice the plan's estimate of 17,000 cells (38,138 is 2.2
+times), and flops take almost half of its area. The specification's limits plan
+34,000 cells for a lane. The synthesized lane is within the size check's bound of
+1.5 times that (51,000 cells), but the lane placed in place-1 has 37,101
+standard cells, which is above the planned 34,000. About 4,500 of them are
+repair buffers and 835 are tie cells, one for each constant SRAM pin (BIST and
+bit mask). The top's own logic, at 11,440 cells, is well inside its planned
+25,000.
 
 Lane band
 ---------
 
-The four 512x64 strips of a lane (784.48 x 191.34 um each) form a 2 x 2 block at
-the west end of the band. The test buffer is the west column and the reference
-buffer the east column. The bank 0 strips are in the north row at R0 with their
-pins facing down, and the bank 1 strips are in the south row mirrored (MX) with
-their pins facing up. The two banks of each buffer therefore face each other
-across one horizontal channel bit for bit, and the bank select and the capture
-register of each DOUT bit are placed in that channel between its two pins.
-Address and control pins sit at the middle of each strip edge. The interpolator,
-comparator, statistics and cutter fill the band east of the block.
+The four 512x64 strips of a lane form a 2 x 2 block at the west end of the
+band. The test buffer is the west column (x = 0) and the reference buffer the
+east column (x = 804.96 um). The bank 0 strips (``u_even``) are in the north row
+at R0, flush with the top of the core and with their pins facing down, and the
+bank 1 strips (``u_odd``) are in the south row, mirrored (MX), flush with the
+bottom and with their pins facing up. The two banks of each buffer therefore
+face each other across one horizontal channel bit for bit, and the bank select
+and the capture register of each DOUT bit are placed in that channel between its
+two pins. Address and control pins sit at the middle of each strip edge. Every
+strip has a 10 um hard keep-out, and the rows are cut to match. The
+interpolator, comparator, statistics and cutter fill the band east of the block.
 
-The band size follows from the macros and the 52% starting utilization, which is
-the scan netlist's standard-cell area over the core area less the macro area.
-With A_lane and A_top the scan netlists' cell areas of a lane and of the top's
-own logic, a band must hold B = 4 x 150,102 + A_lane / 0.52 um2 and the top
-column C = A_top / 0.52 + 150,102 + 49,488 um2 (its two SRAMs). The 3:2 outline
-then fixes the band height h:
-
-* the core height is 4h + 3 x 30 um,
-* the core width is B / h plus the 30 um channel to the column plus the column
-  width C / (4h + 90),
-* and the width is 1.5 times the height.
-
-The plan took 17,000 lane cells and 12,500 top cells at about 20 um2 each. The
-first synthesis (HTAPS = 4, typical Liberty, before scan replacement and
-buffering) gives a lane of 34,210 cells and 587,075 um2 with 5,774 flops, and a
-top of 10,903 cells with 2,593 flops. Scan replacement adds 14.5 um2 a flop
-(``sg13g2_sdfrbpq_1`` at 63.50 um2 against ``sg13g2_dfrbpq_1`` at 48.99 um2),
-so A_lane is about 670,900 um2. The top's area is taken as 20 um2 a cell plus
-the same scan cost, about 255,700 um2, until the flow reports it.
-
-.. list-table:: Floorplan figures (estimates until the flow reports the outline)
-   :header-rows: 1
-
-   * - Figure
-     - From the plan's counts
-     - From the first synthesis
-   * - A_lane
-     - 340,000 um2
-     - 670,900 um2
-   * - A_top
-     - 250,000 um2
-     - 255,700 um2
-   * - band (width x height)
-     - 2,628 x 477 um
-     - 3,278 x 577 um
-   * - channel between strip rows (h - 2 x 191.34 um)
-     - 94 um
-     - 194 um
-   * - top column width
-     - 340 um
-     - 288 um
-   * - core (width x height)
-     - 2,999 x 1,999 um
-     - 3,596 x 2,397 um
-
-The lane has grown to about twice the plan's estimate, mostly in the patch
-cutter (8,078 cells, with a 12-word buffer and the 4-entry table) and in flops,
-which take about 46% of the area. Note that 34,210 cells already exceed the
-lane's cell ceiling of 34,000 in the specification's limits before scan and
-buffering. The strip channel then holds the 256 DOUT bits of the four strips
+The strip channel is 563.22 - 2 x 191.34 = 180.5 um high, which leaves 160.5 um
+of rows between the keep-outs. It holds the 256 DOUT bits of the four strips
 with their bank selects and capture registers (about 256 x 82 um2, or 21,000
-um2, in a channel of 2 x 784.48 x 194 um, about 304,000 um2) and leaves the rest
-to the lane's logic. The ring margin comes on top of the core, and these
-figures are fixed at RTL freeze.
+um2), and the rest of it is used by the lane's logic.
+
+Top column
+----------
+
+The lanes are placed at R0 at x = 18.9 um. Their keep-out is 2 um on the west
+and east sides and 15 um on the north and south sides, so the 30 um channels
+hold no rows. The top's core spans only the lanes' height (y = 18.9 to
+2,392.02 um), so no rows or grid are left north of lane 0 or south of lane 3.
+
+Both top SRAMs are rotated (R270) and stand against the east margin with their
+pins facing west, into the column's logic. The staging SRAM (512x64) is at the
+south end of the column and the descriptor queue (256x32) at the north end.
+Each has a 30 um keep-out on its pin side and 10 um elsewhere.
+
+The plan's column was 340 um wide with the SRAMs at mid-column. In a trial
+placement of the top at that width, made before place-1, the global route left
+about 10,000 overflows, so the outline was closed with a 500 um column instead.
+At that width the column beside lanes 1 and 2 was still congested while the
+staging SRAM sat at mid-column, and moving both SRAMs to the ends of the column
+cleared it. A 340 um column with the SRAMs at the ends has not been tried.
 
 Pins
 ----
@@ -155,6 +218,16 @@ north  ``seam_prev_*``                                                      54
 south  ``seam_next_*``                                                      54
 =====  ===================================================================  =====
 
+The lane's pixel pins are on the west edge within the strip channel's height.
+The seam pins are at a 4 um pitch, centred over the logic east of the strips,
+and each ``seam_next_out`` bit lies exactly under its ``seam_prev_in`` partner
+(and ``seam_next_in`` under ``seam_prev_out``), so that a hop across the 30 um
+lane channel is a straight wire. On the east edge the groups run from north to
+south as ``shift_``, ``cfg_``, ``stat_``, ``evt_``, ``lane_id``, ``diff_``,
+``slot_``, ``pd_`` and scan, with ``clk_core`` and ``rst_core_n`` at
+mid-height (y = 285.39 um). East and west pins are on Metal3, north and south
+pins on Metal2.
+
 =====  ===============================================================  =====
 Edge   Top pins                                                         Count
 =====  ===============================================================  =====
@@ -163,6 +236,14 @@ east   ``clk_core``, ``rst_core_n``, ``diff_*``, ``patch_*``            144
 north  ``clk_cfg``, ``rst_cfg_n``, ``s_axi_*``                          108
 south  ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``            42
 =====  ===============================================================  =====
+
+Each top pixel pin is placed at the mean height of the lane pins it feeds, so
+``px_test0_valid``, which feeds lanes 0 and 1, lands in the channel between
+them. On the east edge ``clk_core`` and ``rst_core_n`` are at mid-height,
+``patch_*`` lies between the staging SRAM and mid-height and ``diff_*`` between
+mid-height and the queue. The north pins are over the column west of the queue,
+and the south pins over the column west of the staging SRAM. Signals of both
+levels are routed on Metal2 to Metal5.
 
 Clocks and modes
 ================
@@ -182,22 +263,92 @@ side, where the registers, the tables and the counters are. That crossing is
 timed as synchronous, and the two clocks are named as related in the sign-off
 configuration.
 
-The clk_core tree reaches the four lanes and is about 3 ns deep at the slow
-corner, while clk_cfg drives a few hundred flops. The clk_cfg root is delayed to
-match the clk_core insertion at the crossing registers. This is cheaper than
-about 3 ns of hold delay on each crossing bit.
+The clk_core tree reaches the four lanes and is several nanoseconds deep at the
+slow corner, while clk_cfg drives only the flops of the front end (144 in run
+place-1). The
+clk_cfg root is delayed to match the clk_core insertion at the crossing
+registers, which is cheaper than nanoseconds of hold delay on each crossing bit.
 
 The modes are ``func`` and ``shift``. In shift, scan_mode and scan_en are 1, both
 clock ports run at 25 MHz, the resets are held inactive by scan_mode and the
-clock gates are opened through their test enables. All flops are scan flops and
-all clock gates are ``sg13g2_slgcp_1`` with SCE on scan_en. The main gates (line
+clock gates are opened through their test enables.
+
+Scan
+----
+
+Every flop is a scan flop (``sg13g2_sdfrbpq_1``, put in at floorplan) and every
+clock gate is an ``sg13g2_slgcp_1`` with SCE on scan_en. The main gates (line
 active, table write, statistics, cutter, register file, estimator state) are
-instances of ``dpc_clock_gate``. A gate inferred by synthesis must also map to
-``sg13g2_slgcp_1``, and a scripted step after synthesis ties its SCE to scan_en.
-There are 20 chains, four in each lane (``scan_in[4k+3:4k]`` of lane k) and
-four of the top's own (``scan_in[19:16]``). Chains are stitched by location after
-global placement, separately for each clock, and no chain ends on the first
-stage of a synchronizer.
+instances of ``dpc_clock_gate``. Synthesis maps every inferred gate to
+``sg13g2_slgcp_1``, ties its SCE to scan_en and names it ``inferred_gate_N``,
+and it stops if any gate is left without a test enable.
+
+Chains are stitched by location after global placement. The flops are grouped by
+the clock port their clock traces back to, each clock gets at least one chain,
+and each chain is a slice of the block by x, run as a serpentine in 40 um bands.
+A chain whose tail would be the first stage of a synchronizer swaps it with the
+nearest earlier flop. The lengths in run place-1 are:
+
+=====================  ==========  ========  ============================
+Chain (``scan_in``)    Level       Clock     Flops
+=====================  ==========  ========  ============================
+0 to 3                 dpc_lane    clk_core  1,407 to 1,410 (5,637 in all)
+4k to 4k+3             dpc_top     clk_core  through lane k
+16                     dpc_top     clk_cfg   144
+17, 18, 19             dpc_top     clk_core  818, 818, 817
+=====================  ==========  ========  ============================
+
+The RTL ties every ``scan_out`` bit of its own chains to 0. After stitching, the
+tail of each chain reaches its ``scan_out`` bit through an AND gate with scan_en
+(``scan_out_gate_N``, placed at the port) that takes the place of the tie, so
+``scan_out`` stays 0 outside shift as in the RTL, and the placed netlist equals
+the RTL with scan_en at 0.
+
+.. _spec-lane-budgets:
+
+Lane interface budgets
+======================
+
+The lane is hardened alone, so each of its ports is given a share of the
+clk_core period outside the lane. The period less the 0.26 ns setup uncertainty
+is 8.435 ns. Every minimum delay is 0, every input is driven by an
+``sg13g2_buf_4`` and every output carries 20 fF, as at the top.
+
+=====================================  ======  ==========  ==========================================
+Ports                                  Dir     Outside     Derivation
+=====================================  ======  ==========  ==========================================
+``px_test_*``                          in      4.0 ns      the top's 3.5 ns plus 0.5 ns for the top's
+                                                           port buffer and the 20 um hop
+``px_ref_*``                           in      4.8 ns      the top's 4.3 ns plus 0.5 ns
+``lane_id``, ``shift_*``,              in      4.0 ns      a top register's clock to Q and up to about
+``slot_gnt``, ``slot_nak``,                                1.2 mm of buffered wire from the column,
+``slot_id``, ``pd_ready``,                                 leaving 4.4 ns inside
+``cfg_valid``, ``cfg_data``,
+``scan_in``
+``cfg_addr``                           in      2.5 ns      see below
+``cfg_rdata``                          out     2.5 ns      see below
+``diff_*``, ``stat_*``, ``slot_req``,  out     4.5 ns      3.9 ns from the lane's registers to its
+``pd_*``, ``evt_*``                                        east pins, 4.5 ns for the top to reach its
+                                                           column registers
+``rst_core_n``                         in      3.0 ns      the top's reset synchronizer and the wire to
+                                                           four lanes, leaving 5.4 ns for the lane's
+                                                           reset tree
+``seam_*_in``, ``seam_*_out``          in/out  4.5 ns      3.9 ns out of lane k, the 30 um hop and
+                                                           3.9 ns into lane k+1 use 7.9 of 8.435 ns
+=====================================  ======  ==========  ==========================================
+
+``cfg_addr`` reaches ``cfg_rdata`` through the 32:1 table multiplexer with no
+register in the lane, so the path runs from a top register through the lane and
+back to a top register in one period. We split its 8.435 ns as 2.5 ns in the
+top, 3.4 ns in the lane and 2.5 ns in the top again, which is why these two
+ports have budgets of their own.
+
+In shift every lane port has 12.0 ns outside the lane, in and out, of the 40 ns
+period, against 10.0 ns at the top's ports. In func the top's scan ports have
+4.0 ns in and out. The chains are idle then, and ``scan_out[15:0]`` comes from
+lane pins that the lane's timing model times from clk_core, while
+``scan_out[19:16]`` is 0 through its AND gate.
+
 
 .. _spec-resets:
 
@@ -511,8 +662,8 @@ f, 1-f and 2-f, for the fraction n (0 to 63):
 The horizontal weights depend on HTAPS = 2h + 2, and the taps sit at columns
 x+j-h to x+j+h+1:
 
+* HTAPS = 2 (h = 0), the value built, is linear, with weights 64-n and n.
 * HTAPS = 4 (h = 1) uses the four-tap weights above.
-* HTAPS = 2 (h = 0) is linear, with weights 64-n and n.
 * HTAPS = 6 (h = 2) uses the 6-point Keys kernel at distances 2+f, 1+f, f, 1-f,
   2-f and 3-f, with each weight rdiv(64 K(s)) computed exactly in rationals and
   the weight at distance f equal to 64 less the other five.
@@ -574,8 +725,10 @@ The threshold table resets to 255 in all entries, which detects nothing.
 Seams between lanes
 ===================
 
-Output x of a lane needs reference columns x+j-h to x+j+h+1, so at HTAPS = 4 and
-the extreme shifts it needs up to 10 columns of a neighbour. Lane k sends the
+Output x of a lane needs reference columns x+j-h to x+j+h+1, so at the extreme
+shifts (j = -8 and +7) it needs 8 + h columns of each neighbour. That is 8
+columns at HTAPS = 2, 9 at 4 and 10 at 6, and the exchange is sized for 10 in
+every build. Lane k sends the
 vertical-pass results of its own first 10 columns to lane k-1 and of its last 10
 columns to lane k+1, and receives the same from its neighbours. Each beat
 carries two 13-bit V values, the lower column in bits 12:0.
@@ -988,17 +1141,40 @@ each collision are given in the interface specification
 Power grid
 ==========
 
-The lanes have Metal1 rails, Metal4 straps over the cells, Metal5 straps across
-everything and TopMetal1 straps as the partition's supply pins. The SRAMs'
-Metal4 supply pins cover only the 38.8 um next to the pin edge, so the Metal5
-strap pitch is chosen to land straps on them. Signals use Metal1 to Metal5.
-The top adds TopMetal2 straps across the die, connected to the lanes' TopMetal1
-pins and to its own column's grid. Over the rotated top SRAMs the Metal4 pins
-run east to west, parallel to Metal5, so that macro grid uses TopMetal1 straps
-with stacked vias down to Metal4.
+The lane's grid is built as follows:
+
+============  ==================================================================
+Layer         Lane grid
+============  ==================================================================
+Metal1        followpin rails, 0.44 um
+Metal4        VDD and VSS straps in pairs, 2.2 um wide and 2.0 um apart, at a
+              pitch of 75.6 um
+Metal5        straps 2.0 um wide every 30.24 um for each net, across the whole
+              lane including the SRAMs
+TopMetal1     VDD and VSS straps in pairs, 4.0 um wide and 2.0 um apart, at a
+              pitch of 75.6 um over the full height, which are the lane's supply
+              pins
+============  ==================================================================
+
+The SRAMs' LEF obstructs only Metal1 to Metal4, so the Metal5 straps run over
+them. Each SRAM has its Metal4 VDD pins only in the 38.8 um next to its pin
+edge. That strip is wider than the 30.24 um strap pitch plus a strap and its via
+enclosure, so a VDD strap always lands on it, and the VDDARRAY and VSS pins are
+crossed as well. The upright SRAMs connect from Metal4 to Metal5 only.
+
+The top uses the same core grid in its column and adds TopMetal2 straps 6.0 um
+wide at a 60 um pitch across the die, which are its own supply pins. These
+connect to the lanes' TopMetal1 pins only, and the lane grid's halo (2 um west
+and east, 15 um north and south) keeps any grid out of the lane channels. Over
+the rotated SRAMs the Metal4 pins run east to west, parallel to Metal5, so each
+of them gets TopMetal1 straps 2.0 um wide at a 20 um pitch, with stacked vias
+down to Metal4 and up to TopMetal2. The flow's grid step checks VDD and VSS
+with OpenROAD's ``check_power_grid``, which passes at both levels. The top
+gives a warning (PDN-0110) for a TopVia2 skipped at the die edge.
 
 The static drop may reach 3% of the supply on each rail in total. The drops of
 the two levels add, so we give 1.5% to the lane and 1.5% to the top, which is
 18 mV of the 1.2 V supply at each level at the typical corner where the drop is
 judged. The lane is fed at its TopMetal1 pins and the top at points that stand
-for the chip's grid. Those feed points have not been chosen yet.
+for the chip's grid. Those feed points have not been chosen yet, and no IR drop
+has been computed at either level.
