@@ -12,4 +12,6 @@ synth-htaps         dpc_lane  synth  n/a       n/a        n/a       n/a      n/a
 place-1             dpc_lane  place  -0.201    -2.833     -0.269    0        n/a   1,245,091        place-1.rst
 place-1             dpc_top   place  +1.104    0          -0.261    0        n/a   7,551,766        place-1.rst
 mutants-1           dpc_top   bench  n/a       n/a        n/a       n/a      n/a   n/a              mutants-1.rst
+landing-1           dpc_lane  place  -0.201    -2.833     -0.269    0        n/a   1,245,091        landing-1.rst
+landing-1           dpc_top   place  +1.104    0          -0.261    0        n/a   7,551,766        landing-1.rst
 =================== ========= ====== ========= ========== ========= ======== ===== ================ ==========================

@@ -1,4 +1,4 @@
-// Testbench verdicts and stimulus helpers
+// Testbench verdicts and stimulus routines
 `timescale 1ns / 1ps
 package dpc_tb_pkg;
 

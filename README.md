@@ -26,18 +26,18 @@ at either level.
 
 | target (the specification's) | limit | measured | run | commit |
 |---|---|---|---|---|
-| clk_core period | 8.695 ns | lane placed WNS -0.201 ns, top +1.104 ns (slow, 5% OCV, 260 ps, ideal clocks) | place-1 | 6144c5e |
-| trial placement goal | WNS no worse than -0.43 ns | met at both levels | place-1 | 6144c5e |
-| throughput | at least 920 Mpixel/s | 920.07 Mpixel/s (`FIGURE diff_mpixel_s`) | bench test=workload | 6144c5e |
-| patch pair record | at most 65 beats | 65 (`FIGURE patch_pair_beats`) | bench test=workload | 6144c5e |
-| pixel to difference latency | 16 L + 12 cycles, fixed | exact in every beat at L = 128, 200, 333, through drains and back-to-back swaths | bench test=latency | 6144c5e |
-| n to n+2 shift | line n sets line n+2 | checked at +7.9 and -7.9 px, L = 128 and 256 | bench test=estimator | 6144c5e |
+| clk_core period | 8.695 ns | lane placed WNS -0.201 ns, top +1.104 ns (slow, 5% OCV, 260 ps, ideal clocks) | landing-1 | 87a94c4 |
+| trial placement goal | WNS no worse than -0.43 ns | met at both levels | landing-1 | 87a94c4 |
+| throughput | at least 920 Mpixel/s | 920.07 Mpixel/s (`FIGURE diff_mpixel_s`) | landing-1 (test=workload) | 87a94c4 |
+| patch pair record | at most 65 beats | 65 (`FIGURE patch_pair_beats`) | landing-1 (test=workload) | 87a94c4 |
+| pixel to difference latency | 16 L + 12 cycles, fixed | exact in every beat at L = 128, 200, 333, through drains and back-to-back swaths | landing-1 (test=latency) | 87a94c4 |
+| n to n+2 shift | line n sets line n+2 | checked at +7.9 and -7.9 px, L = 128 and 256 | landing-1 (test=estimator) | 87a94c4 |
 | lane size | about 17,000 cells (ceiling 34,000) | 31,560 cells less buffers, 38,112 in all (HTAPS = 2) | synth-htaps | b63119f |
-| SRAMs | 18, no 1024x64 | 16 x 512x64 in the lanes, 512x64 and 256x32 in the top; withdrawn-macro search passes | place-1 | 6144c5e |
-| lane starting utilization | 52% | 52.0% | place-1 | 6144c5e |
-| outline | 3:2, lanes as bands, channels at most 30 um | 3,616.80 x 2,410.92 um, 30 um channels, lane 3,104.16 x 570.78 um | place-1 | 6144c5e |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | mutants-1 | 6144c5e |
-| coverage | 90% lines and branches | 100% lines, 99.4% branches | mutants-1 | 6144c5e |
+| SRAMs | 18, no 1024x64 | 16 x 512x64 in the lanes, 512x64 and 256x32 in the top; withdrawn-macro search passes | landing-1 | 87a94c4 |
+| lane starting utilization | 52% | 52.0% | landing-1 | 87a94c4 |
+| outline | 3:2, lanes as bands, channels at most 30 um | 3,616.80 x 2,410.92 um, 30 um channels, lane 3,104.16 x 570.78 um | landing-1 | 87a94c4 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | landing-1 | 87a94c4 |
+| coverage | 90% lines and branches | 100% lines, 99.4% branches | mutants-1 | f8c366b |
 | setup and hold after routing, IR drop, DRC, LVS | clean, 1.5% a level | not run yet | | |
 
 The routed back end, the full sign-off runs, flat timing, the scan shift and
