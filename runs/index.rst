@@ -14,4 +14,6 @@ place-1             dpc_top   place  +1.104    0          -0.261    0        n/a
 mutants-1           dpc_top   bench  n/a       n/a        n/a       n/a      n/a   n/a              mutants-1.rst
 landing-1           dpc_lane  place  -0.201    -2.833     -0.269    0        n/a   1,245,091        landing-1.rst
 landing-1           dpc_top   place  +1.104    0          -0.261    0        n/a   7,551,766        landing-1.rst
+lane-route-1        dpc_lane  cts    -0.285    -3.65      +0.045    n/a      n/a   1,354,547        lane-route-1.rst
+lane-route-1        dpc_lane  final  -0.892    -36.4      -0.180    0        0     1,360,641        lane-route-1.rst
 =================== ========= ====== ========= ========== ========= ======== ===== ================ ==========================

@@ -38,10 +38,18 @@ at either level.
 | outline | 3:2, lanes as bands, channels at most 30 um | 3,616.80 x 2,410.92 um, 30 um channels, lane 3,104.16 x 570.78 um | landing-1 | 87a94c4 |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | landing-1 | 87a94c4 |
 | coverage | 90% lines and branches | 100% lines, 99.4% branches | mutants-1 | f8c366b |
-| setup and hold after routing, IR drop, DRC, LVS | clean, 1.5% a level | not run yet | | |
+| lane, routed and extracted | setup and hold 0 or better | setup -0.892 ns, hold -0.587 / -0.180 ns (slow / fast), no hold repair yet | lane-route-1 | 87a94c4 (earlier placement) |
+| lane DRC, LVS, antennas, routing | clean | clean (main and extra rules, density not run) | lane-route-1 | 87a94c4 (earlier placement) |
+| lane static IR drop | 1.5% | 0.12% on VDD, fed at its own TopMetal1 pins | lane-route-1 | 87a94c4 (earlier placement) |
+| top after routing, IR drop, DRC, LVS | clean, 1.5% | not run yet | | |
 
-The routed back end, the full sign-off runs, flat timing, the scan shift and
-four-state simulations and RTL freeze are open.
+The lane has been routed once and run through every sign-off check: 23 pass and
+six fail (slack, clocks, electrical, sdc, the lane's own mutant draw and the
+record), each listed in `signoff/pending` with its figure. The top's routing and
+sign-off, flat timing of the top with its lanes, the scan shift and four-state
+simulations of the netlists, and RTL freeze are open.
+
+![Routed lane](runs/img/dpc_lane_route.png)
 
 ## Tools
 
