@@ -63,6 +63,14 @@ placement, 52.0% starting utilization of the lane, keep-outs, pin sides, strip
 orientation, routing layers and chains. It was seen to fail once on a planted
 fault (one buffer strip turned upside down).
 
+The placement check (``flow/check_place.sh``: unconstrained endpoints and
+unmatched names in both modes, macros on the die and the grid without overlap,
+legal placement, every supply pin connected) failed on the lane of run 7 with
+``FAIL rebuffer13152/VDD has no supply net`` and the like on 6,163 port, tie and
+repair buffers: placement added them after the grid's last ``global_connect``.
+``flow/place.tcl`` now connects them before it writes the database, and the
+check passes on run 8.
+
 What was not run here: the clock tree, routing and every sign-off check beyond
 ``--early``. The top was placed on the placed lane's abstract (LEF and Liberty
 from 3_place.odb), so its slack at the lane pins is an estimate.
