@@ -302,6 +302,7 @@ global_connect
 detailed_placement
 
 # Constraints again, now against the built tree
+set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
