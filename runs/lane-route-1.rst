@@ -13,6 +13,8 @@ inferred_gate_16_delay_6:18 not found``). The script now names those nets
 ``*_delayed_N`` and ``*_branch_N``, so a rebuild needs no such step, but this
 run is not what ``make`` rebuilds today.
 
+.. image:: img/dpc_lane_route.png
+
 Clock tree
 ----------
 

@@ -43,13 +43,12 @@ at either level.
 | lane static IR drop | 1.5% | 0.12% on VDD, fed at its own TopMetal1 pins | lane-route-1 | 87a94c4 (earlier placement) |
 | top after routing, IR drop, DRC, LVS | clean, 1.5% | not run yet | | |
 
-The lane has been routed once and run through every sign-off check: 23 pass and
-six fail (slack, clocks, electrical, sdc, the lane's own mutant draw and the
-record), each listed in `signoff/pending` with its figure. The top's routing and
+The lane has been routed once and run through every sign-off check: 23 passed
+and six failed. The sdc miss (the lane's port budgets) has been fixed since; the
+other five (slack, clocks, electrical, the lane's own mutant draw and the record)
+stand in `signoff/pending` with their figures. The top's routing and
 sign-off, flat timing of the top with its lanes, the scan shift and four-state
 simulations of the netlists, and RTL freeze are open.
-
-![Routed lane](runs/img/dpc_lane_route.png)
 
 ## Tools
 
