@@ -10,7 +10,7 @@ endif
 SIGNOFF := signoff
 OUT := $(BUILD)/signoff
 
-.PHONY: all bench mutants coverage early signoff \
+.PHONY: all bench mutants coverage early signoff pictures \
         ci ci-bench ci-mutants ci-lane-place ci-floorplan ci-withdrawn ci-early
 
 all: place
@@ -54,3 +54,11 @@ ci-withdrawn: ci-lane-place
 	flow/check_withdrawn.sh --planted $(BUILD)/check_withdrawn
 
 ci-early: early
+
+# Pictures in runs/img, 1000 px wide in 64 colours (ImageMagick's convert)
+pictures:
+	mkdir -p $(BUILD)/pictures
+	LEVEL=dpc_top LEVEL_DIR=$(BUILD)/dpc_top LANE_DIR=$(BUILD)/dpc_lane PLATFORM_TCL=$(PLATFORM_TCL) \
+	  PICTURE_DB=$(BUILD)/dpc_top/3_place.odb PICTURE_RESOLUTION=1.8 PICTURE_FILE=$(BUILD)/pictures/dpc_top_place.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+	convert $(BUILD)/pictures/dpc_top_place.png -resize 1000x -colors 64 runs/img/dpc_top_place.png

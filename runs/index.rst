@@ -17,3 +17,9 @@ landing-1           dpc_top   place  +1.104    0          -0.261    0        n/a
 lane-route-1        dpc_lane  cts    -0.285    -3.65      +0.045    n/a      n/a   1,354,547        lane-route-1.rst
 lane-route-1        dpc_lane  final  -0.892    -36.4      -0.180    0        0     1,360,641        lane-route-1.rst
 =================== ========= ====== ========= ========== ========= ======== ===== ================ ==========================
+
+The pictures in ``img/`` are generated: ``dpc_top_place.png`` by ``make
+pictures`` from run place-1's top database, ``dpc_lane_place.png`` and
+``dpc_lane_route.png`` from the images that ``flow/place.tcl`` and
+``flow/final.tcl`` save beside each database, reduced to 64 colours with
+ImageMagick.
