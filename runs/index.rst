@@ -16,10 +16,12 @@ landing-1           dpc_lane  place  -0.201    -2.833     -0.269    0        n/a
 landing-1           dpc_top   place  +1.104    0          -0.261    0        n/a   7,551,766        landing-1.rst
 lane-route-1        dpc_lane  cts    -0.285    -3.65      +0.045    n/a      n/a   1,354,547        lane-route-1.rst
 lane-route-1        dpc_lane  final  -0.892    -36.4      -0.180    0        0     1,360,641        lane-route-1.rst
+top-route-1         dpc_top   cts    +0.080    0          +0.010    n/a      n/a   7,602,303        top-route-1.rst
+top-route-1         dpc_top   final  -0.267    -3.226     -0.070    n/a      0     7,610,406        top-route-1.rst
 =================== ========= ====== ========= ========== ========= ======== ===== ================ ==========================
 
 The pictures in ``img/`` are generated: ``dpc_top_place.png`` by ``make
 pictures`` from run place-1's top database, ``dpc_lane_place.png`` and
-``dpc_lane_route.png`` from the images that ``flow/place.tcl`` and
+``dpc_lane_route.png`` and ``dpc_top_route.png`` from the images that ``flow/place.tcl`` and
 ``flow/final.tcl`` save beside each database, reduced to 64 colours with
 ImageMagick.

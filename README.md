@@ -41,12 +41,13 @@ at either level.
 | lane, routed and extracted | setup and hold 0 or better | setup -0.892 ns, hold -0.587 / -0.180 ns (slow / fast), no hold repair yet | lane-route-1 | 87a94c4 (earlier placement) |
 | lane DRC, LVS, antennas, routing | clean | clean (main and extra rules, density not run) | lane-route-1 | 87a94c4 (earlier placement) |
 | lane static IR drop | 1.5% | 0.12% on VDD, fed at its own TopMetal1 pins | lane-route-1 | 87a94c4 (earlier placement) |
-| top after routing, IR drop, DRC, LVS | clean, 1.5% | not run yet | | |
+| top, routed and extracted | setup and hold 0 or better | setup -0.267 ns (a reset recovery path), hold -0.070 ns, 0 router violations, on an earlier floorplan | top-route-1 | 9c386a1 (earlier placement) |
+| top sign-off, IR drop, DRC, LVS | clean, 1.5% | not run yet | | |
 
 The lane has been routed once and run through every sign-off check: 23 passed
 and six failed. The sdc miss (the lane's port budgets) has been fixed since; the
 other five (slack, clocks, electrical, the lane's own mutant draw and the record)
-stand in `signoff/pending` with their figures. The top's routing and
+stand in `signoff/pending` with their figures. The top has been routed once on an earlier floorplan; its
 sign-off, flat timing of the top with its lanes, the scan shift and four-state
 simulations of the netlists, and RTL freeze are open.
 
