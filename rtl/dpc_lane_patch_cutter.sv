@@ -79,6 +79,36 @@ module dpc_lane_patch_cutter (
   logic [4:0]  hit_base;
   logic        hit_last_valid;
   logic [11:0] hit_last_row;
+  logic [11:0] hit_row_limit;
+  logic [11:0] hit_test_row;
+  logic [12:0] hit_shifted_row;
+
+  // First test row of a window opened on this line, and that row moved by the integer
+  // vertical shift, taken from the context ahead of the detection register. The context
+  // holds through all detections of its line. Each candidate row is shifted before the
+  // choice to keep the adder off the compare.
+  logic [11:0]        line_row_limit;
+  logic [11:0]        line_test_row;
+  logic signed [12:0] line_shift;
+  logic signed [12:0] line_shifted_row;
+
+  assign line_row_limit = !ctx_last_valid ? 12'hfff
+                        : ctx_last_row >= 12'd15 ? ctx_last_row - 12'd15
+                        : 12'd0;
+  assign line_shift = 13'($signed(ctx_sy[9:6]));
+
+  always_comb begin
+    if (ctx_row < 12'd7) begin
+      line_test_row    = 12'd0;
+      line_shifted_row = line_shift;
+    end else if (ctx_row - 12'd7 > line_row_limit) begin
+      line_test_row    = line_row_limit;
+      line_shifted_row = $signed({1'b0, line_row_limit}) + line_shift;
+    end else begin
+      line_test_row    = ctx_row - 12'd7;
+      line_shifted_row = $signed({1'b0, ctx_row}) + (line_shift - 13'sd7);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -91,6 +121,9 @@ module dpc_lane_patch_cutter (
       hit_base       <= 5'd0;
       hit_last_valid <= 1'b0;
       hit_last_row   <= 12'd0;
+      hit_row_limit  <= 12'd0;
+      hit_test_row   <= 12'd0;
+      hit_shifted_row <= 13'd0;
     end else begin
       hit_valid <= det_valid && det_flags != 2'd0;
       if (det_valid && det_flags != 2'd0) begin
@@ -102,6 +135,9 @@ module dpc_lane_patch_cutter (
         hit_base       <= ctx_base;
         hit_last_valid <= ctx_last_valid;
         hit_last_row   <= ctx_last_row;
+        hit_row_limit  <= line_row_limit;
+        hit_test_row   <= line_test_row;
+        hit_shifted_row <= line_shifted_row;
       end
     end
   end
@@ -216,6 +252,9 @@ module dpc_lane_patch_cutter (
     .base           (hit_base),
     .last_valid     (hit_last_valid),
     .last_row       (hit_last_row),
+    .row_limit      (hit_row_limit),
+    .test_row       (hit_test_row),
+    .shifted_row    (hit_shifted_row),
     .end_row        (new_end_row),
     .test_word      (new_test_word),
     .test_line      (new_test_line),
@@ -666,34 +705,69 @@ module dpc_lane_patch_cutter (
   end
 
   // pd_ output register, holding words first
-  logic       load;
-  logic       word_ready;
-  logic       send_desc;
-  logic [3:0] word_pick;
+  // The word to send is kept one-hot in word_pick, chosen a cycle ahead from the valid bits
+  // that the cycle leaves behind, so that the 64-bit output mux starts at a register. The
+  // holding words come first, then the landing words, lowest index first.
+  logic        load;
+  logic        word_ready;
+  logic        send_desc;
+  logic [11:0] word_pick;
+  logic [11:0] word_take;
+  logic [11:0] words_kept;
+  logic [11:0] words_left;
+  logic [11:0] pick_kept;
+  logic [11:0] pick_left;
 
-  assign load = !pd_valid || pd_ready;
+  assign load       = !pd_valid || pd_ready;
+  assign word_ready = word_pick != 12'd0;
+  assign word_take  = load ? word_pick : 12'd0;
+
+  assign landing_take = word_take[11:4];
+  assign hold_take    = word_take[3:0];
+
+  assign words_kept = {landing_valid, hold_valid} | {landing_write, hold_write};
+  assign words_left = ({landing_valid, hold_valid} & ~word_pick) | {landing_write, hold_write};
+  assign pick_kept  = words_kept & (~words_kept + 12'd1);
+  assign pick_left  = words_left & (~words_left + 12'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_pick <= 12'd0;
+    end else begin
+      word_pick <= load ? pick_left : pick_kept;
+    end
+  end
+
+  logic [63:0] word_data;
+  logic [5:0]  word_addr;
 
   always_comb begin
-    word_ready = 1'b0;
-    word_pick  = 4'd0;
-    for (int p = 11; p >= 0; p--) begin
-      if (p >= 4 ? landing_valid[p - 4] : hold_valid[p]) begin
-        word_ready = 1'b1;
-        word_pick  = 4'(p);
-      end
+    word_data = 64'd0;
+    word_addr = 6'd0;
+    for (int p = 0; p < 4; p++) begin
+      word_data = word_data | ({64{word_pick[p]}} & hold_data[p]);
+      word_addr = word_addr | ({6{word_pick[p]}} & {4'b1000, 2'(p)});
     end
-    landing_take = 8'd0;
-    hold_take    = 4'd0;
-    if (load && word_ready) begin
-      if (word_pick >= 4'd4) begin
-        landing_take[3'(word_pick - 4'd4)] = 1'b1;
-      end else begin
-        hold_take[word_pick[1:0]] = 1'b1;
-      end
+    for (int p = 0; p < 8; p++) begin
+      word_data = word_data | ({64{word_pick[p + 4]}} & landing_data[p]);
+      word_addr = word_addr | ({6{word_pick[p + 4]}} & landing_offset[p]);
     end
   end
 
   assign send_desc = load && !word_ready && desc_ready;
+
+  // Lane number of the descriptor
+  // lane_id is a tie in the top, but it enters through a port with the full input delay,
+  // so it is registered before it meets the output mux.
+  logic [1:0] desc_lane;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_lane <= 2'd0;
+    end else begin
+      desc_lane <= lane_id;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -712,19 +786,15 @@ module dpc_lane_patch_cutter (
         pd_valid <= word_ready || desc_ready;
         pd_desc  <= !word_ready;
         pd_free  <= !word_ready && granted[head] && missed[head];
-        if (word_ready && word_pick >= 4'd4) begin
-          pd_slot <= slot[head];
-          pd_addr <= landing_offset[3'(word_pick - 4'd4)];
-          pd_data <= landing_data[3'(word_pick - 4'd4)];
-        end else if (word_ready) begin
-          pd_slot <= slot[hold_owner];
-          pd_addr <= {4'b1000, word_pick[1:0]};
-          pd_data <= hold_data[word_pick[1:0]];
+        if (word_ready) begin
+          pd_slot <= word_pick[3:0] != 4'd0 ? slot[hold_owner] : slot[head];
+          pd_addr <= word_addr;
+          pd_data <= word_data;
         end else begin
           pd_slot <= slot[head];
           pd_addr <= 6'd0;
           pd_data <= {word1_fields[head], 4'd0,
-                      desc_patch, lane_id, tag[head], row_low[head], column[head], desc_reason, test_word[head]};
+                      desc_patch, desc_lane, tag[head], row_low[head], column[head], desc_reason, test_word[head]};
         end
       end
     end

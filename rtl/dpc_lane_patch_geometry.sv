@@ -7,6 +7,9 @@ module dpc_lane_patch_geometry (
   input  logic [4:0]  base,
   input  logic        last_valid,
   input  logic [11:0] last_row,
+  input  logic [11:0] row_limit,
+  input  logic [11:0] test_row,
+  input  logic signed [12:0] shifted_row,
 
   output logic [11:0] end_row,
   output logic [4:0]  test_word,
@@ -19,31 +22,8 @@ module dpc_lane_patch_geometry (
   output logic [27:0] word1_fields
 );
 
-  // Highest first row, max(N - 16, 0), or no limit while the swath runs
-  logic [11:0] row_limit;
-
-  assign row_limit = !last_valid ? 12'hfff
-                   : last_row >= 12'd15 ? last_row - 12'd15
-                   : 12'd0;
-
-  // Test rows
-  logic [11:0] test_row;
-
-  always_comb begin
-    if (row < 12'd7) begin
-      test_row = 12'd0;
-    end else if (row - 12'd7 > row_limit) begin
-      test_row = row_limit;
-    end else begin
-      test_row = row - 12'd7;
-    end
-  end
-
   // Reference rows, offset by the integer vertical shift
-  logic signed [12:0] shifted_row;
-  logic [11:0]        ref_row;
-
-  assign shifted_row = $signed({1'b0, test_row}) + 13'($signed(sy[9:6]));
+  logic [11:0] ref_row;
 
   always_comb begin
     if (shifted_row < 0) begin

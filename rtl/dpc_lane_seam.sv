@@ -86,41 +86,57 @@ module dpc_lane_seam (
     end
   end
 
-  // Products
-  logic signed [7:0]  weight_first;
-  logic signed [7:0]  weight_second;
-  logic signed [16:0] product_first [2];
-  logic signed [16:0] product_second [2];
-  logic               product_valid;
-  logic               product_upper;
-  logic [2:0]         product_pair;
-
-  assign weight_first = mac_upper ? w_p1 : w_m1;
-  assign weight_second = mac_upper ? w_p2 : w_0;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int p = 0; p < 2; p++) begin
-        product_first[p] <= '0;
-        product_second[p] <= '0;
-      end
-      product_valid <= 1'b0;
-      product_upper <= 1'b0;
-      product_pair <= '0;
-    end else begin
-      for (int p = 0; p < 2; p++) begin
-        product_first[p] <= $signed({1'b0, mac_first[8*p +: 8]}) * weight_first;
-        product_second[p] <= $signed({1'b0, mac_second[8*p +: 8]}) * weight_second;
-      end
-      product_valid <= mac_valid;
-      product_upper <= mac_upper;
-      product_pair <= mac_pair;
-    end
-  end
-
   // Accumulators: pair 0..3 are columns 248..255, pair 4 is columns 246 and 247.
   // Rows i-1 and i start a sum, rows i+1 and i+2 complete it.
   logic signed [15:0] accumulator [5][2];
+
+  // MAC operands
+  // The operands are registered beside the multipliers and the products go straight into
+  // the accumulators, so the sums are ready in the same cycle as with a product register.
+  // The lower sum that an upper half adds to is read here, a cycle early. Two consecutive
+  // items never belong to the same pair, so that sum is final by then.
+  logic [15:0]        operand_first;
+  logic [15:0]        operand_second;
+  logic signed [7:0]  weight_first;
+  logic signed [7:0]  weight_second;
+  logic signed [15:0] operand_base [2];
+  logic               operand_valid;
+  logic [2:0]         operand_pair;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_first <= '0;
+      operand_second <= '0;
+      weight_first <= '0;
+      weight_second <= '0;
+      for (int p = 0; p < 2; p++) begin
+        operand_base[p] <= '0;
+      end
+      operand_valid <= 1'b0;
+      operand_pair <= '0;
+    end else begin
+      operand_first <= mac_first;
+      operand_second <= mac_second;
+      weight_first <= mac_upper ? w_p1 : w_m1;
+      weight_second <= mac_upper ? w_p2 : w_0;
+      for (int p = 0; p < 2; p++) begin
+        operand_base[p] <= mac_upper ? accumulator[mac_pair][p] : 16'sd0;
+      end
+      operand_valid <= mac_valid;
+      operand_pair <= mac_pair;
+    end
+  end
+
+  // Products
+  logic signed [16:0] product_first [2];
+  logic signed [16:0] product_second [2];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      product_first[p] = $signed({1'b0, operand_first[8*p +: 8]}) * weight_first;
+      product_second[p] = $signed({1'b0, operand_second[8*p +: 8]}) * weight_second;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,10 +145,9 @@ module dpc_lane_seam (
           accumulator[pair][p] <= '0;
         end
       end
-    end else if (product_valid) begin
+    end else if (operand_valid) begin
       for (int p = 0; p < 2; p++) begin
-        accumulator[product_pair][p] <= (product_upper ? accumulator[product_pair][p] : 16'sd0)
-                                        + 16'(product_first[p]) + 16'(product_second[p]);
+        accumulator[operand_pair][p] <= operand_base[p] + 16'(product_first[p]) + 16'(product_second[p]);
       end
     end
   end

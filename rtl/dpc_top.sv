@@ -58,17 +58,25 @@ module dpc_top (
 
   // Reset synchronizers, each reset in its own domain and in the other one
   logic rst_core_sync_n;
+  logic [3:0] rst_lane_n;
+  logic rst_estimator_n;
+  logic rst_arbiter_n;
+  logic rst_regs_n;
   logic rst_cfg_sync_n;
   logic rst_core_in_cfg_n;
   logic rst_cfg_in_core_n;
   logic core_released_cfg;
   logic cfg_released_core;
 
-  dpc_reset_sync u_core_reset_sync (
+  // One release copy for each lane, the estimator, the arbiter, the registers and the
+  // rest, so that no single flop drives every clk_core reset pin of the top
+  dpc_reset_sync #(
+    .COPIES (8)
+  ) u_core_reset_sync (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
     .scan_mode (scan_mode),
-    .rst_out_n (rst_core_sync_n)
+    .rst_out_n ({rst_regs_n, rst_arbiter_n, rst_estimator_n, rst_core_sync_n, rst_lane_n})
   );
 
   dpc_reset_sync u_cfg_reset_sync (
@@ -163,7 +171,7 @@ module dpc_top (
   // Lanes
   dpc_lane u_lane0 (
     .clk_core            (clk_core),
-    .rst_core_n          (rst_core_sync_n),
+    .rst_core_n          (rst_lane_n[0]),
     .lane_id             (2'd0),
     .px_test_valid       (px_test0_valid),
     .px_test_sol         (px_test0_sol),
@@ -228,7 +236,7 @@ module dpc_top (
 
   dpc_lane u_lane1 (
     .clk_core            (clk_core),
-    .rst_core_n          (rst_core_sync_n),
+    .rst_core_n          (rst_lane_n[1]),
     .lane_id             (2'd1),
     .px_test_valid       (px_test0_valid),
     .px_test_sol         (px_test0_sol),
@@ -293,7 +301,7 @@ module dpc_top (
 
   dpc_lane u_lane2 (
     .clk_core            (clk_core),
-    .rst_core_n          (rst_core_sync_n),
+    .rst_core_n          (rst_lane_n[2]),
     .lane_id             (2'd2),
     .px_test_valid       (px_test1_valid),
     .px_test_sol         (px_test1_sol),
@@ -358,7 +366,7 @@ module dpc_top (
 
   dpc_lane u_lane3 (
     .clk_core            (clk_core),
-    .rst_core_n          (rst_core_sync_n),
+    .rst_core_n          (rst_lane_n[3]),
     .lane_id             (2'd3),
     .px_test_valid       (px_test1_valid),
     .px_test_sol         (px_test1_sol),
@@ -447,7 +455,7 @@ module dpc_top (
 
   dpc_top_estimator u_estimator (
     .clk         (clk_core),
-    .rst_n       (rst_core_sync_n),
+    .rst_n       (rst_estimator_n),
     .scan_en     (scan_en),
     .stat_valid  (stat_valid),
     .stat_tag    (stat_tag),
@@ -476,7 +484,7 @@ module dpc_top (
 
   dpc_top_patch_arbiter u_patch_arbiter (
     .clk               (clk_core),
-    .rst_n             (rst_core_sync_n),
+    .rst_n             (rst_arbiter_n),
     .slot_req          (slot_req),
     .slot_gnt          (slot_gnt),
     .slot_nak          (slot_nak),
@@ -589,7 +597,7 @@ module dpc_top (
 
   dpc_top_regs u_regs (
     .clk               (clk_core),
-    .rst_n             (rst_core_sync_n),
+    .rst_n             (rst_regs_n),
     .rst_cfg_n         (rst_cfg_in_core_n),
     .cfg_released      (cfg_released_core),
     .scan_en           (scan_en),
