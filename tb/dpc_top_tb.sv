@@ -1222,6 +1222,9 @@ module dpc_top_tb;
     clear_segment();
     expect_reg("patch STATUS after the bursts", STATUS, 32'h0);
 
+    // the full queue below leaves WINDOW_DROPS open, so the table-full drops of R1 are read here
+    check_counters("patch counters before the full queue");
+
     // every beat detects while patch_ready is low: the queue fills, then drains at a trickle,
     // and at i = -8 a window granted a slot behind the full queue can miss its deadline
     apply_settings(flat_settings(40, sx, -500, 0, 0));
@@ -1981,12 +1984,93 @@ module dpc_top_tb;
     clear_segment();
   endtask
 
+  // A granted window stalls behind a full descriptor queue after its first two reads, with
+  // test rows 2 and 3 next, and the queue opens again between the overwrites of its rows 1
+  // and 2. Rows 0 and 1 are read by then, so the window must still come out as a patch. The
+  // core is reset first, so lane 1's one earlier window puts this one in entry 1 of its table.
+  task automatic cutter_deadline_margin();
+    localparam int PERIOD = 1024;
+    dpc_swath first_swath;
+    dpc_swath filler;
+    dpc_swath window_swath;
+    logic [31:0] status;
+    longint start;
+    int records;
+    int beat;
+    bit found;
+
+    reset_pulse(1, 0, RESET_CYCLES);
+    wait_cycles(8);
+    apply_settings(flat_settings(40, 0, 0, 0, 0));
+    u_patch.ready_mode = 1;
+
+    // lane 1's first window, then random lanes 0, 2 and 3 fill the queue at L = 128
+    scene(first_swath, 6, 0, 0);
+    add_defect(first_swath, 2, LANE_PIXELS + 100, 1, 1, 90);
+    scene(filler, 110, 0, 0);
+    foreach (filler.test_image[k])
+      if ((k % SWATH_COLUMNS) / LANE_PIXELS != 1) begin
+        filler.test_image[k] = 8'($urandom);
+        filler.ref_image[k] = 8'($urandom);
+      end
+    start = cycle + 20;
+    start_swath(first_swath, start, 128);
+    start_swath(filler, start + 6 * 128, 128);
+    wait_edge(timer_idle + 64);
+
+    // send the first record alone, which frees its slot while the lanes refill the queue
+    records = u_patch.beat_data.size();
+    u_patch.ready_mode = 0;
+    while (u_patch.beat_data.size() == records || !u_patch.beat_last[$])
+      @(posedge clk_core);
+    u_patch.ready_mode = 1;
+    wait_cycles(200);
+    read_reg(STATUS, status);
+    if (status[7:0] >= STAGING_SLOTS || status[15:8] != 128)
+      fail("cutter deadline stimulus", $sformatf("busy slots %0d, queued descriptors %0d before the window, expected below %0d and 128",
+           status[7:0], status[15:8], STAGING_SLOTS));
+
+    // the window opens on line 12 at L = 1024, its row 1 goes at line 38 and row 2 one line later
+    set_line_period(PERIOD);
+    scene(window_swath, 42, 0, 0);
+    add_defect(window_swath, 12, LANE_PIXELS + 200, 1, 1, 90);
+    start = cycle + 20;
+    start_swath(window_swath, start, PERIOD);
+    wait_edge(start + 38 * PERIOD + 320);
+    u_patch.ready_mode = 0;
+    drain_segment();
+    compare_diff("cutter deadline margin");
+    compare_records("cutter deadline margin", 0, -1, 1);
+
+    beat = 0;
+    found = 0;
+    while (beat < u_patch.beat_data.size()) begin
+      logic [63:0] descriptor = u_patch.beat_data[beat];
+      if (descriptor[30:29] == 1 && descriptor[28:27] == 2'(window_swath.tag) && descriptor[26:16] == 12
+          && descriptor[15:8] == 200) begin
+        found = 1;
+        if (!descriptor[31])
+          fail("cutter deadline margin", $sformatf("bare descriptor 0x%016h, reason %0d, for a window read in time",
+               descriptor, descriptor[7:5]));
+        else
+          pass("cutter deadline margin: patch for the stalled window");
+      end
+      while (beat < u_patch.beat_data.size() && !u_patch.beat_last[beat])
+        beat++;
+      beat++;
+    end
+    if (!found)
+      fail("cutter deadline margin", "no record for the stalled window");
+    clear_segment();
+  endtask
+
   task automatic test_cutter();
     set_count_enable(1);
     cutter_triples();
     cutter_short_swath();
     cutter_held_windows();
     check_counters("cutter counters");
+    cutter_deadline_margin();
   endtask
 
   // Host stall in mid-record. A lane 0 record stops for 400 cycles at its 20th beat while lane 1
