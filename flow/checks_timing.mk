@@ -1,0 +1,37 @@
+# Flat timing of the top with its lanes, and utilization and clock insertion of each level
+BUILD ?= build
+NUM_THREADS ?= 8
+TIMING_CHECKS ?= $(BUILD)/checks
+
+.PHONY: flat-timing flat-timing-planted level-report level-report-planted
+
+# Both levels as built in $(BUILD), which the back end must have taken to 6_final
+flat-timing:
+	NUM_THREADS=$(NUM_THREADS) flow/flat_timing.sh $(BUILD) $(TIMING_CHECKS)/flat_timing
+
+# The top netlist without u_lane3 must fail on the lane count, and a top SPEF
+# that names a missing lane pin must fail on that line.
+flat-timing-planted:
+	mkdir -p $(TIMING_CHECKS)
+	for plant in lane spef; do \
+	  log=$(TIMING_CHECKS)/flat_timing_planted_$$plant.log; \
+	  if MODES=func CORNERS=slow NUM_THREADS=1 flow/flat_timing.sh $(BUILD) \
+	       $(TIMING_CHECKS)/flat_timing_planted_$$plant --planted=$$plant > $$log 2>&1; then \
+	    echo "flat-timing: the planted $$plant fault passed, so the check is broken"; exit 1; \
+	  fi; \
+	  expected="dpc_top holds 3 lanes"; \
+	  [ $$plant = spef ] && expected="SPEF line not annotated: .*clk_core_planted"; \
+	  grep "^FAIL func slow: .*$$expected" $$log || { tail -5 $$log; exit 1; }; \
+	done
+
+level-report:
+	NUM_THREADS=$(NUM_THREADS) flow/level_report.sh $(BUILD) $(TIMING_CHECKS)/level_report
+
+# The lane's fast SPEF with its clock port net renamed must fail on that line.
+level-report-planted:
+	mkdir -p $(TIMING_CHECKS)
+	log=$(TIMING_CHECKS)/level_report_planted.log; \
+	if NUM_THREADS=$(NUM_THREADS) flow/level_report.sh $(BUILD) $(TIMING_CHECKS)/level_report_planted --planted > $$log 2>&1; then \
+	  echo "level-report: the planted SPEF passed, so the check is broken"; exit 1; \
+	fi; \
+	grep "^FAIL fast: .*SPEF line not annotated: .*clk_core_planted" $$log || { tail -5 $$log; exit 1; }

@@ -1,0 +1,209 @@
+# Flat timing of dpc_top with its four lanes, one mode and corner a session
+set build $::env(BUILD)
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set report_file $::env(REPORT)
+set lane_count 4
+
+proc fail {message} {
+    puts "FAIL $message"
+    exit 1
+}
+
+proc need_file {path} {
+    if {![file readable $path]} { fail "missing $path" }
+    return $path
+}
+
+if {[catch {
+
+# Liberty
+# The SRAM views come from the kit, because the flow's platform copy of the
+# 512x64 view carries a wrong A_DOUT max load.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set views {
+    slow {stdcell slow_1p08V_125C sram slow_1p08V_125C}
+    fast {stdcell fast_1p32V_m40C sram fast_1p32V_m55C}
+}
+if {![dict exists $views $corner]} { fail "unknown corner $corner" }
+set lane_netlist [need_file $build/dpc_lane/6_final.v]
+set top_netlist [need_file $build/dpc_top/6_final.v]
+read_liberty [need_file $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $views $corner stdcell].lib]
+set macros {}
+foreach netlist [list $lane_netlist $top_netlist] {
+    set channel [open $netlist]
+    set text [read $channel]
+    close $channel
+    foreach name [regexp -all -inline {\mRM_IHPSG13_\w+} $text] { dict set macros $name 1 }
+}
+foreach name [dict keys $macros] {
+    read_liberty [need_file $kit/sg13g2_sram/lib/${name}_[dict get $views $corner sram].lib]
+}
+
+# Netlists
+read_verilog $lane_netlist
+read_verilog $top_netlist
+link_design dpc_top
+
+set unlinked {}
+foreach instance [sta::network_leaf_instances] {
+    if {[$instance liberty_cell] eq "NULL"} { lappend unlinked "[get_full_name $instance] ([[$instance cell] name])" }
+}
+if {[llength $unlinked]} { fail "[llength $unlinked] instances have no timing view, first [lindex $unlinked 0]" }
+set lanes [lsort [lmap cell [get_cells -filter "ref_name == dpc_lane" *] { get_full_name $cell }]]
+if {[llength $lanes] != $lane_count} { fail "dpc_top holds [llength $lanes] lanes ($lanes), not $lane_count" }
+
+# Parasitics
+# A lane output that the top leaves open (diff_valid of lanes 1 to 3, for
+# example) has no net outside the lane, so the timer can't join the SPEF's
+# port node to it. Only that warning is let through, and only for such a pin.
+proc read_parasitics {spef args} {
+    sta::redirect_string_begin
+    set status [catch { read_spef {*}$args [need_file $spef] } message]
+    set text [sta::redirect_string_end]
+    if {$status} { fail "read_spef $args $spef: $message" }
+    set open 0
+    foreach line [split $text \n] {
+        if {[string trim $line] eq ""} continue
+        if {[regexp {^Warning 1655: .* line \d+, (\S+) not connected to net (\S+)\.$} $line -> port net]} {
+            set pins [get_pins -quiet $net]
+            if {[llength $pins] == 1 && [get_property $pins is_hierarchical] && [$pins net] eq "NULL"} {
+                incr open
+                continue
+            }
+        }
+        fail "SPEF line not annotated: $line"
+    }
+    return $open
+}
+
+proc annotate {} {
+    global build corner lanes
+    set open [read_parasitics $build/dpc_top/6_final_$corner.spef]
+    foreach lane $lanes {
+        incr open [read_parasitics $build/dpc_lane/6_final_$corner.spef -path $lane]
+    }
+    return $open
+}
+
+set open_nodes [annotate]
+
+# Constraints
+set ::clock_tree_built 1
+need_file constraints/dpc_top_$mode.sdc
+read_sdc constraints/dpc_top_$mode.sdc
+foreach clock [all_clocks] {
+    if {![$clock is_virtual]} { set_propagated_clock $clock }
+}
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# The SDC asks for the mean clock arrival, after which the timer keeps each
+# net's reduced model. Read the parasitics again so that the SDC's loads count.
+annotate
+
+# Derates and annotation
+set effective_sdc [file rootname $report_file].sdc
+write_sdc -no_timestamp -digits 4 $effective_sdc
+set channel [open $effective_sdc]
+set text [read $channel]
+close $channel
+set derates {}
+foreach line [split $text \n] {
+    if {![regexp {^set_timing_derate(?: -(cell_delay|net_delay))? -(early|late) ([0-9.]+)$} $line -> kind side value]} continue
+    # write_sdc folds equal cell and net derates into one line without a type.
+    foreach type [expr {$kind eq "" ? {cell_delay net_delay} : $kind}] { dict set derates $type $side $value }
+}
+foreach type {cell_delay net_delay} {
+    foreach {side value} {early 0.95 late 1.05} {
+        if {![dict exists $derates $type $side] || abs([dict get $derates $type $side] - $value) > 1e-6} {
+            fail "the SDC sets no $side $type derate of $value"
+        }
+    }
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set text [sta::redirect_string_end]
+if {[regexp -all {Found \d+} $text] != 2} { fail "cannot read report_parasitic_annotation" }
+set unloaded 0
+foreach line [lrange [split $text \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        set port [get_ports -quiet $name]
+        if {[llength $port] == 1} { set pin [sta::get_port_pin_error pin $port] }
+    }
+    if {[llength $pin] != 1} { fail "unannotated driver $name not found" }
+    # An unannotated driver that loads nothing (clkload cells, unread AXI bits) times nothing.
+    set loads 0
+    foreach vertex [$pin vertices] {
+        set edges [$vertex out_edge_iterator]
+        while {[$edges has_next]} {
+            if {[[$edges next] role] eq "wire"} { incr loads }
+        }
+        $edges finish
+    }
+    if {$loads} { fail "driver $name has $loads loads and no parasitics" }
+    incr unloaded
+}
+if {![regexp {Found 0 partially unannotated drivers} $text]} { fail "partially annotated drivers: [lindex [split $text \n] end]" }
+
+# Slack
+set_cmd_units -time ns
+set out [open $report_file w]
+puts $out "mode $mode"
+puts $out "corner $corner"
+puts $out "lanes $lanes"
+puts $out "open_lane_port_nodes $open_nodes"
+puts $out "unannotated_unloaded_drivers $unloaded"
+foreach {side check} {max setup min hold} {
+    set worst [sta::worst_slack_cmd $side]
+    if {$worst > 1e20} { fail "no $check path is constrained" }
+    puts $out [format "%s_wns %.4f" $check [sta::time_sta_ui $worst]]
+    puts $out [format "%s_tns %.4f" $check [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
+}
+
+# Clock latency by owner
+# Each register's latency is the middle of its early and late rising arrival.
+# Lane registers are grouped by lane, so the top's and the lanes' trees can be
+# compared at the lane interface.
+set latencies {}
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+    set instance [$pin instance]
+    if {[string match *gcp* [[$instance liberty_cell] name]] || [string match RM_IHPSG13_* [[$instance cell] name]]} continue
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    set owner top
+    regexp {^(u_lane\d+)/} [get_full_name $pin] -> owner
+    # A register that no clock reaches in this mode is counted apart.
+    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6} {
+        dict incr unclocked $owner
+        continue
+    }
+    foreach clock [get_property $pin clocks] {
+        dict lappend latencies [list [get_name $clock] $owner] [expr {($early + $late) / 2.0}]
+    }
+}
+dict for {owner count} $unclocked { puts $out "unclocked $owner $count" }
+foreach key [lsort [dict keys $latencies]] {
+    set times [lsort -real [dict get $latencies $key]]
+    puts $out [format "latency %s %s sinks %d min %.3f mean %.3f max %.3f" {*}$key [llength $times] \
+        [lindex $times 0] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end]]
+}
+
+foreach {side check} {max setup min hold} {
+    puts $out "section worst_${check}_path"
+    sta::redirect_string_begin
+    report_checks -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 4
+    puts $out [sta::redirect_string_end]
+}
+puts $out "end"
+close $out
+
+} message]} {
+    fail $message
+}
