@@ -6,12 +6,13 @@ include flow/flow.mk
 ifneq ($(NO_BACKEND),1)
 -include flow/backend.mk
 endif
+include flow/checks_timing.mk flow/checks_sim.mk
 
 SIGNOFF := signoff
 OUT := $(BUILD)/signoff
 
-.PHONY: all bench mutants coverage early signoff pictures \
-        ci ci-bench ci-mutants ci-lane-place ci-floorplan ci-withdrawn ci-early
+.PHONY: all bench mutants coverage early signoff check-withdrawn-all pictures \
+        ci ci-bench ci-mutants ci-coverage ci-four-state ci-lane-place ci-floorplan ci-withdrawn ci-early
 
 all: place
 
@@ -33,12 +34,25 @@ early:
 	$(MAKE) LEVEL=dpc_top synth
 	$(SIGNOFF) run signoff/dpc_top.toml --early $(BUILD)/dpc_top/1_synth.v -j $(NUM_THREADS)
 
+# Both levels to GDS, the sign-off command at each level and the own checks.
+# A release starts from an empty build folder.
+signoff:
+	flow/signoff.sh
+
+check-withdrawn-all:
+	flow/check_withdrawn.sh $(BUILD)/platform $(BUILD)/dpc_lane $(BUILD)/dpc_top
+
 # Landing checks, one target a step of .ci/run
-ci: ci-bench ci-mutants ci-lane-place ci-floorplan ci-withdrawn ci-early
+ci: ci-bench ci-mutants ci-coverage ci-four-state ci-lane-place ci-floorplan ci-withdrawn ci-early
 
 ci-bench: bench
 
 ci-mutants: mutants
+
+# The RTL is frozen, so coverage joins the landing checks.
+ci-coverage: coverage
+
+ci-four-state: four-state four-state-planted
 
 ci-lane-place:
 	$(MAKE) LEVEL=dpc_lane place

@@ -17,7 +17,7 @@ check() {
     if [[ -f $dir/platform.tcl ]]; then
       files=$(find "$dir" -type f)
     else
-      files=$(find "$dir" -maxdepth 1 -type f \( -name '*.v' -o -name '*.odb' -o -name '*.def' -o -name '*.lef' -o -name '*.lib' \))
+      files=$(find "$dir" -maxdepth 1 -type f \( -name '*.v' -o -name '*.odb' -o -name '*.def' -o -name '*.lef' -o -name '*.lib' -o -name '*.gds' -o -name '*.spef' \))
       if ! grep -q -E '\.(v|odb)$' <<<"$files"; then
         echo "check_withdrawn: $dir holds no netlist and database to search" >&2
         failed=1
