@@ -142,13 +142,18 @@ handshake, so back-to-back writes complete every 7 clk_cfg cycles and a read
 after a write every 6. When a write and a read are taken in the same cycle, the
 write is served first, so a read of the same address returns the new value.
 
-Address bits 1:0 are ignored, and every access is a word access. Every response
-is OKAY except:
+Address bits 1:0 are ignored, and every access is a word access. Write data
+bits 31:26 are ignored too, because no writable field lies above bit 25 and a
+counter is cleared by its strobes alone. Every response is OKAY except in two
+cases, which answer SLVERR:
 
 * an address that is not in the register map (0x01C, 0x048 to 0x0FC and 0x180
-  to 0xFFC) answers SLVERR. A read returns 0 and a write changes nothing.
+  to 0xFFC). A read returns 0 and a write changes nothing.
 * a transfer whose address and data (or read address) were taken before a core
-  reset, and not yet answered, completes with SLVERR and read data 0.
+  reset, and not yet answered. A read returns 0.
+
+EXOKAY and DECERR are never given, so bit 0 of ``s_axi_bresp`` and
+``s_axi_rresp`` is always 0.
 
 A write to ID, SHIFT or STATUS changes nothing and answers OKAY. A write with
 wstrb other than 4'hF merges the bytes whose strobe is set into the register,

@@ -362,7 +362,8 @@ delayed view of the other domain's reset through a ``dpc_sync2``:
 ======================  ========  ==========  ==========================================
 Instance                Clock     Input       Used for
 ======================  ========  ==========  ==========================================
-u_core_reset_sync       clk_core  rst_core_n  every clk_core flop, the lanes, the arbiter
+u_core_reset_sync       clk_core  rst_core_n  every clk_core flop, through eight copies
+                                              of its second stage
 u_cfg_reset_sync        clk_cfg   rst_cfg_n   every flop of the AXI front end
 u_core_reset_in_cfg     clk_cfg   rst_core_n  request registers, the three AXI readies
 u_cfg_reset_in_core     clk_core  rst_cfg_n   response registers
@@ -371,13 +372,24 @@ u_core_seen_in_cfg      clk_cfg   (sync2)     front-end control, SLVERR for a lo
 u_cfg_seen_in_core      clk_core  (sync2)     core-side control, no take and no commit
 ======================  ========  ==========  ==========================================
 
-The lanes get the output of u_core_reset_sync, use it as an asynchronous assert
-with a synchronous release, and OR in scan_mode so that shifting never resets a
-chain. A crossing register is cleared asynchronously only by the reset of the
-domain that reads it, so its reader is itself in reset at that moment, and by
-its own domain's reset only at its own clock edge. Each side also ignores the
-other while the other's reset is seen asserted. An asynchronous reset of one
-side therefore cannot tear a transfer in flight.
+u_core_reset_sync has one first stage and eight second stages. Each lane, the
+estimator, the arbiter and the registers get a second stage of their own, and
+the eighth serves the rest of the top (the difference output register, the event
+registers and u_cfg_seen_in_core). With a single second stage, one flop drove
+the reset pins of about 2,600 top flops and four lanes, and its buffer tree
+failed recovery at the slow corner. Only the first stage samples the pin, and
+every copy samples that stage, so all eight release on the same clk_core edge,
+the second after the pin is released, as one synchronizer would. A metastable
+first stage has the same cycle to settle as before, and all copies then see the
+settled value. Synthesis keeps the copies apart through a keep attribute.
+
+The lanes use their copy as an asynchronous assert with a synchronous release,
+and OR in scan_mode so that shifting never resets a chain. A crossing register
+is cleared asynchronously only by the reset of the domain that reads it, so its
+reader is itself in reset at that moment, and by its own domain's reset only at
+its own clock edge. Each side also ignores the other while the other's reset is
+seen asserted. An asynchronous reset of one side therefore cannot tear a
+transfer in flight.
 
 A core reset alone clears all clk_core flops at once: the lane pipelines,
 buffer counters, line timers and swath tags, the threshold tables (to 255),
@@ -1175,6 +1187,33 @@ gives a warning (PDN-0110) for a TopVia2 skipped at the die edge.
 The static drop may reach 3% of the supply on each rail in total. The drops of
 the two levels add, so we give 1.5% to the lane and 1.5% to the top, which is
 18 mV of the 1.2 V supply at each level at the typical corner where the drop is
-judged. The lane is fed at its TopMetal1 pins and the top at points that stand
-for the chip's grid. Those feed points have not been chosen yet, and no IR drop
-has been computed at either level.
+judged. The lane is fed at its TopMetal1 pins, which is where the top's grid
+reaches it.
+
+The top is fed where the chip would feed it. The block sits inside the image
+ASIC's core, so its supply comes down from flip-chip bumps above it rather
+than from a ring at its edge, and we model those bumps as the feed points. They
+form a 180 um square array over the whole die, centred on it, with VDD and VSS
+alternating along every row and column. Each bump lands on the TopMetal2 strap
+of its own net under it, a VDD bump on a VDD strap and a VSS bump on the VSS
+strap 30 um below. Bump (i, j), with i = 0 to 19 and j = 0 to 12, stands at:
+
+=====  ========================  ==============
+Net    x (um)                    y (um)
+=====  ========================  ==============
+VDD    98.4 + 180 i, i + j even  128.9 + 180 j
+VSS    98.4 + 180 i, i + j odd   98.9 + 180 j
+=====  ========================  ==============
+
+This gives 130 points for each net, with a bump every 360 um along a row and a
+row every 180 um, on one strap in three. The drop along the straps between
+bumps, through the TopMetal1 and stacked vias of the column, and into the
+lanes' TopMetal1 pins is therefore counted, which a feed over every strap would
+hide. 180 um is a usual pitch for an area array of bumps.
+
+For scale, the top draws about 227 mW at the typical corner (11 mW of its own
+and 54 mW for each lane, from the lane's own run), or about 190 mA, so each
+bump carries about 1.5 mA. The first routed top showed a worst static drop of
+1.56 mV (0.13%) on VDD and 0.12% on VSS with these feed points. These figures
+are estimates, because each lane's 54 mW is drawn through its TopMetal1 pins as
+a whole rather than from its own cells.

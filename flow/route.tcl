@@ -7,6 +7,13 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set block [ord::get_db_block]
 set reports $level_dir/reports
 
+# Diodes at the lanes' pins
+# The lane's abstract carries no antenna areas, so the repair below can't see
+# the nets that cross its edge.
+if {$level eq "dpc_top"} {
+  source flow/lane_antennas.tcl
+}
+
 # Layers
 # The band carries nearly all of its wiring east to west, through the channel
 # between the strip rows, so the horizontal layers overflow first. Metal2 and

@@ -5,11 +5,12 @@ set corner $::env(VIEW_CORNER)
 
 # Views come from the functional constraints without port drivers, derates and
 # uncertainty, because the top adds its own and a driver on clk_core would be
-# counted into every arc.
+# counted into every arc. The scan pins are left free too, so that the view keeps
+# the scan_in to scan_out arcs that the top's shift mode times.
 set source [open constraints/${level}_func.sdc]
 set view_sdc [open $level_dir/views_$corner.sdc w]
 foreach line [split [read $source] "\n"] {
-  if {![regexp {^\s*(set_driving_cell|set_timing_derate|set_clock_uncertainty)} $line]} {
+  if {![regexp {^\s*(set_driving_cell|set_timing_derate|set_clock_uncertainty|set_case_analysis)} $line]} {
     puts $view_sdc $line
   }
 }
