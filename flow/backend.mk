@@ -1,8 +1,9 @@
 # Clock tree, routing, GDS and the lane's hand-off views: make LEVEL=dpc_lane views
-.PHONY: cts route final views
+.PHONY: cts route eco final views
 
 cts: $(LEVEL_DIR)/4_cts.odb
 route: $(LEVEL_DIR)/5_route.odb
+eco: $(LEVEL_DIR)/5_2_eco.odb
 final: $(LEVEL_DIR)/6_final.gds
 views: $(BUILD)/dpc_lane/views.done
 
@@ -14,7 +15,11 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb flow/route.tcl
 	$(stage_env) $(OPENROAD) flow/route.tcl > $(@D)/logs/5_route.log 2>&1 || (tail -20 $(@D)/logs/5_route.log; exit 1)
 	cat $(@D)/reports/5_route_summary.txt
 
-$(BUILD)/%/6_final.gds: $(BUILD)/%/5_route.odb flow/final.tcl flow/stream.py
+$(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_route.odb flow/eco.tcl
+	$(stage_env) $(OPENROAD) flow/eco.tcl > $(@D)/logs/5_2_eco.log 2>&1 || (tail -20 $(@D)/logs/5_2_eco.log; exit 1)
+	cat $(@D)/reports/5_2_eco_summary.txt
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/5_2_eco.odb flow/final.tcl flow/stream.py
 	$(stage_env) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl > $(@D)/logs/6_final.log 2>&1 \
 	  || (tail -20 $(@D)/logs/6_final.log; exit 1)
 	klayout -zz -r flow/stream.py -rd layout_def=$(@D)/6_final.def -rd top=$* -rd platform=$(PLATFORM_DIR) -rd output=$@ \

@@ -120,6 +120,116 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
+proc centroid {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([$::block getDbUnitsPerMicron])}]
+}
+
+# The lane's trees hang from clock gates spread over the band, which the top's
+# trees do not, so the three fixes below are the lane's own.
+if {$level eq "dpc_lane"} {
+  # Root buffers beside the gates
+  # The tree builder puts a gate's first buffer in the middle of its registers,
+  # up to 500 um from the gate, and the gate's weak output then drives that wire.
+  # Routed, such a gate output had a 1.2 ns slew and its tree came out 0.5 ns
+  # later than the placement estimate, so each gate now drives one buffer placed
+  # right beside it.
+  set gate_roots 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $gate_master} continue
+    set net [[$inst findITerm GCLK] getNet]
+    set loads [net_loads $net]
+    if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+      near_point [[lindex $loads 0] getInst] {*}[$inst getLocation]
+    } else {
+      set root [odb::dbInst_create $block $root_master [$inst getName]_root]
+      set output [odb::dbNet_create $block [$inst getName]_rooted]
+      [$root findITerm A] connect $net
+      [$root findITerm X] connect $output
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      near_point $root {*}[$inst getLocation]
+    }
+    incr gate_roots
+  }
+  puts "clock gates with a root buffer beside them: $gate_roots"
+
+  # Leaf buffers at their registers
+  # With a few registers spread along the strip channel, the tree builder can
+  # leave a leaf buffer 700 um from the registers it drives, which breaks the
+  # clock pin slew limit, so such a buffer is moved to its registers' centroid.
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set loads [net_loads [[$inst findITerm X] getNet]]
+    if {[llength $loads] == 0} continue
+    set leaf 1
+    foreach iterm $loads {
+      if {[[$iterm getInst] findITerm X] ne "NULL" || [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+        set leaf 0
+      }
+    }
+    if {!$leaf} continue
+    lassign [centroid $loads] x y
+    lassign [$inst getLocation] buffer_x buffer_y
+    if {(abs($x - $buffer_x) + abs($y - $buffer_y)) > 100 * [$block getDbUnitsPerMicron]} {
+      near_point $inst $x $y
+      incr moved
+    }
+  }
+  puts "leaf buffers moved to their registers: $moved"
+
+  # Far registers on tree nets
+  # A register hung straight on a branch net that spans the band (one had 1.1 mm
+  # of wire to its driver) gets a buffer of its own beside it.
+  set far 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    foreach iterm [net_loads $net] {
+      set load [$iterm getInst]
+      if {[$load findITerm Q] eq "NULL" || [distance $inst $load] < 300} continue
+      set local [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] far_clock_buffer_$far]
+      set output [odb::dbNet_create $block far_clock_$far]
+      [$local findITerm A] connect $net
+      [$local findITerm X] connect $output
+      $iterm disconnect
+      $iterm connect $output
+      near_point $local {*}[$load getLocation]
+      incr far
+    }
+  }
+  puts "far registers given a local clock buffer: $far"
+}
+
 # Clock fanout
 # The tree builder can leave 16 or 32 loads on the top buffer of a small tree,
 # so such loads are split by position into groups of 8 behind new buffers.
@@ -127,7 +237,7 @@ set split 0
 set clock_drivers {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match clkbuf_* $name] || [string match *_registers_root $name]} {
+  if {[string match clkbuf_* $name] || [string match *_root $name]} {
     lappend clock_drivers [$inst findITerm X]
   } elseif {[[$inst getMaster] getName] eq $gate_master} {
     lappend clock_drivers [$inst findITerm GCLK]
@@ -153,7 +263,7 @@ foreach driver $clock_drivers {
       [lindex $entry 1] disconnect
       [lindex $entry 1] connect $output
     }
-    near_point $branch {*}[[[lindex [lindex $group 0] 1] getInst] getLocation]
+    near_point $branch {*}[centroid [lmap entry $group {lindex $entry 1}]]
     incr split
   }
 }

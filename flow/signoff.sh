@@ -52,12 +52,13 @@ collect() {
   echo "=== $name ${result[$name]}"
 }
 
-# Lane layout, then its sign-off beside the top's build
+# Lane layout, then its sign-off beside the top's build. Each run records its
+# figures in runs/signoff.csv, which is committed with the layouts' records.
 step lane-build make --no-print-directory LEVEL=dpc_lane NUM_THREADS="$threads" views
-background lane-signoff signoff run signoff/dpc_lane.toml -j "$jobs"
+background lane-signoff signoff run signoff/dpc_lane.toml -j "$jobs" --record
 step top-build make --no-print-directory LEVEL=dpc_top NUM_THREADS="$threads" final
 collect lane-signoff
-background top-signoff signoff run signoff/dpc_top.toml -j "$jobs"
+background top-signoff signoff run signoff/dpc_top.toml -j "$jobs" --record
 
 # Own checks, each with its planted fault, beside the top's sign-off
 for target in check-withdrawn-all check-withdrawn-planted level-report level-report-planted \

@@ -1,0 +1,211 @@
+# Post-route repair on extracted parasitics at every sign-off corner
+# The typical corner joins slow and fast here, because hold and the clock pins'
+# slew are judged there too.
+set ::env(VIEW_CORNER) {slow typ fast}
+source flow/setup.tcl
+read_stage $level_dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set block [ord::get_db_block]
+set reports $level_dir/reports
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# Extraction with the kit's rules
+# Slow and fast take the spread of the kit's other rule sets (+12% and -12%)
+# through the SPEF's capacitance unit, as final.tcl does.
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+proc extract_corners {stem} {
+  extract_parasitics -ext_model_file $::rules
+  write_spef ${stem}_typ.spef
+  set handle [open ${stem}_typ.spef]
+  set nominal [read $handle]
+  close $handle
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set handle [open ${stem}_$corner.spef w]
+    puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $nominal]
+    close $handle
+  }
+  foreach corner {slow typ fast} {
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+}
+
+proc report_corners {tag} {
+  foreach corner {slow typ fast} {
+    puts [format "%s %s setup %.3f hold %.3f" $tag $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+extract_corners $level_dir/5_2_eco_route
+report_corners before
+
+# Snapshot of every net's pins and every cell's place and master, so that the
+# wires of whatever the repairs touch can be taken up before detailed routing
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Port buffers
+# Placement buffers every port, but the scan ports are wired only after that,
+# by the chain stitching, so any port that still meets logic gets its buffer here.
+# Scan enable and scan mode are held by case analysis in both modes, so they
+# are left as placement wired them.
+set skipped [concat [get_full_name [get_property [all_clocks] sources]] scan_en scan_mode]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $skipped} continue
+  set cells {}
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
+    lappend cells [[$inst getMaster] getName]
+    lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+  }
+  if {[llength $cells] == 0 || ([llength $cells] == 1 && [regexp {^sg13g2_(buf|dlygate)} [lindex $cells 0]])} continue
+  set box [$bterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set name [regsub -all {[\[\]]} [$bterm getName] _]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location \
+      -buffer_name port_buffer_$name -net_name port_net_$name
+  } else {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -location $location \
+      -buffer_name port_buffer_$name -net_name port_net_$name
+  }
+  puts "port buffer on [$bterm getName]"
+}
+
+# Slew, capacitance, then hold at every corner
+# Hold is repaired 20 ps past zero, because flat timing across the top reads a
+# few picoseconds worse inside the lane than the lane alone.
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 50
+repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+detailed_placement
+check_placement
+
+# Wires of changed nets
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set cell [$inst getName]
+      if {![dict exists $cells_before $cell] ||
+          [dict get $cells_before $cell] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+puts "eco: wires taken up on $touched nets"
+
+# Pin access for the new and moved cells, as before the first global route
+# Without it the incremental global route left slanted segments on about a
+# thousand nets, SRAM and block pins among them, and the detailed router
+# stopped on them (DRT-1010). With it no signal wire was left in the database,
+# so the router takes up every net again on the new guides.
+pin_access
+global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
+
+# Any wire still with a slanted, virtual or short segment, or ending on an SRAM
+# or block pin, is taken up before detailed routing.
+proc slanted {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  while {[set step [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$step in [list $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      return 1
+    } elseif {$step in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION]} {
+      set previous {}
+    } elseif {$step in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $previous] && [lindex $point 0] != [lindex $previous 0] && [lindex $point 1] != [lindex $previous 1]} {
+        return 1
+      }
+      set previous $point
+    }
+  }
+  return 0
+}
+set slanted_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set edge [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set edge 1
+    }
+  }
+  if {$edge || [slanted [$net getWire]]} {
+    lappend slanted_nets [$net getName]
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $slanted_nets] slanted or edge wires taken up"
+
+# Detailed route and antennas
+detailed_route -output_drc $reports/5_2_eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+set antenna_rounds 0
+while {[check_antennas -report_file $reports/5_2_eco_antenna.txt] && $antenna_rounds < 3} {
+  repair_antennas sg13g2_antennanp -ratio_margin 30
+  detailed_route -output_drc $reports/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  incr antenna_rounds
+}
+
+# Fill
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+write_db $level_dir/5_2_eco.odb
+
+# Timing on the new wiring
+extract_corners $level_dir/5_2_eco
+report_corners after
+set handle [open $reports/5_2_eco_drc.rpt]
+set violations [regexp -all {violation type} [read $handle]]
+close $handle
+set summary [open $reports/5_2_eco_summary.txt w]
+foreach corner {slow typ fast} {
+  puts $summary "setup_$corner [format %.3f [sta::worst_slack -max -corner $corner]]"
+  puts $summary "hold_$corner [format %.3f [sta::worst_slack -min -corner $corner]]"
+}
+puts $summary "tns [format %.3f [sta::total_negative_slack -max -corner slow]]"
+puts $summary "drc $violations"
+puts $summary "area [format %.0f [expr {[rsz::design_area] * 1e12}]]"
+close $summary
