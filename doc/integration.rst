@@ -24,7 +24,9 @@ ports comes out of the uncertainty that the top's constraints assume, which is
 0.26 ns for setup and 0.05 ns for hold.
 
 In scan shift both clock ports run at 25 MHz (40 ns) and scan_mode and scan_en
-are 1.
+are 1. The tester must also hold rst_core_n and rst_cfg_n high, because the
+flops of the two reset synchronizers are on the top's chains and take their
+reset straight from those pins.
 
 Port timing
 ===========

@@ -69,46 +69,48 @@ The die is a 3:2 rectangle. The four lanes are bands stacked north to south,
 lane 0 at the north, with 30 um channels between them, and the top's own logic
 is a column along the east edge. Pixels enter each band at its west edge, data
 flows west to east through the band, and results leave the die at the east
-edge. The outline given here is the one that run place-1 built and checked.
+edge. The outline below is derived from the frozen RTL, and the floorplan
+script computes it the same way from each synthesis, so the figures here are
+the ones that run release-1 built.
 
 Sizes
 -----
 
 A lane is sized for a starting utilization of 52%, which is the scan netlist's
-standard-cell area over the core area less the macros. The synthesis of run
-place-1 (HTAPS = 2, slow Liberty) gives:
+standard-cell area over the core area less the macros. Synthesis of the frozen
+RTL (HTAPS = 2, slow Liberty) gives:
 
-.. list-table:: Synthesis counts of run place-1
+.. list-table:: Synthesis counts of the frozen RTL (run release-1)
    :header-rows: 1
 
    * - Figure
      - dpc_lane
      - dpc_top (own logic)
    * - cells from synthesis
-     - 38,138
-     - 11,440
+     - 39,065
+     - 11,274
    * - ABC buffers removed at floorplan
-     - 7,194
-     - 668
+     - 7,235
+     - 662
    * - cells after the removal
-     - 30,944
-     - 10,772
+     - 31,830
+     - 10,612
    * - flops
-     - 5,637
-     - 2,593
+     - 5,714
+     - 2,604
    * - clock gates (inferred and wrapper)
      - 93 and 5
-     - 37 and 2
+     - 37 and 4
    * - cell area of the scan netlist
-     - 596,792 um2
-     - 240,252 um2
+     - 608,189 um2
+     - 239,622 um2
 
 The lane core must hold its four strips (784.48 x 191.34 um each) and its cells
 at 52%:
 
 .. code-block:: text
 
-   A = 596,792 / 0.52 + 4 x 784.48 x 191.34 = 1,147,677 + 600,410 = 1,748,087 um2
+   A = 608,189 / 0.52 + 4 x 784.48 x 191.34 = 1,169,594 + 600,410 = 1,770,004 um2
 
 The lane height H then closes the 3:2 die. The die is 4H + 3 x 30 + 2m high and
 W_lane + W_col + 2m wide, where m is a margin of 18.9 um (five rows of 3.78 um),
@@ -117,17 +119,17 @@ W_col is the top column, taken as 500 um (see below), and W_lane = A / H:
 .. code-block:: text
 
    1.5 (4H + 90 + 2m) = A / H + W_col + 2m
-   6 H^2 + (135 + m - W_col) H - A = 0,  so H = 569.4 um
+   6 H^2 + (135 + m - W_col) H - A = 0,  so H = 572.7 um
 
-The flow rounds this to 149 rows of core with one row of rail margin above and
-below, so the lane is 570.78 um high with a core of 563.22 um. Its width is
-A / 563.22 = 3,103.74 um, rounded up to 3,104.16 um (6,467 sites of 0.48 um).
+The core is H less one row of rail margin above and below, 565.2 um, rounded up
+to 150 rows (567.00 um), so the lane is 574.56 um high. Its width is
+A / 567.00 = 3,121.70 um, rounded up to 3,121.92 um (6,504 sites of 0.48 um).
 
-The top is then 4 x 570.78 + 90 + 2 x 18.9 = 2,410.92 um high. One and a half
-times that is 3,616.38 um, and the outline is 3,616.80 um wide, the next
+The top is then 4 x 574.56 + 90 + 2 x 18.9 = 2,426.04 um high. One and a half
+times that is 3,639.06 um, and the outline is 3,639.36 um wide, the next
 multiple of 0.48 um. The lanes sit at x = 18.9 um, so their east edge is at
-x = 3,123.06 um, and the column takes the 474.8 um from there to the margin.
-That is 25 um less than the 500 um in the equation, because the lane's width is
+x = 3,140.82 um, and the column takes the 479.64 um from there to the margin.
+That is 20 um less than the 500 um in the equation, because the lane's width is
 taken over its core height and the height is rounded up to whole rows.
 
 .. list-table:: Floorplan figures
@@ -135,31 +137,42 @@ taken over its core height and the height is rounded up to whole rows.
 
    * - Figure
      - Plan (17,000 lane cells)
-     - Run place-1
+     - Frozen RTL (run release-1)
    * - lane (width x height)
      - 2,650 x 476 um
-     - 3,104.16 x 570.78 um
+     - 3,121.92 x 574.56 um
+   * - lane area
+     - 1.26 mm2
+     - 1,793,730 um2 (1.79 mm2)
    * - channel between strip rows
      - 93 um
-     - 180.5 um
+     - 184.3 um
+   * - channels between lanes
+     - 30 um
+     - 30 um
    * - top column width
      - 340 um
-     - 474.8 um
+     - 479.64 um
    * - die (width x height)
      - 3,060 x 2,040 um
-     - 3,616.80 x 2,410.92 um
+     - 3,639.36 x 2,426.04 um
+   * - die area
+     - 6.24 mm2
+     - 8,829,233 um2 (8.83 mm2)
    * - starting utilization of the lane
      - 0.52
      - 0.520
 
-The lane is about twice the plan's estimate of 17,000 cells (38,138 is 2.2
+The lane is about twice the plan's estimate of 17,000 cells (39,065 is 2.3
 times), and flops take almost half of its area. The specification's limits plan
 34,000 cells for a lane. The synthesized lane is within the size check's bound of
-1.5 times that (51,000 cells), but the lane placed in place-1 has 37,101
-standard cells, which is above the planned 34,000. About 4,500 of them are
-repair buffers and 835 are tie cells, one for each constant SRAM pin (BIST and
-bit mask). The top's own logic, at 11,440 cells, is well inside its planned
-25,000.
+1.5 times that (51,000 cells), but a placed lane has about 38,000 standard
+cells, which is above the planned 34,000. About 4,500 of them are repair
+buffers and 835 are tie cells, one for each constant SRAM pin (BIST and bit
+mask). The top's own logic, at 11,274 cells, is well inside its planned 25,000.
+The pipelining that closed the lane's routed setup (the seam multiplier, the
+cutter's output mux and window geometry) added 927 cells and 77 flops, and
+moved the outline from 3,616.80 x 2,410.92 um to the one above.
 
 Lane band
 ---------
@@ -176,7 +189,7 @@ two pins. Address and control pins sit at the middle of each strip edge. Every
 strip has a 10 um hard keep-out, and the rows are cut to match. The
 interpolator, comparator, statistics and cutter fill the band east of the block.
 
-The strip channel is 563.22 - 2 x 191.34 = 180.5 um high, which leaves 160.5 um
+The strip channel is 567.00 - 2 x 191.34 = 184.3 um high, which leaves 164.3 um
 of rows between the keep-outs. It holds the 256 DOUT bits of the four strips
 with their bank selects and capture registers (about 256 x 82 um2, or 21,000
 um2), and the rest of it is used by the lane's logic.
@@ -187,7 +200,7 @@ Top column
 The lanes are placed at R0 at x = 18.9 um. Their keep-out is 2 um on the west
 and east sides and 15 um on the north and south sides, so the 30 um channels
 hold no rows. The top's core spans only the lanes' height (y = 18.9 to
-2,392.02 um), so no rows or grid are left north of lane 0 or south of lane 3.
+2,407.14 um), so no rows or grid are left north of lane 0 or south of lane 3.
 
 Both top SRAMs are rotated (R270) and stand against the east margin with their
 pins facing west, into the column's logic. The staging SRAM (512x64) is at the
@@ -271,7 +284,10 @@ registers, which is cheaper than nanoseconds of hold delay on each crossing bit.
 
 The modes are ``func`` and ``shift``. In shift, scan_mode and scan_en are 1, both
 clock ports run at 25 MHz, the resets are held inactive by scan_mode and the
-clock gates are opened through their test enables.
+clock gates are opened through their test enables. Note that the flops of the reset
+synchronizers take their asynchronous reset straight from rst_core_n and
+rst_cfg_n, and they are on the top's own chains, so the tester must hold both reset
+pins high while shifting.
 
 Scan
 ----

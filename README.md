@@ -55,7 +55,8 @@ simulations of the netlists, and RTL freeze are open.
 
 The build needs the design machine's installed tools: `signoff` (the project's
 sign-off command; only its SIGNOFF PASS counts as signed off), Yosys with
-read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make and the IHP
+read_slang, OpenROAD, Verilator, Icarus Verilog 13 (the four-state and scan runs
+need it; version 12 misreads two registers), KLayout, GNU make, Python 3 and the IHP
 SG13G2 PDK under `$PDK_ROOT` with OpenROAD-flow-scripts' platform files under
 `$FLOW_HOME`. Nothing is downloaded.
 
@@ -64,14 +65,44 @@ SG13G2 PDK under `$PDK_ROOT` with OpenROAD-flow-scripts' platform files under
 | command | what it does |
 |---|---|
 | `make LEVEL=dpc_lane place` | platform copy, synthesis, floorplan, power grid, placement and scan of the lane, in `build/dpc_lane/` |
-| `make LEVEL=dpc_top place` | the same for the top, after the lane's views |
+| `make LEVEL=dpc_lane views` | the lane's clock tree, routing, post-route ECO, GDS and its routed views (LEF and Liberty at three corners) |
+| `make LEVEL=dpc_top final` | the top to GDS on the routed lane's views |
+| `make signoff` | both levels to GDS, `signoff run` at each level (recording its figures in `runs/signoff.csv`) and every own check below |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants`, `make coverage` | the bench's mutant and coverage checks |
 | `make early` | `signoff run --early` on the placed lane and the synthesized top |
 | `make ci` | everything that CI runs |
 
 The test command is `.ci/run`, which runs `make ci` step by step and closes with
-a line `ci: N passed, N failed`.
+a line `ci: N passed, N failed`. It covers the bench, mutants, coverage, the
+four-state run, the lane's placement and floorplan checks, the top's placement
+and the withdrawn-macro search, but not the back end, which takes about three
+hours on 8 threads with its sign-off. A release is `make signoff` in a fresh
+checkout, whose build folder starts empty.
+
+## Own checks
+
+The sign-off command judges each level alone. These scripts cover what it does
+not judge, and each has a planted fault that it must report (a make target of
+the same name with `-planted`, which passes only when the check fails).
+
+| target | what it checks | planted fault |
+|---|---|---|
+| `flat-timing` | the top with its four lanes, each level's final netlist and SPEF, slow and fast, func and shift, 5% OCV, clocks propagated | a top netlist without `u_lane3`; a top SPEF that names a missing lane pin |
+| `level-report` | utilization, clock insertion (min, mean, max) and skew at each level, slow and fast | a lane SPEF with its clock net renamed |
+| `scan-shift` | a pseudo-random pattern through every chain (4 in a lane, 20 at the top with its lanes), gate level in Icarus, with the chain lengths traced in the netlists | a flop held at 0, a chain length off by one, an inferred gate without its test enable |
+| `four-state` | the RTL top in Icarus from reset, idle, register accesses and a swath, with no control output unknown after reset | no reset; `patch_last` forced to X |
+| `check-withdrawn-all` | no netlist, database, GDS, SPEF or platform file names the withdrawn 1024x64 SRAM | a planted netlist that names it |
+
+The SDC sets no slew limit on clock paths, so no clock-slew script is needed
+beyond the sign-off's own clock-pin slew.
+
+## RTL freeze
+
+The RTL is frozen at commit c384919, the last RTL change. From then on an
+RTL change needs a reason from a report, a review or a failing test, and CI
+runs coverage with the other landing checks. The outline that the frozen RTL
+gives is derived in the specification (Floorplan, Sizes).
 
 ## Layout of the repository
 
