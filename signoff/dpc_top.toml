@@ -3,6 +3,15 @@ include = "signoff/dpc_top.limits.toml"
 design = "design.json"
 related_clocks = [["clk_core", "clk_cfg"]]
 
+# The 8.8 mm2 die runs its rule decks in tiles for well over an hour
+patience = 3
+
+[decks]
+# The top runs the main rules only, as a release of over 10,000 cells does,
+# because the extra rules take over an hour on a die this size. Every lane
+# cell is checked against the extra rules in the lane's own run.
+extra_rules = false
+
 [files]
 synth = "build/dpc_top/1_synth.v"
 odb = "build/dpc_top/6_final.odb"
