@@ -73,7 +73,12 @@ global_route -start_incremental
 # by the chain stitching, so any port that still meets logic gets its buffer here.
 # Scan enable and scan mode are held by case analysis in both modes, so they
 # are left as placement wired them.
-set skipped [concat [get_full_name [get_property [all_clocks] sources]] scan_en scan_mode]
+set skipped {scan_en scan_mode}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend skipped [get_full_name $source]
+  }
+}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $skipped} continue
