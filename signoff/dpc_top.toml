@@ -75,13 +75,6 @@ from = ["rst_cfg_n"]
 to = ["u_cfg_reset_sync.stage1", "u_cfg_reset_sync.stage2", "u_cfg_reset_in_core.stage1", "u_cfg_reset_in_core.stage2"]
 reason = "the configuration reset is released by a two-flop synchronizer on clk_cfg, and a second one gives the core its view of it on clk_core"
 
-# Lane scan outputs
-[[crossing]]
-scheme = "static"
-from = ["u_lane*.scan_out"]
-to = ["scan_out"]
-reason = "each lane ANDs its chain tails with scan_en, so its scan_out is 0 in functional mode and changes only while shifting"
-
 # AXI4-Lite fields that the target never uses
 [[allow]]
 what = "constant_output"
