@@ -303,15 +303,15 @@ Chains are stitched by location after global placement. The flops are grouped by
 the clock port their clock traces back to, each clock gets at least one chain,
 and each chain is a slice of the block by x, run as a serpentine in 40 um bands.
 A chain whose tail would be the first stage of a synchronizer swaps it with the
-nearest earlier flop. The lengths in run place-1 are:
+nearest earlier flop. The lengths in run release-1 are:
 
 =====================  ==========  ========  ============================
 Chain (``scan_in``)    Level       Clock     Flops
 =====================  ==========  ========  ============================
-0 to 3                 dpc_lane    clk_core  1,407 to 1,410 (5,637 in all)
+0 to 3                 dpc_lane    clk_core  1,429, 1,429, 1,429, 1,427 (5,714)
 4k to 4k+3             dpc_top     clk_core  through lane k
 16                     dpc_top     clk_cfg   144
-17, 18, 19             dpc_top     clk_core  818, 818, 817
+17, 18, 19             dpc_top     clk_core  820, 820, 820
 =====================  ==========  ========  ============================
 
 The RTL ties every ``scan_out`` bit of its own chains to 0. After stitching, the
@@ -1209,7 +1209,8 @@ reaches it.
 The top is fed where the chip would feed it. The block sits inside the image
 ASIC's core, so its supply comes down from flip-chip bumps above it rather
 than from a ring at its edge, and we model those bumps as the feed points. They
-form a 180 um square array over the whole die, centred on it, with VDD and VSS
+form a 180 um square array over the whole die, starting 98.4 um from its west
+edge, with VDD and VSS
 alternating along every row and column. Each bump lands on the TopMetal2 strap
 of its own net under it, a VDD bump on a VDD strap and a VSS bump on the VSS
 strap 30 um below. Bump (i, j), with i = 0 to 19 and j = 0 to 12, stands at:
@@ -1229,7 +1230,8 @@ hide. 180 um is a usual pitch for an area array of bumps.
 
 For scale, the top draws about 227 mW at the typical corner (11 mW of its own
 and 54 mW for each lane, from the lane's own run), or about 190 mA, so each
-bump carries about 1.5 mA. The first routed top showed a worst static drop of
-1.56 mV (0.13%) on VDD and 0.12% on VSS with these feed points. These figures
+bump carries about 1.5 mA. Run release-1 shows a worst static drop of 1.05 mV
+(0.087%) on VDD and 1.16 mV (0.097%) on VSS with these feed points, and the lane
+1.28 mV (0.107%) on VDD at its own pins. These figures
 are estimates, because each lane's 54 mW is drawn through its TopMetal1 pins as
 a whole rather than from its own cells.

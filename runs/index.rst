@@ -18,10 +18,22 @@ lane-route-1        dpc_lane  cts    -0.285    -3.65      +0.045    n/a      n/a
 lane-route-1        dpc_lane  final  -0.892    -36.4      -0.180    0        0     1,360,641        lane-route-1.rst
 top-route-1         dpc_top   cts    +0.080    0          +0.010    n/a      n/a   7,602,303        top-route-1.rst
 top-route-1         dpc_top   final  -0.267    -3.226     -0.070    n/a      0     7,610,406        top-route-1.rst
+rebuild-1           dpc_lane  cts    -0.602    -12.58     -0.002    n/a      n/a   1,351,936        rebuild-1.rst
+rebuild-1           dpc_lane  final  -1.227    -66.48     -0.194    0        0     1,359,221        rebuild-1.rst
+rebuild-1           dpc_top   cts    +0.133    0          +0.032    n/a      n/a   7,603,308        rebuild-1.rst
+rebuild-1           dpc_top   final  +0.220    0          -0.096    0        0     7,606,369        rebuild-1.rst
+mutants-2           dpc_lane  bench  n/a       n/a        n/a       n/a      n/a   n/a              mutants-2.rst
+release-1           dpc_lane  place  +0.058    0          -0.257    0        n/a   1,250,939        release-1.rst
+release-1           dpc_lane  cts    +0.068    0          +0.030    n/a      n/a   1,353,081        release-1.rst
+release-1           dpc_lane  final  -0.124    -0.209     +0.011    0        0     1,359,128        release-1.rst
+release-1           dpc_top   place  +0.881    0          -1.196    240      n/a   7,639,556        release-1.rst
+release-1           dpc_top   cts    +0.397    0          +0.035    n/a      n/a   7,690,223        release-1.rst
+release-1           dpc_top   final  +0.320    0          +0.004    0        0     7,700,018        release-1.rst
 =================== ========= ====== ========= ========== ========= ======== ===== ================ ==========================
 
 The pictures in ``img/`` are generated: ``dpc_top_place.png`` by ``make
 pictures`` from run place-1's top database, ``dpc_lane_place.png`` and
 ``dpc_lane_route.png`` and ``dpc_top_route.png`` from the images that ``flow/place.tcl`` and
-``flow/final.tcl`` save beside each database, reduced to 64 colours with
-ImageMagick.
+``flow/final.tcl`` save beside each database, and ``dpc_lane_final.png`` and
+``dpc_top_final.png`` from run release-1's final images, each reduced to 1000
+pixels wide in 64 colours with ImageMagick.

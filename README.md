@@ -12,7 +12,7 @@ SRAMs and the AXI4-Lite registers. The design is built for IHP SG13G2 with 18
 SRAMs: every 32-line buffer of a lane sits on two RM_IHPSG13_1P_512x64 banks
 (even and odd lines) since the single 1024x64 macro was withdrawn.
 
-![Placed top with its four lanes](runs/img/dpc_top_place.png)
+![Routed top with its four lanes](runs/img/dpc_top_final.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, the rebank
@@ -22,34 +22,38 @@ note in `doc/rebank.rst` and the review table in `doc/design_review.rst`.
 
 Each figure names the run that made it (records in `runs/`) and the commit it
 was made on. Nothing is signed off yet: no `signoff run` has passed every check
-at either level.
+at either level. Release-1 is `make signoff` on the frozen RTL from an empty
+build folder. Its layouts were built on f27095c and its sign-off runs read the
+configuration of ce7d32c.
 
 | target (the specification's) | limit | measured | run | commit |
 |---|---|---|---|---|
-| clk_core period | 8.695 ns | lane placed WNS -0.201 ns, top +1.104 ns (slow, 5% OCV, 260 ps, ideal clocks) | landing-1 | 87a94c4 |
-| trial placement goal | WNS no worse than -0.43 ns | met at both levels | landing-1 | 87a94c4 |
-| throughput | at least 920 Mpixel/s | 920.07 Mpixel/s (`FIGURE diff_mpixel_s`) | landing-1 (test=workload) | 87a94c4 |
-| patch pair record | at most 65 beats | 65 (`FIGURE patch_pair_beats`) | landing-1 (test=workload) | 87a94c4 |
-| pixel to difference latency | 16 L + 12 cycles, fixed | exact in every beat at L = 128, 200, 333, through drains and back-to-back swaths | landing-1 (test=latency) | 87a94c4 |
-| n to n+2 shift | line n sets line n+2 | checked at +7.9 and -7.9 px, L = 128 and 256 | landing-1 (test=estimator) | 87a94c4 |
-| lane size | about 17,000 cells (ceiling 34,000) | 31,560 cells less buffers, 38,112 in all (HTAPS = 2) | synth-htaps | b63119f |
-| SRAMs | 18, no 1024x64 | 16 x 512x64 in the lanes, 512x64 and 256x32 in the top; withdrawn-macro search passes | landing-1 | 87a94c4 |
-| lane starting utilization | 52% | 52.0% | landing-1 | 87a94c4 |
-| outline | 3:2, lanes as bands, channels at most 30 um | 3,616.80 x 2,410.92 um, 30 um channels, lane 3,104.16 x 570.78 um | landing-1 | 87a94c4 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | landing-1 | 87a94c4 |
-| coverage | 90% lines and branches | 100% lines, 99.4% branches | mutants-1 | f8c366b |
-| lane, routed and extracted | setup and hold 0 or better | setup -0.892 ns, hold -0.587 / -0.180 ns (slow / fast), no hold repair yet | lane-route-1 | 87a94c4 (earlier placement) |
-| lane DRC, LVS, antennas, routing | clean | clean (main and extra rules, density not run) | lane-route-1 | 87a94c4 (earlier placement) |
-| lane static IR drop | 1.5% | 0.12% on VDD, fed at its own TopMetal1 pins | lane-route-1 | 87a94c4 (earlier placement) |
-| top, routed and extracted | setup and hold 0 or better | setup -0.267 ns (a reset recovery path), hold -0.070 ns, 0 router violations, on an earlier floorplan | top-route-1 | 9c386a1 (earlier placement) |
-| top sign-off, IR drop, DRC, LVS | clean, 1.5% | not run yet | | |
+| clk_core period, lane (routed, extracted, 5% OCV) | setup and hold 0 or better | setup -0.124 ns on the cfg_addr to cfg_rdata read-back (every register path meets, worst +0.047 ns), hold +0.034 / +0.032 / +0.011 ns (slow / typ / fast) | release-1 | f27095c |
+| clk_core and clk_cfg periods, top (lanes by their Liberty) | setup and hold 0 or better | setup +0.307 ns, hold +0.004 ns, recovery +3.10 ns | release-1 | f27095c |
+| flat timing, top with four lanes (own check) | setup and hold 0 or better | setup -0.081 ns (func, slow), hold -0.031 ns (fast), both inside lane 0 | release-1 | f27095c |
+| lane port-register skew, clock-pin slew | 0.5 ns, 150 ps | 0.328 ns, 86.8 ps | release-1 | f27095c |
+| trial placement goal | WNS no worse than -0.43 ns | met at both levels (lane +0.058 ns, top +0.881 ns) | release-1 | f27095c |
+| throughput | at least 920 Mpixel/s | 920.07 Mpixel/s (`FIGURE diff_mpixel_s`) | release-1 (test=workload) | f27095c |
+| patch pair record | at most 65 beats | 65 (`FIGURE patch_pair_beats`) | release-1 (test=workload) | f27095c |
+| pixel to difference latency | 16 L + 12 cycles, fixed | exact in every beat at L = 128, 200, 333, through drains and back-to-back swaths | release-1 (test=latency) | f27095c |
+| n to n+2 shift | line n sets line n+2 | checked at +7.9 and -7.9 px, L = 128 and 256 | release-1 (test=estimator) | f27095c |
+| lane size | about 17,000 cells (ceiling 34,000 planned) | 31,824 cells less buffers and ties, 39,061 from synthesis (HTAPS = 2) | release-1 | f27095c |
+| SRAMs | 18, no 1024x64 | 16 x 512x64 in the lanes, 512x64 and 256x32 in the top; withdrawn-macro search passes on every netlist, database, GDS and SPEF | release-1 | f27095c |
+| lane starting utilization | 52% | 52.0% (64.8% once routed, with repair and clock buffers) | release-1 | f27095c |
+| outline | 3:2, lanes as bands, channels at most 30 um | 3,639.36 x 2,426.04 um (8.83 mm2), 30 um channels, lane 3,121.92 x 574.56 um | release-1 | f27095c |
+| mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 17 of 20; lane 27 of 30, 16 of 20 | release-1 | f27095c |
+| coverage | 90% lines and branches | 100% lines and 99.4% branches (top), 100% and 99.8% (lane) | release-1 | f27095c |
+| static IR drop | 1.5% a level | lane 0.107% (VDD), top 0.097% (VSS) at 130 bump points a net | release-1 | f27095c |
+| DRC | clean | lane clean (main and extra rules); top 768 NW.b1 markers at the lane edges (main rules only) | release-1 | f27095c |
+| LVS, antennas, routing | clean | clean at both levels | release-1 | f27095c |
+| scan shift, four-state run (own checks) | every chain, no unknown control output | 24 chains pass; no unknown in 6,834 cycles | release-1 | f27095c |
 
-The lane has been routed once and run through every sign-off check: 23 passed
-and six failed. The sdc miss (the lane's port budgets) has been fixed since; the
-other five (slack, clocks, electrical, the lane's own mutant draw and the record)
-stand in `signoff/pending` with their figures. The top has been routed once on an earlier floorplan; its
-sign-off, flat timing of the top with its lanes, the scan shift and four-state
-simulations of the netlists, and RTL freeze are open.
+The lane's sign-off is OPEN on two misses (the unregistered threshold read-back
+and the A_REN slew of its even banks) and the top's on three (the reset
+synchronizer's fan-out, NW.b1 at the lane edges and slew on nets with lane-pin
+diodes). Each stands in `signoff/pending` with its figure and planned fix, and
+runs/release-1.rst gives the reports' lines. Flat timing, an own check, fails
+by 0.081 ns of setup and 0.031 ns of hold inside the lanes.
 
 ## Tools
 
