@@ -42,6 +42,13 @@ set_input_delay {*}$outside -max 2.5 [get_ports cfg_addr*]
 set_input_delay {*}$outside -min 0.0 [get_ports cfg_addr*]
 set_output_delay {*}$outside -max 2.5 [get_ports cfg_rdata*]
 set_output_delay {*}$outside -min 0.0 [get_ports cfg_rdata*]
+# The register block sets cfg_addr on the edge that takes a request and captures
+# cfg_rdata two edges later, in its commit state; cfg_addr changes only when a
+# request is taken, so the read-back has two clock periods. The bench asserts,
+# at every commit, that cfg_addr has held its value since the edge before.
+set_multicycle_path -setup 2 -from [get_ports cfg_addr*] -to [get_ports cfg_rdata*]
+# Hold stays on the launch edge for the two-cycle read-back above.
+set_multicycle_path -hold 1 -from [get_ports cfg_addr*] -to [get_ports cfg_rdata*]
 
 # Reset, already synchronized to clk_core in the top
 set_input_delay {*}$outside -max 3.0 [get_ports rst_core_n]

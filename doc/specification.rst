@@ -197,9 +197,11 @@ um2), and the rest of it is used by the lane's logic.
 Top column
 ----------
 
-The lanes are placed at R0 at x = 18.9 um. Their keep-out is 2 um on the west
+The lanes are placed at R0 at x = 18.9 um. Their keep-out is 3 um on the west
 and east sides and 15 um on the north and south sides, so the 30 um channels
-hold no rows. The top's core spans only the lanes' height (y = 18.9 to
+hold no rows. With 2 um (run release-1), the NWell of the top's cells ended
+1.7 um from the lane's NWell at its west and east edges, under the 1.8 um of
+rule NW.b1. The top's core spans only the lanes' height (y = 18.9 to
 2,407.14 um), so no rows or grid are left north of lane 0 or south of lane 3.
 
 Both top SRAMs are rotated (R270) and stand against the east margin with their
@@ -378,8 +380,8 @@ delayed view of the other domain's reset through a ``dpc_sync2``:
 ======================  ========  ==========  ==========================================
 Instance                Clock     Input       Used for
 ======================  ========  ==========  ==========================================
-u_core_reset_sync       clk_core  rst_core_n  every clk_core flop, through eight copies
-                                              of its second stage
+u_core_reset_sync       clk_core  rst_core_n  every clk_core flop, through eight release
+                                              copies behind its second stage
 u_cfg_reset_sync        clk_cfg   rst_cfg_n   every flop of the AXI front end
 u_core_reset_in_cfg     clk_cfg   rst_core_n  request registers, the three AXI readies
 u_cfg_reset_in_core     clk_core  rst_cfg_n   response registers
@@ -388,16 +390,21 @@ u_core_seen_in_cfg      clk_cfg   (sync2)     front-end control, SLVERR for a lo
 u_cfg_seen_in_core      clk_core  (sync2)     core-side control, no take and no commit
 ======================  ========  ==========  ==========================================
 
-u_core_reset_sync has one first stage and eight second stages. Each lane, the
-estimator, the arbiter and the registers get a second stage of their own, and
-the eighth serves the rest of the top (the difference output register, the event
-registers and u_cfg_seen_in_core). With a single second stage, one flop drove
-the reset pins of about 2,600 top flops and four lanes, and its buffer tree
-failed recovery at the slow corner. Only the first stage samples the pin, and
-every copy samples that stage, so all eight release on the same clk_core edge,
-the second after the pin is released, as one synchronizer would. A metastable
-first stage has the same cycle to settle as before, and all copies then see the
-settled value. Synthesis keeps the copies apart through a keep attribute.
+u_core_reset_sync has one first stage, one second stage and eight release
+copies behind them. Each lane, the estimator, the arbiter and the registers get
+a copy of their own, and the eighth serves the rest of the top (the difference
+output register, the event registers and u_cfg_seen_in_core). With the second
+stage alone driving them, one flop drove the reset pins of about 2,600 top flops
+and four lanes, and its buffer tree failed recovery at the slow corner. The
+synchronizer's first stage feeds its second stage and nothing else. Each copy
+is a flop cleared asynchronously by the second stage (ORed with scan_mode) and
+set on the next clk_core edge, so a core reset still reaches every flop at once
+and all eight copies release on the same clk_core edge, the third after the pin
+is released. A metastable first stage has the same cycle to settle as in a
+plain two-flop synchronizer. Synthesis keeps the copies apart through a keep
+attribute. An earlier layout (run release-1) gave each reset tree a second
+stage of its own, all sampling the first stage, which the sign-off's crossing
+check rejects because a synchronizer's first stage must feed one flop.
 
 The lanes use their copy as an asynchronous assert with a synchronous release,
 and OR in scan_mode so that shifting never resets a chain. A crossing register
@@ -440,7 +447,7 @@ a pulse of length P. The core must not take a request before the flag is clean,
 so P + 4 > 5 periods, and P must exceed one clk_core period plus the setup and
 hold of the sampling flop. The core reset needs no more than a clean clear of
 the synchronizers, because every clk_core flop clears asynchronously and
-u_core_reset_sync stays low until the second clk_core edge after the release,
+u_core_reset_sync stays low until the third clk_core edge after the release,
 which always gives the response flag one clean edge. One clk_cfg period covers
 both cases with a full clk_core period of margin, and it also covers both
 synchronizers at clk_cfg, which see the stretched reset for at least two

@@ -105,12 +105,18 @@ foreach bterm [$block getBTerms] {
   puts "port buffer on [$bterm getName]"
 }
 
-# Slew, capacitance, then hold at every corner
-# Hold is repaired 20 ps past zero, because flat timing across the top reads a
-# few picoseconds worse inside the lane than the lane alone.
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 50
-repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+# Slew, capacitance, setup, then hold at every corner, and slew and capacitance
+# again on what the hold repair added.
+# The margins come from release-1. Flat timing of the top with the lanes read
+# setup 0.081 ns and hold 0.031 ns worse on paths inside a lane than the lane
+# alone, so both are repaired past zero by more than that. With margins of 5%,
+# nine top nets kept their slew misses and an SRAM output its capacitance miss
+# on the extracted wiring, so the margins are 20%. The hold repair's delay
+# cells left 1.79 ns of slew on the lane's A_REN pins, hence the second pass.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 50
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 check_placement
 

@@ -261,7 +261,9 @@ if {$level eq "dpc_lane"} {
     regexp {(\d+)$} [$inst getName] -> index
     set y [expr {$die_margin + (3 - $index) * ($lane_height + $lane_channel)}]
     place_fixed $inst $die_margin $y R0
-    keep_out $inst 2.0 [expr {$lane_channel / 2}] 2.0 [expr {$lane_channel / 2}]
+    # 3 um west and east: with 2 um, the NWell of the top's cells came 1.7 um from
+    # the lane's own NWell at its edge, and rule NW.b1 wants 1.8 um (release-1).
+    keep_out $inst 3.0 [expr {$lane_channel / 2}] 3.0 [expr {$lane_channel / 2}]
   }
   set column_west [expr {$die_margin + $lane_width}]
 

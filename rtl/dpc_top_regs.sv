@@ -143,6 +143,20 @@ module dpc_top_regs (
     end
   end
 
+  // The lanes' table read-back, cfg_addr to cfg_rdata, is timed as a two-cycle path in
+  // the lane. cfg_addr changes only on the edge that takes a request, and the read data is
+  // captured at the commit, two edges later. This checks that cfg_addr did not change on
+  // the edge before any commit. cfg_addr_seen serves this check alone and has no load, so
+  // synthesis drops it.
+  logic [5:0] cfg_addr_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && commit) begin
+      assert (cfg_addr == cfg_addr_seen) else $error("cfg_addr changed on the edge before a commit");
+    end
+    cfg_addr_seen <= cfg_addr;
+  end
+
   assign mapped = sel_id | sel_ctrl | sel_line_period | sel_init_shift | sel_loop_gain
                 | sel_shift | sel_status | sel_threshold | (|sel_counter);
 
