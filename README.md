@@ -108,6 +108,15 @@ RTL change needs a reason from a report, a review or a failing test, and CI
 runs coverage with the other landing checks. The outline that the frozen RTL
 gives is derived in the specification (Floorplan, Sizes).
 
+RTL changes since the freeze, each with its reason:
+
+| commit | change | reason |
+|---|---|---|
+| bff01ef | `dpc_reset_sync`: with several copies, the copies are release flops behind a single second stage | release-1's crossing check: the synchronizer's first stage fed eight second-stage copies, where a first stage may feed one flop |
+| bff01ef | `dpc_top_regs`: an assertion that cfg_addr holds on the edge before every commit, with its shadow register (no load, dropped by synthesis) | release-1's lane setup miss on the read-back, now a two-cycle path in the lane SDC, which needs a bench assertion |
+
+Neither changes the lane, whose RTL is still that of c384919.
+
 ## Layout of the repository
 
 | folder | contents |
