@@ -29,6 +29,8 @@ release-1           dpc_lane  final  -0.124    -0.209     +0.011    0        0  
 release-1           dpc_top   place  +0.881    0          -1.196    240      n/a   7,639,556        release-1.rst
 release-1           dpc_top   cts    +0.397    0          +0.035    n/a      n/a   7,690,223        release-1.rst
 release-1           dpc_top   final  +0.320    0          +0.004    0        0     7,700,018        release-1.rst
+release-2           dpc_lane  final  -0.028    -0.028     +0.043    0        0     1,364,158        release-2.rst
+release-2           dpc_top   final  +0.019    0          +0.036    0        0     7,704,143        release-2.rst
 =================== ========= ====== ========= ========== ========= ======== ===== ================ ==========================
 
 The pictures in ``img/`` are generated: ``dpc_top_place.png`` by ``make

@@ -22,15 +22,16 @@ note in `doc/rebank.rst` and the review table in `doc/design_review.rst`.
 
 Each figure names the run that made it (records in `runs/`) and the commit it
 was made on. Nothing is signed off yet: no `signoff run` has passed every check
-at either level. Release-1 is `make signoff` on the frozen RTL from an empty
-build folder. Its layouts were built on f27095c and its sign-off runs read the
-configuration of ce7d32c.
+at either level. Release-1 and release-2 are `make signoff` from an empty
+build folder: release-1 on the frozen RTL (layouts of f27095c, sign-off
+configuration of ce7d32c), release-2 at bff01ef with the fixes for release-1's
+misses (runs/release-2.rst). Rows that name release-1 were not measured again.
 
 | target (the specification's) | limit | measured | run | commit |
 |---|---|---|---|---|
-| clk_core period, lane (routed, extracted, 5% OCV) | setup and hold 0 or better | setup -0.124 ns on the cfg_addr to cfg_rdata read-back (every register path meets, worst +0.047 ns), hold +0.034 / +0.032 / +0.011 ns (slow / typ / fast) | release-1 | f27095c |
-| clk_core and clk_cfg periods, top (lanes by their Liberty) | setup and hold 0 or better | setup +0.307 ns, hold +0.004 ns, recovery +3.10 ns | release-1 | f27095c |
-| flat timing, top with four lanes (own check) | setup and hold 0 or better | setup -0.081 ns (func, slow), hold -0.031 ns (fast), both inside lane 0 | release-1 | f27095c |
+| clk_core period, lane (routed, extracted, 5% OCV) | setup and hold 0 or better | setup -0.028 ns on one clock-gate enable (the read-back now a two-cycle path), hold met | release-2 | bff01ef |
+| clk_core and clk_cfg periods, top (lanes by their Liberty) | setup and hold 0 or better | setup +0.019 ns, hold +0.036 ns | release-2 | bff01ef |
+| flat timing, top with four lanes (own check) | setup and hold 0 or better | not measured: the check stops on a top net with partial parasitics (release-2); release-1 read setup -0.081 ns and hold -0.031 ns inside lane 0 | release-2 | bff01ef |
 | lane port-register skew, clock-pin slew | 0.5 ns, 150 ps | 0.328 ns, 86.8 ps | release-1 | f27095c |
 | trial placement goal | WNS no worse than -0.43 ns | met at both levels (lane +0.058 ns, top +0.881 ns) | release-1 | f27095c |
 | throughput | at least 920 Mpixel/s | 920.07 Mpixel/s (`FIGURE diff_mpixel_s`) | release-1 (test=workload) | f27095c |
@@ -44,16 +45,19 @@ configuration of ce7d32c.
 | mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 17 of 20; lane 27 of 30, 16 of 20 | release-1 | f27095c |
 | coverage | 90% lines and branches | 100% lines and 99.4% branches (top), 100% and 99.8% (lane) | release-1 | f27095c |
 | static IR drop | 1.5% a level | lane 0.107% (VDD), top 0.097% (VSS) at 130 bump points a net | release-1 | f27095c |
-| DRC | clean | lane clean (main and extra rules); top 768 NW.b1 markers at the lane edges (main rules only) | release-1 | f27095c |
+| DRC | clean | lane clean (main and extra rules); top clean (main rules only) | release-2 | bff01ef |
 | LVS, antennas, routing | clean | clean at both levels | release-1 | f27095c |
-| scan shift, four-state run (own checks) | every chain, no unknown control output | 24 chains pass; no unknown in 6,834 cycles | release-1 | f27095c |
+| scan shift, four-state run (own checks) | every chain, no unknown control output | 24 chains pass; no unknown in 6,834 cycles | release-2 | bff01ef |
 
-The lane's sign-off is OPEN on two misses (the unregistered threshold read-back
-and the A_REN slew of its even banks) and the top's on three (the reset
-synchronizer's fan-out, NW.b1 at the lane edges and slew on nets with lane-pin
-diodes). Each stands in `signoff/pending` with its figure and planned fix, and
-runs/release-1.rst gives the reports' lines. Flat timing, an own check, fails
-by 0.081 ns of setup and 0.031 ns of hold inside the lanes.
+In release-2 the lane's sign-off failed on two new misses (a clock-gate
+enable path lengthened by hold delay cells, and one pin's capacitance), which
+were not yet listed, and the top's on three: one net with partial parasitics,
+slew and capacitance on long top nets, and levels, which reads the lane's
+verdict. Release-1's misses (the read-back, the A_REN slew, the reset
+synchronizer's fan-out and NW.b1) passed. Each open item stands in
+`signoff/pending` with its figure, and runs/release-2.rst gives the reports'
+lines. Flat timing and the level report, both own checks, stop on the net with
+partial parasitics and so fail.
 
 ## Tools
 
