@@ -37,5 +37,5 @@ The pictures in ``img/`` are generated: ``dpc_top_place.png`` by ``make
 pictures`` from run place-1's top database, ``dpc_lane_place.png`` and
 ``dpc_lane_route.png`` and ``dpc_top_route.png`` from the images that ``flow/place.tcl`` and
 ``flow/final.tcl`` save beside each database, and ``dpc_lane_final.png`` and
-``dpc_top_final.png`` from run release-1's final images, each reduced to 1000
+``dpc_top_final.png`` from run release-2's final images, each reduced to 1000
 pixels wide in 64 colours with ImageMagick.

@@ -7,9 +7,8 @@ the lane to its views in 67 minutes and the top to GDS in another 38, ran
 ``signoff run`` on each level in both modes at the slow, typical and fast
 corners, and ran every own check with its planted fault.
 
-.. image:: img/dpc_top_final.png
-
-.. image:: img/dpc_lane_final.png
+The final-layout pictures in ``img/`` are now those of run release-2, whose
+floorplan differs from this run's only in the 3 um lane keep-out.
 
 The first pass of commit 75f8a2e stopped in the top's ECO stage:
 

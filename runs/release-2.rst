@@ -9,6 +9,10 @@ levels in both modes at the slow, typical and fast corners, and every own check
 with its planted fault. ``runs/signoff.csv`` holds the figures that the two
 sign-off runs recorded (``signoff run --record``, called by ``make signoff``).
 
+.. image:: img/dpc_top_final.png
+
+.. image:: img/dpc_lane_final.png
+
 Changes since release-1 (commit bff01ef)
 ----------------------------------------
 
