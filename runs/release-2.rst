@@ -66,8 +66,16 @@ read-back's output setup, and the A_REN slew). Two new ones:
 
 The setup path is a clock-gate enable that carries two hold delay cells
 (hold14433 and hold13056, 1.32 ns together) from the ECO's hold repair. Both
-now stand in the pending list. The lane's sign-off was started again on the
-same layouts with those rows listed; its verdict is in the closing line below.
+now stand in the pending list. The lane's sign-off was run again on the same
+layouts with those rows listed (``signoff run signoff/dpc_lane.toml -j 6``, not
+recording), and read:
+
+.. code-block:: text
+
+   SIGNOFF OPEN dpc_lane (not signed off): 27 passed; open: slack, electrical
+
+The top's run was not repeated after its rows were listed, so its recorded
+verdict stays FAIL, and its levels item read the lane's first run.
 
 The top read ``SIGNOFF FAIL dpc_top: 27 passed; failed: parasitics,
 electrical, levels``. crossings, drc (main rules), slack (setup +0.0188 ns,

@@ -51,7 +51,8 @@ misses (runs/release-2.rst). Rows that name release-1 were not measured again.
 
 In release-2 the lane's sign-off failed on two new misses (a clock-gate
 enable path lengthened by hold delay cells, and one pin's capacitance), which
-were not yet listed, and the top's on three: one net with partial parasitics,
+were not yet listed; run again on the same layouts with them listed, it reads
+SIGNOFF OPEN. The top's failed on three: one net with partial parasitics,
 slew and capacitance on long top nets, and levels, which reads the lane's
 verdict. Release-1's misses (the read-back, the A_REN slew, the reset
 synchronizer's fan-out and NW.b1) passed. Each open item stands in
