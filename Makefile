@@ -1,5 +1,5 @@
 # Medick-DPC: flow stages come from flow/*.mk, checks and sign-off from here
-include flow/flow.mk
+include flow/flow.mk flow/handoff.mk
 
 # The back end (clock tree to GDS) stays out of the landing checks, which place
 # the top on the placed lane's abstract: .ci/run sets NO_BACKEND=1.

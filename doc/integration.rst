@@ -5,74 +5,37 @@ Integration notes
 =================
 
 The chip instantiates ``dpc_top`` once. It contains four copies of the hardened
-lane partition ``dpc_lane`` (``u_lane0`` to ``u_lane3``, lane 0 at the north),
-its own logic in a column along the east edge, and two SRAMs. The chip sees only
-the ports of ``dpc_top``, which are listed in :ref:`interface`.
+lane ``dpc_lane`` (``u_lane0`` to ``u_lane3``, lane 0 at the north), its own
+logic in a column along the east edge, and two SRAMs. The chip sees only the
+ports of ``dpc_top``, which are listed in :ref:`interface`. These notes give
+what a chip flow needs to place, clock, power and time the block, and the
+figures come from run release-2 (``make signoff`` at bff01ef) unless stated
+otherwise.
 
-Clocks
-======
+.. Figures of run release-2 throughout, to be replaced by those of the release run.
 
-``clk_core`` runs at 115 MHz (8.695 ns) and ``clk_cfg`` at half that (17.39 ns).
-clk_cfg must be the chip's synchronous divide-by-2 of clk_core, with each rising
-edge of clk_cfg at the ports coinciding with a rising edge of clk_core. The top
-times the crossing between the two as a synchronous path, so a free-running or
-phase-shifted clk_cfg is not allowed.
+Placing the lanes
+=================
 
-Inside the top, the clk_cfg root is delayed to match the insertion delay of the
-clk_core tree at the crossing registers. Any skew between the two clocks at the
-ports comes out of the uncertainty that the top's constraints assume, which is
-0.26 ns for setup and 0.05 ns for hold.
+The lane is 3,121.92 x 574.56 um and the top 3,639.36 x 2,426.04 um. Both
+outlines are derived in the specification's Floorplan section. The four lanes
+are placed at R0 at x = 18.9 um, lane k at y = 18.9 + (3 - k) x 604.56 um, so
+lane 0 is the northmost band and the bands are 30 um apart. All four copies
+keep R0, because the seam pins on the north edge of lane k must face the south
+edge of lane k-1.
 
-In scan shift both clock ports run at 25 MHz (40 ns) and scan_mode and scan_en
-are 1. The tester must also hold rst_core_n and rst_cfg_n high, because the
-flops of the two reset synchronizers are on the top's chains and take their
-reset straight from those pins.
+Each lane has a keep-out of 3 um on its west and east sides and 15 um on its
+north and south sides. The 30 um channels therefore hold no rows and no grid,
+only the seam wires, which cross them straight because each ``seam_next_out``
+bit lies exactly under its ``seam_prev_in`` partner. The 3 um keeps the NWell of
+the top's cells far enough from the lane's NWell for rule NW.b1 (1.8 um). The top's rows
+span only the lanes' height, and its column of 479.64 um east of the lanes
+holds the estimator, arbiter, registers and AXI target, with the staging SRAM
+at its south end and the descriptor queue at its north end, both at R270 with
+their pins facing west.
 
-Port timing
-===========
-
-The top is constrained with the budgets below, with an ``sg13g2_buf_4`` driving
-every input and 20 fF on every output.
-
-==============================  ========  =============================
-Ports                           Clock     Budget outside the top
-==============================  ========  =============================
-``px_test0_*``, ``px_test1_*``  clk_core  input delay 3.5 ns
-``px_ref0_*``, ``px_ref1_*``    clk_core  input delay 4.3 ns
-``diff_*``                      clk_core  output delay 3.9 ns
-``patch_*``                     clk_core  input and output delay 4.3 ns
-``s_axi_*``                     clk_cfg   input and output delay 7.8 ns
-``scan_*`` (func)               clk_core  input and output delay 4.0 ns
-``scan_*`` (shift)              both      input and output delay 10 ns
-==============================  ========  =============================
-
-Every minimum delay is 0. The lane's own port budgets, which split these paths
-between the lane and the top's column, are derived in the specification
-(:ref:`spec-lane-budgets`).
-
-Reset sequencing
-================
-
-``rst_core_n`` and ``rst_cfg_n`` are asynchronous and active low, and each is
-released inside the top through a two-flop synchronizer on its own clock. Each
-must be held for at least one clk_cfg period (17.39 ns) with both clocks
-running, so that every synchronizer and handshake is cleared (the derivation is
-in :ref:`spec-resets`). The two resets may be asserted and released in any
-order and at any time relative to each other. The AXI readies rise at the 4th
-clk_cfg edge after the last reset pin is released.
-
-After power-up both resets are asserted together. After a core reset, alone or
-with the cfg reset, software must write the configuration again (thresholds,
-line period, initial shift, loop gains and CTRL), because the registers and the
-lanes' tables return to their reset values. A cfg reset alone keeps the
-configuration, and only the AXI transfer in flight, or its response, is lost.
-
-The pixel sources should start the first swath after the core reset has been
-released and the configuration has been written. A sof that arrives while the
-core is in reset is ignored.
-
-Pin sides
-=========
+Pins
+====
 
 ======  ===============================================================
 Edge    Top ports
@@ -83,47 +46,258 @@ north   ``clk_cfg``, ``rst_cfg_n``, ``s_axi_*``
 south   ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
 ======  ===============================================================
 
-The floorplan script places the pins by query on these edges. A pin order file
-for the chip has not been written yet.
+The lane has its pixel pins on the west edge, its interface to the column with
+``clk_core`` and ``rst_core_n`` at mid-height on the east edge, and its seam
+pins on the north and south edges, as listed in the specification's Pins
+section. The order of the pins along each edge, with their layer, span and
+pitch, is given in the pin order files of both levels, and the floorplan
+places the pins from them. East and west pins are on Metal3, north and south
+pins on Metal2.
 
-The lane partition
-==================
+Clocks
+======
 
-``dpc_lane`` is hardened once and placed four times as bands stacked north to
-south with 30 um channels. Its RTL is instantiated with no parameter override,
-and each copy learns its position from ``lane_id``, which the top ties to 0 to
-3. Its pixel pins are on the west edge, its interface to the top column and its
-clock and reset pins (at mid-height) on the east edge, and its seam ports on
-the north and south edges, facing the neighbouring lanes across the channels.
+``clk_core`` runs at 115 MHz (8.695 ns) and ``clk_cfg`` at half that (17.39 ns).
+clk_cfg must be the chip's synchronous divide-by-2 of clk_core, with each rising
+edge of clk_cfg at the ports on a rising edge of clk_core. It enters the top at
+its own port on the north edge, and the AXI ports are timed on it there. The
+top times the crossing between the two clocks as a synchronous path, so a
+free-running or phase-shifted clk_cfg is not allowed. Skew between the two
+clocks at the ports comes out of the 0.26 ns setup and 0.05 ns hold
+uncertainty of the top's constraints. The lanes run on clk_core alone.
 
-The lane routes signals on Metal2 to Metal5, within its limit of Metal5, and
-uses TopMetal1 for its supply pins. The top adds TopMetal2 for power and
-connects it to the lanes' TopMetal1 pins. The static IR drop of 3% is split as
-1.5% in the lane and 1.5% at the top, and no IR drop has been computed yet.
+The lane's own tree, from its ``clk_core`` pin to its registers, is part of its
+views. Its insertion delay in the views of release-2, routed and extracted,
+without derate or uncertainty, is:
 
-All four copies are placed at R0, because the north edge of lane k must face
-lane k-1 and its south edge lane k+1. The lane outline is 3,104.16 x 570.78 um
-and the top's 3,616.80 x 2,410.92 um, as built in run place-1. Both are derived
-in the specification's Floorplan section.
+================  =========  =========  ==========
+Corner            min (ns)   max (ns)   mean (ns)
+================  =========  =========  ==========
+slow_1p08V_125C   2.791      3.447      3.133
+typ_1p20V_25C     1.807      2.216      2.016
+fast_1p32V_m40C   1.258      1.555      1.390
+================  =========  =========  ==========
 
-Views handed off
-================
+The top's clock tree script gives the four lane clock pins a net of their own
+(``clk_core_lanes``), driven by a root buffer next to the clk_core port, so
+their trunk is built apart from the column's registers. It then balances every
+tree of the top at the slow corner to the latest tree's mean, counting each
+lane pin as its arrival plus the lane's mean insertion delay at the slow corner
+(3.133 ns). In release-2 the lane trunk set the target of 4.773 ns, so the
+lanes got no delay and the column's trees were delayed up to it. The clk_cfg
+root was delayed by 4.137 ns (8 cells), which brings clk_cfg to the clk_core
+insertion at the crossing registers. The balancing is done at the slow corner
+only. At the other corners the sign-off's port-register skew is the check
+(lane 0.342, 0.210 and 0.165 ns at slow, typical and fast, top 0.342 ns at
+slow, against 0.5 ns).
 
-============================  ========================================================
-View                          Contents
-============================  ========================================================
-GDS                           ``dpc_lane`` and ``dpc_top``
-LEF                           abstract of ``dpc_lane``, and of ``dpc_top`` for the chip
-Liberty                       timing model of ``dpc_lane`` and of ``dpc_top``, per corner
-netlist                       final Verilog netlists of both levels
-SPEF                          extracted parasitics of both levels, per corner
-SDC                           constraints of both levels for the func and shift modes
-pin order                     the pin order of both levels
-============================  ========================================================
+In scan shift both clock ports run at 25 MHz (40 ns) and scan_mode and scan_en
+are 1.
 
-The flow writes the lane's abstract (``make abstract``) and timing model from
-the placed lane, and the top of run place-1 was floorplanned and placed on
-these, so its timing at the lane pins is an estimate. Once the lane is routed,
-its abstract and timing models are written again from the final database with
-extracted parasitics, and the top is built on those. The other views come from
-the routed databases.
+Port budgets
+============
+
+The top is constrained with the budgets below, with an ``sg13g2_buf_4`` driving
+every input and 20 fF on every output. Every delay is taken from the mean clock
+arrival at the level's port registers, and every minimum delay is 0.
+
+==============================  ========  =============================
+Top ports                       Clock     Budget outside the top
+==============================  ========  =============================
+``px_test0_*``, ``px_test1_*``  clk_core  input delay 3.5 ns
+``px_ref0_*``, ``px_ref1_*``    clk_core  input delay 4.3 ns
+``diff_*``                      clk_core  output delay 3.9 ns
+``patch_*``                     clk_core  input and output delay 4.3 ns
+``s_axi_*``                     clk_cfg   input and output delay 7.8 ns
+``scan_*`` (func)               clk_core  input and output delay 4.0 ns
+every port (shift)              both      input and output delay 10 ns
+==============================  ========  =============================
+
+The lane is hardened alone, so each of its ports gets a share of the clk_core
+period outside the lane. The pixel inputs take the top's budget plus 0.5 ns
+for the top's port buffer and the hop to the lane, and the column's ports give
+the top enough time to reach its own registers. The shares are derived in the
+specification's Lane interface budgets section and stand in the lane's
+constraints:
+
+=====================================================  ======  ==========
+Lane ports                                             Dir     Outside
+=====================================================  ======  ==========
+``px_test_*``                                          in      4.0 ns
+``px_ref_*``                                           in      4.8 ns
+``lane_id``, ``shift_*``, ``slot_gnt``, ``slot_nak``,  in      4.0 ns
+``slot_id``, ``pd_ready``, ``cfg_valid``,
+``cfg_data``, ``scan_in``
+``diff_*``, ``stat_*``, ``slot_req``, ``pd_*``,        out     4.5 ns
+``evt_*``
+``cfg_addr``, ``cfg_rdata``                            in/out  2.5 ns each, two cycles from
+                                                               ``cfg_addr`` to ``cfg_rdata``
+``rst_core_n``                                         in      3.0 ns
+``seam_*_in``, ``seam_*_out``                          in/out  4.5 ns
+every port (shift)                                     in/out  12.0 ns
+=====================================================  ======  ==========
+
+Note that every SDC of both levels sources the sign-off installation's
+``sdc.tcl`` for ``at_mean_arrival``, which places the port delays on the mean
+clock arrival. A chip flow that reads these constraints must provide that
+procedure or put its own clock edge in its place.
+
+Power
+=====
+
+The lane's grid has Metal1 rails, Metal4 straps over the cells (pairs 2.2 um
+wide at a 75.6 um pitch), Metal5 straps 2.0 um wide every 30.24 um for each net
+across the whole lane and its SRAMs, and TopMetal1 straps in VDD and VSS pairs,
+4.0 um wide and 2.0 um apart at a 75.6 um pitch over the full height. The
+TopMetal1 straps are the lane's supply pins (42 VDD and 43 VSS shapes in
+release-2).
+
+The top adds TopMetal2 straps 6.0 um wide at a 60 um pitch across the die,
+which are its supply pins. Over each lane they connect only to the lane's
+TopMetal1 pins, and the lanes' grid halo (2 um west and east, 15 um north and
+south) keeps any grid out of the channels. Over the rotated SRAMs the column
+uses TopMetal1 straps 2.0 um wide at a 20 um pitch with stacked vias down to
+the SRAMs' Metal4 pins.
+
+The static drop may reach 3% of the supply on each rail, shared as 1.5% in the
+lane and 1.5% at the top, because the two drops add. The lane is analysed with
+an ideal supply on every one of its TopMetal1 pin shapes, which is where the
+top's grid reaches it. The top is fed at 130 points a net that stand for the
+chip's flip-chip bumps, a 180 um array with VDD and VSS alternating, each on a
+TopMetal2 strap of its own net. The points are listed in the top's sign-off
+configuration and derived in the specification's Power grid section. The chip
+grid must feed the block at least that densely.
+
+=======  ======  =====================  ================  =========
+Level    Net     Worst static drop      Limit             Run
+=======  ======  =====================  ================  =========
+lane     VDD     1.39 mV (0.116%)       1.5%              release-2
+lane     VSS     1.09 mV (0.091%)       1.5%              release-2
+top      VDD     1.50 mV (0.125%)       1.5%              release-2
+top      VSS     1.24 mV (0.103%)       1.5%              release-2
+=======  ======  =====================  ================  =========
+
+The top's figures are estimates, because the top's analysis draws each lane's
+current through its TopMetal1 pins as a whole, from the lane's abstract and not
+from its cells. The sign-off reports 228.01 mW for the top with its lanes and 54.25 mW
+for one lane.
+
+Resets
+======
+
+``rst_core_n`` and ``rst_cfg_n`` are asynchronous and active low, and each is
+released inside the top through a two-flop synchronizer on its own clock. Each
+must be held for at least one clk_cfg period (17.39 ns) with both clocks
+running, and the two may be asserted and released in any order, as derived in
+the specification's Resets section. The AXI readies rise at the 4th clk_cfg
+edge after the last reset pin is released. After a core reset software must
+write the configuration again, and a cfg reset alone keeps it.
+
+A lane's ``rst_core_n`` pin takes its own release copy of the top's
+synchronized core reset, so the lane's reset is already synchronous to
+clk_core, with 3.0 ns of the period outside the lane. The lane ORs scan_mode
+into it, so shifting never resets a chain. The flops of the top's
+synchronizers take their reset straight from the reset pins and sit on the
+top's chains, so the tester must hold both reset pins high while shifting.
+
+Scan chains
+===========
+
+The top has 20 chains. Chains 0 to 15 run through the lanes (chain 4k + c is
+lane k's chain c), chain 16 is the clk_cfg domain and chains 17 to 19 are the
+top's clk_core flops. Every chain enters at its ``scan_in`` bit and leaves at
+the same bit of ``scan_out`` through an AND gate with scan_en, so ``scan_out``
+is 0 outside shift.
+
+=============  ==========  ========  ====================================
+Chains         Level       Clock     Flops (run release-2)
+=============  ==========  ========  ====================================
+4k to 4k+3     dpc_lane k  clk_core  1,429, 1,429, 1,429, 1,427
+16             dpc_top     clk_cfg   144
+17, 18, 19     dpc_top     clk_core  821, 821, 819
+=============  ==========  ========  ====================================
+
+The chains are stitched by location after global placement. Each clock's flops
+are cut into slices by x, one a chain, and each slice is run as a serpentine in
+40 um bands. A chain never ends on the first stage of a synchronizer. The first
+and last flop of each chain stand in each level's ``reports/scan_chains.txt``,
+and the full order is in the final netlists. The scan shift check ran a
+pseudo-random pattern through all 4 lane chains and all 20 top chains at gate
+level, 1,685 shift cycles, and passed in release-2.
+
+Antennas at the lane pins
+=========================
+
+The lane's own antenna check covers every net inside the lane. The nets that
+cross a lane pin are checked at the top, where the wire is. Release-2's lane
+abstract carried no antenna areas, so the top's checker saw neither a lane gate
+on a top net nor a lane driver on a top gate, and the sign-off's antenna check
+at the top left the lane inputs unchecked ("not checked, for want of
+ANTENNAGATEAREA in the LEF"). The top's routing step therefore puts an
+``sg13g2_antennanp`` diode next to every lane input that a top cell drives and
+next to every top gate that a lane output drives, within 50 um. In release-2
+that gave 424 diodes at lane inputs and 965 at top gates. 54 pins had no row
+within 50 um, namely the seam nets between lanes, which have no top cell, and
+the outer lanes' tied seam inputs, so the GDS antenna deck is their only check.
+
+The lane abstract of the hand-off carries the gate and diffusion areas of every
+pin (ANTENNAGATEAREA and ANTENNADIFFAREA), so that the chip's own antenna check
+covers the nets that reach the lane pins.
+
+Lane model against flat timing
+==============================
+
+The top is signed off on the lane's views (abstract and Liberty). Flat timing
+reads the top with the four lanes' own final netlists and parasitics instead.
+For each path that crosses a lane pin, the flat slack less the slack of the
+top's own sign-off on the lane model gives the error of the model.
+
+.. Figures of run release-2; the release run fills this table.
+
+=======  ===================  =====================  ==========
+Corner   Check                Worst difference (ns)  Run
+=======  ===================  =====================  ==========
+slow     setup, func          not measured           release-2
+fast     hold, func           not measured           release-2
+=======  ===================  =====================  ==========
+
+Release-2 has no figure. Its flat timing stopped in every mode and corner on
+one top net with partial parasitics
+(``u_patch_arbiter.u_output.gap_count[0]``), the same net on which the top's
+sign-off failed its parasitics check. The flat timing check also reports only
+the worst slack of each mode and corner, so the difference on paths crossing a
+lane pin needs those paths matched between the two analyses. In release-1
+flat timing read setup -0.081 ns (func, slow) and hold -0.031 ns (fast), both
+inside lane 0, on paths that meet in the lane's own sign-off.
+
+Hand-off views
+==============
+
+Every view comes from one ``make signoff`` run from an empty build folder.
+
+=====================================  ==============================================  =============================================
+View                                   Made by                                         Checked by
+=====================================  ==============================================  =============================================
+GDS of ``dpc_lane`` and ``dpc_top``    ``flow/final.tcl`` writes the DEF, and          DRC (main rules only at the top), LVS and
+                                       ``flow/stream.py`` streams it with the kit's    antenna checks of each level's sign-off, and
+                                       cells (the top with the lane's GDS)             the withdrawn-macro search
+lane LEF (abstract)                    ``write_abstract_lef`` in ``flow/views.tcl``,   the top's build and sign-off, which read it
+                                       from the routed lane
+lane Liberty at slow_1p08V_125C,       ``write_timing_model`` in ``flow/views.tcl``,   the top's sign-off timing, and flat timing
+typ_1p20V_25C and fast_1p32V_m40C      one session a corner, on the routed lane and
+                                       its SPEF of that corner
+final netlists of both levels          ``write_verilog`` in ``flow/final.tcl``,        equivalence and the netlist simulations of
+                                       without fill cells                              each level's sign-off
+lane netlist with supply pins          ``write_verilog -include_pwr_gnd`` on the       not made in release-2
+                                       routed lane
+SPEF of both levels at slow, typical   OpenRCX in ``flow/final.tcl`` with the kit's    the sign-off's parasitics check
+and fast                               rules (slow and fast scaled by +12% and -12%)
+SDC of each level and mode             ``constraints/``, func and shift                the sign-off's constraint checks
+pin order files                        kept in ``flow/pins/`` and read by              the lane's floorplan check in CI (pin sides)
+                                       ``flow/floorplan.tcl``
+=====================================  ==============================================  =============================================
+
+The lane's Liberty and LEF are written from the routed lane in their own
+session for each corner, and the top of release-2 was floorplanned and
+routed on them. Timing that the top reads at a lane pin therefore rests on the
+abstract and is an estimate until flat timing confirms it.

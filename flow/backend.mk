@@ -1,25 +1,62 @@
 # Clock tree, routing, GDS and the lane's hand-off views: make LEVEL=dpc_lane views
-.PHONY: cts route eco final views
+.PHONY: cts route eco touchup final views
 
 cts: $(LEVEL_DIR)/4_cts.odb
 route: $(LEVEL_DIR)/5_route.odb
 eco: $(LEVEL_DIR)/5_2_eco.odb
+touchup: $(LEVEL_DIR)/5_3_touchup.odb
 final: $(LEVEL_DIR)/6_final.gds
 views: $(BUILD)/dpc_lane/views.done
 
-$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/cts.tcl $$(if $$(filter dpc_top,$$*),flow/cts_top.tcl) constraints/$$*_func.sdc
+$(LEVELS:%=$(BUILD)/%/4_cts.stamp): $(BUILD)/%/4_cts.stamp: $(BUILD)/%/3_place.stamp flow/cts.tcl $$(if $$(filter dpc_top,$$*),flow/cts_top.tcl) \
+    constraints/$$*_func.sdc $(stage_scripts) FORCE
+	$(stamp)
+
+$(LEVELS:%=$(BUILD)/%/4_cts.odb): $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.stamp | $(BUILD)/%/3_place.odb
 	$(stage_env) $(OPENROAD) flow/cts.tcl > $(@D)/logs/4_cts.log 2>&1 || (tail -20 $(@D)/logs/4_cts.log; exit 1)
 	cat $(@D)/reports/4_cts_summary.txt
 
-$(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb flow/route.tcl
+$(LEVELS:%=$(BUILD)/%/5_route.stamp): $(BUILD)/%/5_route.stamp: $(BUILD)/%/4_cts.stamp flow/route.tcl $$(if $$(filter dpc_top,$$*),flow/lane_antennas.tcl) \
+    flow/extract.tcl constraints/$$*_func.sdc $(stage_scripts) FORCE
+	$(stamp)
+
+$(LEVELS:%=$(BUILD)/%/5_route.odb): $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.stamp | $(BUILD)/%/4_cts.odb
 	$(stage_env) $(OPENROAD) flow/route.tcl > $(@D)/logs/5_route.log 2>&1 || (tail -20 $(@D)/logs/5_route.log; exit 1)
 	cat $(@D)/reports/5_route_summary.txt
 
-$(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_route.odb flow/eco.tcl
+$(LEVELS:%=$(BUILD)/%/5_2_eco.stamp): $(BUILD)/%/5_2_eco.stamp: $(BUILD)/%/5_route.stamp flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl flow/split_nets.py constraints/$$*_func.sdc \
+    $(stage_scripts) FORCE
+	$(stamp)
+
+$(LEVELS:%=$(BUILD)/%/5_2_eco.odb): $(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_2_eco.stamp | $(BUILD)/%/5_route.odb
 	$(stage_env) $(OPENROAD) flow/eco.tcl > $(@D)/logs/5_2_eco.log 2>&1 || (tail -20 $(@D)/logs/5_2_eco.log; exit 1)
 	cat $(@D)/reports/5_2_eco_summary.txt
 
-$(BUILD)/%/6_final.gds: $(BUILD)/%/5_2_eco.odb flow/final.tcl flow/stream.py
+# Touch-up rounds on the extracted wiring, each in a session of its own, until
+# a round finds nothing to repair or the rounds run out
+TOUCHUP_ROUNDS ?= 3
+$(LEVELS:%=$(BUILD)/%/5_3_touchup.stamp): $(BUILD)/%/5_3_touchup.stamp: $(BUILD)/%/5_2_eco.stamp flow/touchup.tcl flow/eco_procs.tcl flow/extract.tcl flow/split_nets.py constraints/$$*_func.sdc \
+    $(stage_scripts) FORCE
+	$(stamp)
+
+$(LEVELS:%=$(BUILD)/%/5_3_touchup.odb): $(BUILD)/%/5_3_touchup.odb: $(BUILD)/%/5_3_touchup.stamp | $(BUILD)/%/5_2_eco.odb
+	rm -f $(@D)/5_3_touchup_*.odb $(@D)/reports/5_3_touchup_*.txt
+	cp $(@D)/5_2_eco.odb $(@D)/5_3_touchup_0.odb
+	for corner in slow typ fast; do cp $(@D)/5_2_eco_$$corner.spef $(@D)/5_3_touchup_0_$$corner.spef; done
+	for round in $$(seq 1 $(TOUCHUP_ROUNDS)); do \
+	  $(stage_env) TOUCHUP_ROUND=$$round $(OPENROAD) flow/touchup.tcl > $(@D)/logs/5_3_touchup_$$round.log 2>&1 \
+	    || { tail -20 $(@D)/logs/5_3_touchup_$$round.log; exit 1; }; \
+	  cat $(@D)/reports/5_3_touchup_$$round.txt; \
+	  last=$$round; \
+	  grep -q "^repaired 0$$" $(@D)/reports/5_3_touchup_$$round.txt && break; \
+	done; \
+	cp $(@D)/5_3_touchup_$$last.odb $@
+
+$(LEVELS:%=$(BUILD)/%/6_final.stamp): $(BUILD)/%/6_final.stamp: $(BUILD)/%/5_3_touchup.stamp flow/final.tcl flow/extract.tcl flow/stream.py \
+    $$(if $$(filter dpc_top,$$*),$(BUILD)/dpc_lane/6_final.stamp) $(stage_scripts) FORCE
+	$(stamp)
+
+$(LEVELS:%=$(BUILD)/%/6_final.gds): $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.stamp | $(BUILD)/%/5_3_touchup.odb
 	$(stage_env) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl > $(@D)/logs/6_final.log 2>&1 \
 	  || (tail -20 $(@D)/logs/6_final.log; exit 1)
 	klayout -zz -r flow/stream.py -rd layout_def=$(@D)/6_final.def -rd top=$* -rd platform=$(PLATFORM_DIR) -rd output=$@ \
@@ -28,12 +65,19 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/5_2_eco.odb flow/final.tcl flow/stream.py
 	cat $(@D)/reports/6_final_summary.txt
 
 # Routed lane views, one corner a session, in place of the placed abstract
-$(BUILD)/dpc_lane/views.done: $(BUILD)/dpc_lane/6_final.gds flow/views.tcl | $(BUILD)/dpc_lane/dpc_lane.lef
+$(BUILD)/dpc_lane/views.stamp: $(BUILD)/dpc_lane/6_final.stamp flow/views.tcl flow/lane_lef_antenna.tcl \
+    constraints/dpc_lane_func.sdc $(stage_scripts) FORCE
+	$(stamp)
+
+$(BUILD)/dpc_lane/views.done: $(BUILD)/dpc_lane/views.stamp | $(BUILD)/dpc_lane/6_final.gds $(BUILD)/dpc_lane/dpc_lane.lef
 	for corner in slow typ fast; do \
 	  LEVEL=dpc_lane LEVEL_DIR=$(BUILD)/dpc_lane PLATFORM_TCL=$(PLATFORM_TCL) VIEW_CORNER=$$corner \
 	    $(OPENROAD) flow/views.tcl > $(BUILD)/dpc_lane/logs/views_$$corner.log 2>&1 || exit 1; \
 	done
+	LEVEL_DIR=$(BUILD)/dpc_lane PLATFORM_TCL=$(PLATFORM_TCL) $(OPENROAD) flow/lane_lef_antenna.tcl \
+	  > $(BUILD)/dpc_lane/logs/lane_lef_antenna.log 2>&1 || (tail -20 $(BUILD)/dpc_lane/logs/lane_lef_antenna.log; exit 1)
 	touch $@
 
 # The top is floorplanned on the routed lane's views.
-$(BUILD)/dpc_top/2_1_floorplan.odb: $(BUILD)/dpc_lane/views.done
+TOP_LANE_STAMPS += $(BUILD)/dpc_lane/views.stamp
+TOP_LANE_VIEWS += $(BUILD)/dpc_lane/views.done

@@ -14,26 +14,8 @@ set_global_routing_layer_adjustment Metal2 0.35
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-# Extraction with the kit's rules
-# Slow and fast take the spread of the kit's other rule sets (+12% and -12%)
-# through the SPEF's capacitance unit, as final.tcl does.
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
-proc extract_corners {stem} {
-  extract_parasitics -ext_model_file $::rules
-  write_spef ${stem}_typ.spef
-  set handle [open ${stem}_typ.spef]
-  set nominal [read $handle]
-  close $handle
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set handle [open ${stem}_$corner.spef w]
-    puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $nominal]
-    close $handle
-  }
-  foreach corner {slow typ fast} {
-    read_spef -corner $corner ${stem}_$corner.spef
-  }
-}
+source flow/extract.tcl
+source flow/eco_procs.tcl
 
 proc report_corners {tag} {
   foreach corner {slow typ fast} {
@@ -43,27 +25,10 @@ proc report_corners {tag} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-extract_corners $level_dir/5_2_eco_route
+# Timing on the routed wiring, as the route stage extracted it
+read_corners $level_dir/5_route {slow typ fast}
 report_corners before
-
-# Snapshot of every net's pins and every cell's place and master, so that the
-# wires of whatever the repairs touch can be taken up before detailed routing
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set pins_before [$net getName] [net_pins $net]
-}
+take_snapshot
 
 remove_fillers
 global_route -start_incremental
@@ -113,36 +78,19 @@ foreach bterm [$block getBTerms] {
 # nine top nets kept their slew misses and an SRAM output its capacitance miss
 # on the extracted wiring, so the margins are 20%. The hold repair's delay
 # cells left 1.79 ns of slew on the lane's A_REN pins, hence the second pass.
+# Hold repair keeps 0.1 ns of setup slack on every path that it delays, as the
+# wiring stands before this stage reroutes it, and setup is repaired again after
+# it. What the new wiring still misses is repaired by the touch-up rounds.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 50
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.1 -max_buffer_percent 5
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 50
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 check_placement
 
 # Wires of changed nets
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set cell [$inst getName]
-      if {![dict exists $cells_before $cell] ||
-          [dict get $cells_before $cell] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {$changed && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
-  }
-}
-puts "eco: wires taken up on $touched nets"
+puts "eco: wires taken up on [take_up_changed] nets"
 
 # Pin access for the new and moved cells, as before the first global route
 # Without it the incremental global route left slanted segments on about a
@@ -154,25 +102,6 @@ global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestio
 
 # Any wire still with a slanted, virtual or short segment, or ending on an SRAM
 # or block pin, is taken up before detailed routing.
-proc slanted {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set previous {}
-  while {[set step [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$step in [list $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
-      return 1
-    } elseif {$step in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION]} {
-      set previous {}
-    } elseif {$step in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
-      set point [lrange [$decoder getPoint] 0 1]
-      if {[llength $previous] && [lindex $point 0] != [lindex $previous 0] && [lindex $point 1] != [lindex $previous 1]} {
-        return 1
-      }
-      set previous $point
-    }
-  }
-  return 0
-}
 set slanted_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -207,6 +136,7 @@ write_db $level_dir/5_2_eco.odb
 
 # Timing on the new wiring
 extract_corners $level_dir/5_2_eco
+read_corners $level_dir/5_2_eco {slow typ fast}
 report_corners after
 set handle [open $reports/5_2_eco_drc.rpt]
 set violations [regexp -all {violation type} [read $handle]]

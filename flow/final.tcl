@@ -1,6 +1,6 @@
 # Parasitics, netlist, DEF and picture of the routed level
 source flow/setup.tcl
-read_stage $level_dir/5_2_eco.odb
+read_stage $level_dir/5_3_touchup.odb
 set block [ord::get_db_block]
 set reports $level_dir/reports
 
@@ -9,20 +9,8 @@ write_def $level_dir/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $level_dir/6_final.v
 
 # Parasitics
-# The kit's rules are nominal only. Slow and fast take the capacitance spread of
-# its other rule sets (+12% and -12%) through the SPEF's unit, as sign-off does.
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
-write_spef $level_dir/6_final_typ.spef
-set handle [open $level_dir/6_final_typ.spef]
-set nominal [read $handle]
-close $handle
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set handle [open $level_dir/6_final_$corner.spef w]
-  puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $nominal]
-  close $handle
-}
+source flow/extract.tcl
+extract_corners $level_dir/6_final
 
 # Timing on extracted parasitics
 set ::clock_tree_built 1

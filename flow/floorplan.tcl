@@ -71,7 +71,7 @@ proc keep_out {inst west south east north} {
 }
 
 # Pins spread along one edge between two coordinates, in the given order
-proc spread_pins {names edge from to} {
+proc spread_pins {names edge layer from to} {
   set count [llength $names]
   if {$count == 0} return
   set die [$::block getDieArea]
@@ -82,40 +82,24 @@ proc spread_pins {names edge from to} {
   foreach name $names {
     set along [expr {$from + ($index + 0.5) * $step}]
     switch $edge {
-      west  { set location [list 0 [snap $along 0.42]]; set layer Metal3; set size {0.8 0.2} }
-      east  { set location [list $width [snap $along 0.42]]; set layer Metal3; set size {0.8 0.2} }
-      south { set location [list [snap $along 0.48] 0]; set layer Metal2; set size {0.2 0.8} }
-      north { set location [list [snap $along 0.48] $height]; set layer Metal2; set size {0.2 0.8} }
+      west  { set location [list 0 [snap $along 0.42]]; set size {0.8 0.2} }
+      east  { set location [list $width [snap $along 0.42]]; set size {0.8 0.2} }
+      south { set location [list [snap $along 0.48] 0]; set size {0.2 0.8} }
+      north { set location [list [snap $along 0.48] $height]; set size {0.2 0.8} }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
   }
 }
 
-proc ports_matching {pattern} {
-  set found {}
-  foreach bterm [$::block getBTerms] {
-    if {[regexp $pattern [$bterm getName]]} {
-      lappend found [$bterm getName]
+# Position along an edge from the pin order's symbols, such as middle+10
+proc pin_position {text} {
+  foreach name [regexp -all -inline {[A-Za-z_]\w*} $text] {
+    if {![dict exists $::pin_symbols $name]} {
+      error "pin order: unknown symbol $name in $text"
     }
   }
-  return [lsort -dictionary $found]
-}
-
-# Every port on exactly one edge
-proc check_edges {edges} {
-  foreach bterm [$::block getBTerms] {
-    set name [$bterm getName]
-    set hits 0
-    foreach {edge pattern} $edges {
-      if {[regexp $pattern $name]} {
-        incr hits
-      }
-    }
-    if {$hits != 1} {
-      error "port $name matches $hits edge rules"
-    }
-  }
+  return [expr "double([regsub -all {[A-Za-z_]\w*} $text {[dict get $::pin_symbols &]}])"]
 }
 
 # Outline
@@ -204,54 +188,8 @@ if {$level eq "dpc_lane"} {
   }
   set block_east [expr {$east_column + $strip_width + $strip_halo}]
 
-  # Pins
-  set edges {
-    west  {^px_}
-    north {^seam_prev_}
-    south {^seam_next_}
-    east  {^(?!px_|seam_)}
-  }
-  check_edges $edges
-  set low [expr {$rail_margin + $strip_height + $strip_halo}]
-  set high [expr {$height - $rail_margin - $strip_height - $strip_halo}]
-  spread_pins [concat [ports_matching {^px_test_}] [ports_matching {^px_ref_}]] west $low $high
-
-  # Seam pins pair up across the channel between lanes: what lane k sends south
-  # lies exactly under what lane k+1 takes in on its north edge.
-  set north_pins [concat [ports_matching {^seam_prev_in_}] [ports_matching {^seam_prev_out_}]]
-  set south_pins {}
-  foreach name $north_pins {
-    set partner [string map {seam_prev_in_ seam_next_out_ seam_prev_out_ seam_next_in_} $name]
-    if {[$block findBTerm $partner] eq "NULL"} {
-      error "seam port $name has no partner $partner"
-    }
-    lappend south_pins $partner
-  }
-  if {[llength $south_pins] != [llength [ports_matching {^seam_next_}]]} {
-    error "seam ports on the south edge do not pair with the north edge"
-  }
-  set seam_pitch 4.0
-  set seam_span [expr {[llength $north_pins] * $seam_pitch}]
-  set seam_from [expr {($block_east + $width - $seam_span) / 2}]
-  spread_pins $north_pins north $seam_from [expr {$seam_from + $seam_span}]
-  spread_pins $south_pins south $seam_from [expr {$seam_from + $seam_span}]
-
-  # East edge, clock and reset at mid-height
-  set middle [expr {$height / 2}]
-  spread_pins {clk_core rst_core_n} east [expr {$middle - 2.0}] [expr {$middle + 2.0}]
-  set east_order {^shift_ ^cfg_ ^stat_ ^evt_ ^lane_id ^diff_ ^slot_ ^pd_ ^scan_}
-  set east_pins {}
-  foreach pattern $east_order {
-    set east_pins [concat $east_pins [ports_matching $pattern]]
-  }
-  foreach name [ports_matching {^(?!px_|seam_|clk_core$|rst_core_n$)}] {
-    if {$name ni $east_pins} {
-      lappend east_pins $name
-    }
-  }
-  set half [expr {[llength $east_pins] / 2}]
-  spread_pins [lreverse [lrange $east_pins 0 [expr {$half - 1}]]] east [expr {$middle + 10.0}] [expr {$height - 5.0}]
-  spread_pins [lreverse [lrange $east_pins $half end]] east 5.0 [expr {$middle - 10.0}]
+  set pin_symbols [dict create block_east $block_east halo $strip_halo \
+    strips_south [expr {$rail_margin + $strip_height}] strips_north [expr {$height - $rail_margin - $strip_height}]]
 } else {
   # Lanes as bands, lane 0 north
   if {[llength $lanes] != 4} {
@@ -287,46 +225,143 @@ if {$level eq "dpc_lane"} {
 
   # The pin side keeps 30 um clear, so the SRAM pins and their tie cells have
   # room to escape.
+  set sram_escape 30.0
   foreach inst [list $staging $queue] {
-    keep_out $inst 30.0 $sram_halo $die_margin $sram_halo
+    keep_out $inst $sram_escape $sram_halo $die_margin $sram_halo
   }
   set staging_top [expr {double([[$staging getBBox] yMax]) / $dbu}]
   set queue_bottom [expr {double([[$queue getBBox] yMin]) / $dbu}]
 
-  # Pins
-  set edges {
-    west  {^px_}
-    east  {^(diff_|patch_|clk_core$|rst_core_n$)}
-    north {^(s_axi_|clk_cfg$|rst_cfg_n$)}
-    south {^scan_}
-  }
-  check_edges $edges
-  spread_pins {clk_core rst_core_n} east [expr {$middle - 2.0}] [expr {$middle + 2.0}]
-  spread_pins [ports_matching {^diff_}] east [expr {$middle + 10.0}] [expr {$queue_bottom - $sram_halo}]
-  spread_pins [ports_matching {^patch_}] east [expr {$staging_top + $sram_halo}] [expr {$middle - 10.0}]
-  set queue_west [expr {double([[$queue getBBox] xMin]) / $dbu - 30.0}]
-  set staging_west [expr {double([[$staging getBBox] xMin]) / $dbu - 30.0}]
-  spread_pins [concat {clk_cfg rst_cfg_n} [ports_matching {^s_axi_}]] north $column_west $queue_west
-  spread_pins [ports_matching {^scan_}] south $column_west $staging_west
+  set pin_symbols [dict create column_west $column_west halo $sram_halo escape $sram_escape \
+    queue_west [expr {double([[$queue getBBox] xMin]) / $dbu}] queue_bottom $queue_bottom \
+    staging_west [expr {double([[$staging getBBox] xMin]) / $dbu}] staging_top $staging_top]
+}
 
-  # Pixel pins at the height of the lane pins that they feed, so a port shared
-  # by two lanes lands in the channel between them
-  foreach name [ports_matching {^px_}] {
-    set net [[$block findBTerm $name] getNet]
-    set total 0.0
-    set count 0
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] eq "dpc_lane"} {
-        lassign [$iterm getAvgXY] found x y
-        set total [expr {$total + double($y) / $dbu}]
-        incr count
+# Pin order
+set pin_file flow/pins/$level.pins
+set handle [open $pin_file]
+set pin_lines {}
+foreach line [split [read $handle] "\n"] {
+  set line [string trim [regsub {#.*} $line {}]]
+  if {$line ne ""} {
+    lappend pin_lines $line
+  }
+}
+close $handle
+dict set pin_symbols width $width
+dict set pin_symbols height $height
+dict set pin_symbols middle [expr {$height / 2}]
+
+# Ports of each line, every port on exactly one line
+set tech [[ord::get_db] getTech]
+set port_edge [dict create]
+set edge_ports [dict create]
+set pin_groups {}
+set edge_directions {west HORIZONTAL east HORIZONTAL north VERTICAL south VERTICAL}
+foreach line $pin_lines {
+  lassign $line edge layer span spacing
+  if {![dict exists $edge_directions $edge] || [llength $line] < 5} {
+    error "$pin_file: $line is not edge, layer, span, spacing and ports"
+  }
+  set wanted [dict get $edge_directions $edge]
+  set tech_layer [$tech findLayer $layer]
+  if {$tech_layer eq "NULL" || [$tech_layer getDirection] ne $wanted} {
+    error "$pin_file: $layer is no [string tolower $wanted] layer for the $edge edge"
+  }
+  if {!($spacing eq "even" || ($span eq "loads" && $spacing eq "-") || ([string is double -strict $spacing] && $spacing > 0))} {
+    error "$pin_file: spacing $spacing is neither even nor a pitch"
+  }
+  set names {}
+  foreach pattern [lrange $line 4 end] {
+    set found {}
+    foreach bterm [$block getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend found [$bterm getName]
       }
     }
-    if {$count == 0} {
-      error "pixel port $name feeds no lane"
+    if {$found eq {}} {
+      error "$pin_file: $pattern matches no port"
     }
-    place_pin -pin_name $name -layer Metal3 -location [list 0 [snap [expr {$total / $count}] 0.42]] \
-      -pin_size {0.8 0.2} -force_to_die_boundary
+    lappend names {*}[lsort -dictionary $found]
+  }
+  foreach name $names {
+    if {[dict exists $port_edge $name]} {
+      error "$pin_file: port $name is on two lines"
+    }
+    dict set port_edge $name $edge
+    dict lappend edge_ports $edge $name
+  }
+  lappend pin_groups [list $edge $layer $span $spacing $names]
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $port_edge [$bterm getName]]} {
+    error "$pin_file: port [$bterm getName] is on no line"
+  }
+}
+
+# Seam pins pair up across the channel between lanes: what lane k sends south
+# lies exactly under what lane k+1 takes in on its north edge.
+if {$level eq "dpc_lane"} {
+  set partners [lmap name [dict get $edge_ports north] {
+    string map {seam_prev_in_ seam_next_out_ seam_prev_out_ seam_next_in_} $name
+  }]
+  if {$partners ne [dict get $edge_ports south]} {
+    error "$pin_file: the south edge does not list the partners of the north edge in order"
+  }
+}
+
+# Pins
+foreach group $pin_groups {
+  lassign $group edge layer span spacing names
+
+  # Pixel pins at the height of the lane pins that they feed
+  if {$span eq "loads"} {
+    if {$edge ni {west east}} {
+      error "$pin_file: loads needs the west or east edge"
+    }
+    foreach name $names {
+      set net [[$block findBTerm $name] getNet]
+      set total 0.0
+      set count 0
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "dpc_lane"} {
+          lassign [$iterm getAvgXY] found x y
+          set total [expr {$total + double($y) / $dbu}]
+          incr count
+        }
+      }
+      if {$count == 0} {
+        error "port $name feeds no lane"
+      }
+      set x [expr {$edge eq "west" ? 0 : $width}]
+      place_pin -pin_name $name -layer $layer -location [list $x [snap [expr {$total / $count}] 0.42]] \
+        -pin_size {0.8 0.2} -force_to_die_boundary
+    }
+    continue
+  }
+
+  # Equal parts over one or more spans
+  set spans [split $span ,]
+  set count [llength $names]
+  for {set part 0} {$part < [llength $spans]} {incr part} {
+    set members [lrange $names [expr {$part * $count / [llength $spans]}] \
+      [expr {($part + 1) * $count / [llength $spans] - 1}]]
+    set ends [split [string map {.. |} [lindex $spans $part]] |]
+    if {[llength $ends] != 2} {
+      error "$pin_file: span [lindex $spans $part] is not from..to"
+    }
+    set from [pin_position [lindex $ends 0]]
+    set to [pin_position [lindex $ends 1]]
+    if {$from > $to} {
+      set members [lreverse $members]
+      lassign [list $to $from] from to
+    }
+    if {$spacing ne "even"} {
+      set length [expr {[llength $members] * $spacing}]
+      set from [expr {($from + $to - $length) / 2}]
+      set to [expr {$from + $length}]
+    }
+    spread_pins $members $edge $layer $from $to
   }
 }
 

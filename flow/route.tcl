@@ -77,8 +77,10 @@ check_placement
 
 write_db $level_dir/5_route.odb
 
-# Reports
-estimate_parasitics -global_routing
+# Reports on the extracted wiring, whose SPEF the ECO starts from
+source flow/extract.tcl
+extract_corners $level_dir/5_route
+read_corners $level_dir/5_route $corners
 report_checks -path_delay max -scenes slow -group_path_count 10 -digits 3 > $reports/5_route_setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/5_route_hold.txt
 set handle [open $reports/5_route_drc.rpt]

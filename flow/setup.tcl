@@ -38,5 +38,12 @@ foreach corner $corners {
 proc read_stage {odb} {
   read_db $odb
   source $::platform_dir/setRC.tcl
+
+  # Clock wires
+  # The platform's clock wire RC put the lane's two long trees up to 0.37 ns
+  # later than their extracted latency, and trees balanced on it ended 0.47 ns
+  # apart. The average of Metal3 and Metal4 followed the extracted tree latencies
+  # best of the settings tried (error spread 0.029 ns against 0.051 ns).
+  set_wire_rc -clock -layers {Metal3 Metal4}
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 }

@@ -67,6 +67,15 @@ for target in check-withdrawn-all check-withdrawn-planted level-report level-rep
 done
 collect top-signoff
 
+# Release bars, on each level whose sign-off passed
+for level in lane top; do
+  if [[ $(tail -1 "$out/$level-signoff.log") == "SIGNOFF PASS"* ]]; then
+    step "$level-release" signoff run signoff/dpc_$level.toml -j "$jobs" --release --out "$out/dpc_${level}_release"
+  else
+    echo "=== $level-release not run: dpc_$level is not signed off"
+  fi
+done
+
 echo "=== summary"
 failed=0
 for name in "${order[@]}"; do

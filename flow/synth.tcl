@@ -53,7 +53,11 @@ chformal -remove
 opt -purge
 
 # Clock gates for shared enables
-clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size 8
+# Only enables of 16 registers or more get a gate. Each gate brings its own tree,
+# root buffer and balancing delay, which clocked every cycle cost about what eight
+# registers' clock pins save, and every extra tree adds to the spread that the
+# balancing must close.
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size 16
 yosys rename -wire
 
 # Test enable of inferred gates

@@ -1,0 +1,110 @@
+# Touch-up round on the extracted wiring of the round before
+set ::env(VIEW_CORNER) {slow typ fast}
+source flow/setup.tcl
+source flow/extract.tcl
+source flow/eco_procs.tcl
+set round $::env(TOUCHUP_ROUND)
+set previous $level_dir/5_3_touchup_[expr {$round - 1}]
+read_stage $previous.odb
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set block [ord::get_db_block]
+set reports $level_dir/reports
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+read_corners $previous {slow typ fast}
+
+# What the extracted wiring still misses
+proc misses {} {
+  return [list [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+set split [split_nets ${previous}_typ.spef]
+lassign [misses] electrical setup hold
+puts [format "touchup %d before: %d split nets, %d slew or capacitance violations, setup %.3f, hold %.3f" \
+  $round [llength $split] $electrical $setup $hold]
+set output $level_dir/5_3_touchup_$round
+set summary [open $reports/5_3_touchup_$round.txt w]
+
+if {[llength $split] == 0 && $electrical == 0 && $setup >= 0 && $hold >= 0} {
+  file copy -force $previous.odb $output.odb
+  foreach corner {slow typ fast} {
+    file copy -force ${previous}_$corner.spef ${output}_$corner.spef
+  }
+  puts $summary "repaired 0"
+  puts $summary [format "setup %.3f hold %.3f electrical 0 split 0" $setup $hold]
+  close $summary
+  exit
+}
+
+# Repairs on the extracted wiring
+# New and resized cells are placed around the rest, which stays locked.
+take_snapshot
+remove_fillers
+global_route -start_incremental
+if {$electrical > 0} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+if {$setup < 0} {
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 20
+}
+if {$hold < 0} {
+  repair_timing -hold -hold_margin 0.02 -setup_margin 0.05 -max_buffer_percent 1
+}
+lock_unchanged
+detailed_placement
+unlock
+check_placement
+
+# Wires of changed and split nets
+set touched [take_up_changed]
+set names [dict create]
+foreach net [$block getNets] {
+  dict set names [string map {\\ {}} [$net getName]] $net
+}
+foreach name $split {
+  if {![dict exists $names $name]} {
+    error "touchup: split net $name is not in the database"
+  }
+  set net [dict get $names $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/5_3_touchup_${round}_congestion.rpt
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && [slanted [$net getWire]]} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+puts "touchup: wires taken up on $touched nets"
+
+# Detailed route and antennas
+detailed_route -output_drc $reports/5_3_touchup_${round}_drc.rpt -droute_end_iter 64 -verbose 1
+set antenna_rounds 0
+while {[check_antennas -report_file $reports/5_3_touchup_${round}_antenna.txt] && $antenna_rounds < 3} {
+  repair_antennas sg13g2_antennanp -ratio_margin 30
+  detailed_route -output_drc $reports/5_3_touchup_${round}_drc.rpt -droute_end_iter 64 -verbose 1
+  incr antenna_rounds
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+write_db $output.odb
+
+# The new wiring
+extract_corners $output
+read_corners $output {slow typ fast}
+lassign [misses] electrical setup hold
+set split [split_nets ${output}_typ.spef]
+puts [format "touchup %d after: %d split nets, %d slew or capacitance violations, setup %.3f, hold %.3f" \
+  $round [llength $split] $electrical $setup $hold]
+report_check_types -max_slew -max_capacitance -violators
+puts $summary "repaired $touched"
+puts $summary [format "setup %.3f hold %.3f electrical %d split %d" $setup $hold $electrical [llength $split]]
+close $summary
