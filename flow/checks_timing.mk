@@ -3,7 +3,7 @@ BUILD ?= build
 NUM_THREADS ?= 8
 TIMING_CHECKS ?= $(BUILD)/checks
 
-.PHONY: flat-timing flat-timing-planted level-report level-report-planted
+.PHONY: flat-timing flat-timing-planted level-report level-report-planted gate-enables
 
 # Both levels as built in $(BUILD), which the back end must have taken to 6_final
 flat-timing:
@@ -35,3 +35,12 @@ level-report-planted:
 	  echo "level-report: the planted SPEF passed, so the check is broken"; exit 1; \
 	fi; \
 	grep "^FAIL fast: .*SPEF line not annotated: .*clk_core_planted" $$log || { tail -5 $$log; exit 1; }
+
+# Setup and hold slack of every clock-gate enable in the lane, slow and fast
+gate-enables:
+	mkdir -p $(TIMING_CHECKS)
+	for corner in slow fast; do \
+	  LEVEL=dpc_lane LEVEL_DIR=$(BUILD)/dpc_lane PLATFORM_TCL=$(BUILD)/platform/platform.tcl VIEW_CORNER=$$corner \
+	    REPORT=$(TIMING_CHECKS)/gate_enables_$$corner.tsv openroad -no_init -exit -threads $(NUM_THREADS) flow/gate_enables.tcl \
+	    || exit 1; \
+	done

@@ -40,6 +40,87 @@ if {[llength $split] == 0 && $electrical == 0 && $setup >= 0 && $hold >= 0} {
   exit
 }
 
+# Loads split on every net still over its slew or capacitance limit
+# With extracted wiring loaded, repair_design judges the nets that it builds by
+# wire load models, which have no wire, and on release-2's lane it left a
+# 305 fF miss that way. What it leaves, the far half of the net's loads by
+# distance from the driver gets a buffer at their centroid, or halfway for a
+# single load. A later round splits again if need be.
+proc pin_location {iterm} {
+  return [$iterm getAvgXY]
+}
+
+proc violating_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {[llength $pin] == 0} {
+      error "touchup: violating pin $name not found"
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set nets [$net getName] $net
+  }
+  return [dict values $nets]
+}
+
+proc split_loads {} {
+  set index 0
+  foreach net [violating_nets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      puts "touchup: clock net [$net getName] left to the tree"
+      continue
+    }
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [lrange [$iterm getAvgXY] 1 2]
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq {}} {
+      set box [[lindex [$net getBTerms] 0] getBBox]
+      set driver [list [$box xMin] [$box yMin]]
+    }
+    lassign $driver driver_x driver_y
+    set ranked {}
+    foreach iterm $loads {
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+    set x 0
+    set y 0
+    set pins {}
+    foreach entry $far {
+      set x [expr {$x + [lindex $entry 2]}]
+      set y [expr {$y + [lindex $entry 3]}]
+      set iterm [lindex $entry 1]
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set x [expr {$x / [llength $far]}]
+    set y [expr {$y / [llength $far]}]
+    if {[llength $ranked] == 1} {
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
+    set dbu [$::block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name touchup_${::round}_buffer_$index -net_name touchup_${::round}_net_$index
+    puts "touchup: [$net getName] split, [llength $far] of [llength $ranked] loads behind a buffer"
+    incr index
+  }
+}
+
 # Repairs on the extracted wiring
 # New and resized cells are placed around the rest, which stays locked.
 take_snapshot
@@ -47,6 +128,7 @@ remove_fillers
 global_route -start_incremental
 if {$electrical > 0} {
   repair_design -slew_margin 10 -cap_margin 10
+  split_loads
 }
 if {$setup < 0} {
   repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 20
