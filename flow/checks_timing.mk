@@ -3,7 +3,7 @@ BUILD ?= build
 NUM_THREADS ?= 8
 TIMING_CHECKS ?= $(BUILD)/checks
 
-.PHONY: flat-timing flat-timing-planted level-report level-report-planted gate-enables
+.PHONY: flat-timing flat-timing-planted level-report level-report-planted gate-enables model-compare
 
 # Both levels as built in $(BUILD), which the back end must have taken to 6_final
 flat-timing:
@@ -44,3 +44,7 @@ gate-enables:
 	    REPORT=$(TIMING_CHECKS)/gate_enables_$$corner.tsv openroad -no_init -exit -threads $(NUM_THREADS) flow/gate_enables.tcl \
 	    || exit 1; \
 	done
+
+# Slack at the lane pins, flat against the lane model, func at slow and fast
+model-compare:
+	flow/model_compare.sh $(BUILD) $(TIMING_CHECKS)/model_compare

@@ -4,6 +4,9 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set report_file $::env(REPORT)
 set lane_count 4
+# With LANE_MODEL set, the lanes are timed by their Liberty views instead, as
+# the top's own sign-off times them, for the comparison with flat timing.
+set lane_model [expr {[info exists ::env(LANE_MODEL)] && $::env(LANE_MODEL)}]
 
 proc fail {message} {
     puts "FAIL $message"
@@ -26,11 +29,18 @@ set views {
     fast {stdcell fast_1p32V_m40C sram fast_1p32V_m55C}
 }
 if {![dict exists $views $corner]} { fail "unknown corner $corner" }
-set lane_netlist [need_file $build/dpc_lane/6_final.v]
 set top_netlist [need_file $build/dpc_top/6_final.v]
+set netlists [list $top_netlist]
+if {!$lane_model} {
+    set lane_netlist [need_file $build/dpc_lane/6_final.v]
+    set netlists [list $lane_netlist $top_netlist]
+}
 read_liberty [need_file $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $views $corner stdcell].lib]
+if {$lane_model} {
+    read_liberty [need_file $build/dpc_lane/dpc_lane_$corner.lib]
+}
 set macros {}
-foreach netlist [list $lane_netlist $top_netlist] {
+foreach netlist $netlists {
     set channel [open $netlist]
     set text [read $channel]
     close $channel
@@ -41,8 +51,9 @@ foreach name [dict keys $macros] {
 }
 
 # Netlists
-read_verilog $lane_netlist
-read_verilog $top_netlist
+foreach netlist $netlists {
+    read_verilog $netlist
+}
 link_design dpc_top
 
 set unlinked {}
@@ -80,6 +91,9 @@ proc read_parasitics {spef args} {
 proc annotate {} {
     global build corner lanes
     set open [read_parasitics $build/dpc_top/6_final_$corner.spef]
+    if {$::lane_model} {
+        return $open
+    }
     foreach lane $lanes {
         incr open [read_parasitics $build/dpc_lane/6_final_$corner.spef -path $lane]
     }
@@ -203,6 +217,52 @@ foreach {side check} {max setup min hold} {
 }
 puts $out "end"
 close $out
+
+# Slack at each lane pin
+# In flat timing a lane input's slack is the worst of the lane's cell inputs on
+# its net, and an output's that of the cell that drives it, so both count only
+# paths that cross the pin. With the lane model it is the model pin's own.
+if {[info exists ::env(PIN_SLACKS)]} {
+    set pins_out [open $::env(PIN_SLACKS) w]
+    puts $pins_out "pin\tdirection\tsetup_ns\thold_ns"
+    set written 0
+    foreach lane $lanes {
+        foreach pin [get_pins $lane/*] {
+            set name [get_full_name $pin]
+            set direction [get_property $pin direction]
+            if {$lane_model} {
+                set targets [list $pin]
+            } else {
+                set net [get_nets -quiet $lane/[string range $name [string length $lane/] end]]
+                if {![llength $net]} continue
+                set targets {}
+                foreach leaf [get_pins -quiet -of_objects $net] {
+                    if {[get_property $leaf is_hierarchical]} continue
+                    set leaf_direction [get_property $leaf direction]
+                    if {($direction eq "input" && $leaf_direction eq "input") ||
+                        ($direction eq "output" && $leaf_direction eq "output")} {
+                        lappend targets $leaf
+                    }
+                }
+            }
+            set setup {}
+            set hold {}
+            foreach target $targets {
+                foreach {property list} {slack_max setup slack_min hold} {
+                    set value [get_property $target $property]
+                    if {[string is double -strict $value] && abs($value) < 1e6} { lappend $list $value }
+                }
+            }
+            if {![llength $setup] && ![llength $hold]} continue
+            puts $pins_out [format "%s\t%s\t%s\t%s" $name $direction \
+                [expr {[llength $setup] ? [tcl::mathfunc::min {*}$setup] : "-"}] \
+                [expr {[llength $hold] ? [tcl::mathfunc::min {*}$hold] : "-"}]]
+            incr written
+        }
+    }
+    close $pins_out
+    if {$written == 0} { fail "no lane pin has a constrained path" }
+}
 
 } message]} {
     fail $message
