@@ -412,7 +412,10 @@ global_connect
 detailed_placement
 
 # Constraints again, now against the built tree
+# The SDC puts the port delays on the mean clock arrival that it finds when it
+# is read, so the tree's wires are estimated first.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc constraints/${level}_func.sdc
 unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement

@@ -5,8 +5,6 @@ set ::env(VIEW_CORNER) {slow typ fast}
 source flow/setup.tcl
 read_stage $level_dir/5_route.odb
 set ::clock_tree_built 1
-read_sdc constraints/${level}_func.sdc
-unset_case_analysis [get_ports {scan_en scan_mode}]
 set block [ord::get_db_block]
 set reports $level_dir/reports
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -25,7 +23,16 @@ proc report_corners {tag} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# Timing on the routed wiring, as the route stage extracted it
+# Constraints after the parasitics
+# The SDC puts the port delays on the mean clock arrival that it finds when it
+# is read, so it is read once the extracted wiring is in, and the wiring is read
+# again after it. Read first, it took the arrival of a tree without wire. In
+# release-3 that put the lane's input delays 0.15 ns early here, which showed
+# input paths better for setup and worse for hold than sign-off: lane_id[0]
+# got 0.97 ns of hold delay and missed setup by 0.083 ns at sign-off.
+read_corners $level_dir/5_route {slow typ fast}
+read_sdc constraints/${level}_func.sdc
+unset_case_analysis [get_ports {scan_en scan_mode}]
 read_corners $level_dir/5_route {slow typ fast}
 report_corners before
 take_snapshot

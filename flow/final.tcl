@@ -13,11 +13,12 @@ source flow/extract.tcl
 extract_corners $level_dir/6_final
 
 # Timing on extracted parasitics
+# The SDC after the parasitics, so that its port delays sit on the extracted
+# clock arrival, and the parasitics again after it
 set ::clock_tree_built 1
+read_corners $level_dir/6_final {slow fast}
 read_sdc constraints/${level}_func.sdc
-foreach corner {slow fast} {
-  read_spef -corner $corner $level_dir/6_final_$corner.spef
-}
+read_corners $level_dir/6_final {slow fast}
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 3 \
   > $reports/6_final_setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/6_final_hold.txt

@@ -38,6 +38,11 @@ foreach net [$block getNets] {
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Constraints again on the routed tree's arrival, as the SDC takes it when read
+read_sdc constraints/${level}_func.sdc
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -80,6 +85,9 @@ write_db $level_dir/5_route.odb
 # Reports on the extracted wiring, whose SPEF the ECO starts from
 source flow/extract.tcl
 extract_corners $level_dir/5_route
+read_corners $level_dir/5_route $corners
+read_sdc constraints/${level}_func.sdc
+unset_case_analysis [get_ports {scan_en scan_mode}]
 read_corners $level_dir/5_route $corners
 report_checks -path_delay max -scenes slow -group_path_count 10 -digits 3 > $reports/5_route_setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/5_route_hold.txt

@@ -7,14 +7,17 @@ set round $::env(TOUCHUP_ROUND)
 set previous $level_dir/5_3_touchup_[expr {$round - 1}]
 read_stage $previous.odb
 set ::clock_tree_built 1
-read_sdc constraints/${level}_func.sdc
-unset_case_analysis [get_ports {scan_en scan_mode}]
 set block [ord::get_db_block]
 set reports $level_dir/reports
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.35
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# Constraints after the parasitics, as in the ECO
+read_corners $previous {slow typ fast}
+read_sdc constraints/${level}_func.sdc
+unset_case_analysis [get_ports {scan_en scan_mode}]
 read_corners $previous {slow typ fast}
 
 # What the extracted wiring still misses

@@ -20,6 +20,7 @@ close $view_sdc
 read_spef $level_dir/6_final_$corner.spef
 set ::clock_tree_built 1
 read_sdc $level_dir/views_$corner.sdc
+read_spef $level_dir/6_final_$corner.spef
 
 write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level $level_dir/${level}_$corner.lib
 if {$corner eq "slow"} {
