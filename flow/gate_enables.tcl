@@ -2,8 +2,9 @@
 source flow/setup.tcl
 read_stage $level_dir/6_final.odb
 set ::clock_tree_built 1
-read_sdc constraints/${level}_func.sdc
 set corner $::env(VIEW_CORNER)
+read_spef -corner $corner $level_dir/6_final_$corner.spef
+read_sdc constraints/${level}_func.sdc
 read_spef -corner $corner $level_dir/6_final_$corner.spef
 
 set handle [open $::env(REPORT) w]
