@@ -120,11 +120,22 @@ set column_width 500.0
 set rail_margin $row_height
 
 if {$level eq "dpc_lane"} {
+  # The outline was derived this way from the frozen RTL's cells and is now fixed
+  # at 3,121.92 x 574.56 um. A later change of synthesis moves the starting
+  # utilization a little, never the outline.
   set core_area [expr {$cell_area / $utilization + $macro_area}]
   set linear [expr {4.5 * $lane_channel + $die_margin - $column_width}]
   set height [expr {(-$linear + sqrt($linear * $linear + 24.0 * $core_area)) / 12.0}]
   set height [expr {[snap [expr {$height - 2 * $rail_margin}] $row_height] + 2 * $rail_margin}]
   set width [snap [expr {$core_area / ($height - 2 * $rail_margin)}] $site_width]
+  puts [format "lane outline from this synthesis: %.2f x %.2f um" $width $height]
+  set width 3121.92
+  set height 574.56
+  set start [expr {$cell_area / ($width * ($height - 2 * $rail_margin) - $macro_area)}]
+  puts [format "lane outline: fixed, starting utilization %.3f" $start]
+  if {$start > 0.55} {
+    error "the fixed lane outline starts at [format %.3f $start], above 0.55"
+  }
   set strip_master [[lindex [macros_of RM_IHPSG13_1P_512x64*] 0] getMaster]
   set strip_height [expr {double([$strip_master getHeight]) / $dbu}]
   set strip_width [expr {double([$strip_master getWidth]) / $dbu}]

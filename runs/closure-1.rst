@@ -132,6 +132,21 @@ output at 67 fF against 64) were left for a second round, which was not run
 here. The lane's round rerouted 5 nets and the top's 20, with no router
 violations left.
 
+Port delays read before the parasitics
+--------------------------------------
+
+Release-3's lane failed its setup slack on five paths from ``lane_id`` (worst
+-0.083 ns at slow), whose port net carries a 0.97 ns hold delay cell
+(``hold13848``). Its ECO had judged the lane at +0.118 ns setup and its final
+report at -0.028 ns. Every SDC puts its port delays on the mean clock arrival
+(``at_mean_arrival``), which it takes when it is read. The clock tree, route,
+ECO and touch-up stages read the SDC before any parasitics, so the arrival was
+that of a tree without wire, 0.15 ns earlier than extracted. Input paths then
+looked better for setup and worse for hold than at sign-off, and the hold
+repair padded the input. Every stage now reads the SDC after its parasitics and
+the parasitics again after it, as flat timing already did. The fix was taken
+through the lane from the clock tree on (run fix-1, below).
+
 Pin order
 ---------
 
