@@ -240,9 +240,15 @@ that gave 424 diodes at lane inputs and 965 at top gates. 54 pins had no row
 within 50 um, namely the seam nets between lanes, which have no top cell, and
 the outer lanes' tied seam inputs, so the GDS antenna deck is their only check.
 
-The lane abstract of the hand-off carries the gate and diffusion areas of every
-pin (ANTENNAGATEAREA and ANTENNADIFFAREA), so that the chip's own antenna check
-covers the nets that reach the lane pins.
+From release-3 on, the lane abstract carries the gate and diffusion areas of
+every signal pin (ANTENNAGATEAREA and ANTENNADIFFAREA, on the pin's layer),
+added by ``flow/lane_lef_antenna.tcl`` after the views are written. An input
+gets the sum of the gate areas on its net inside the lane and the diffusion of
+any diode there, and an output the diffusion of its driver. The top's build and
+its antenna repair read that abstract, and so does the chip's own antenna
+check. The diodes beside the lane pins stay, since the areas count gates
+reached on any layer of the lane and the top's check reads them at the pin's
+layer only.
 
 Lane model against flat timing
 ==============================
@@ -274,6 +280,10 @@ Hand-off views
 ==============
 
 Every view comes from one ``make signoff`` run from an empty build folder.
+``make handoff`` then collects them into ``build/handoff`` with a
+``SHA256SUMS`` file. It reads the build's files without making any of them, so
+it never rebuilds a stage of the run that it collects, and it fails, naming the
+file, when any input or view is missing or empty.
 
 =====================================  ==============================================  =============================================
 View                                   Made by                                         Checked by
@@ -281,15 +291,17 @@ View                                   Made by                                  
 GDS of ``dpc_lane`` and ``dpc_top``    ``flow/final.tcl`` writes the DEF, and          DRC (main rules only at the top), LVS and
                                        ``flow/stream.py`` streams it with the kit's    antenna checks of each level's sign-off, and
                                        cells (the top with the lane's GDS)             the withdrawn-macro search
-lane LEF (abstract)                    ``write_abstract_lef`` in ``flow/views.tcl``,   the top's build and sign-off, which read it
-                                       from the routed lane
+lane LEF (abstract)                    ``write_abstract_lef`` in ``flow/views.tcl``,   the top's build and sign-off, which read it,
+                                       from the routed lane, with antenna areas from   and ``make handoff``, which fails without
+                                       ``flow/lane_lef_antenna.tcl``                   antenna areas
 lane Liberty at slow_1p08V_125C,       ``write_timing_model`` in ``flow/views.tcl``,   the top's sign-off timing, and flat timing
 typ_1p20V_25C and fast_1p32V_m40C      one session a corner, on the routed lane and
                                        its SPEF of that corner
 final netlists of both levels          ``write_verilog`` in ``flow/final.tcl``,        equivalence and the netlist simulations of
                                        without fill cells                              each level's sign-off
-lane netlist with supply pins          ``write_verilog -include_pwr_gnd`` on the       not made in release-2
-                                       routed lane
+lane netlist with supply pins          ``write_verilog -include_pwr_gnd`` on the       ``make handoff``, which fails without VDD
+                                       routed lane, without fill cells
+                                       (``flow/lane_supply_netlist.tcl``)
 SPEF of both levels at slow, typical   OpenRCX in ``flow/final.tcl`` with the kit's    the sign-off's parasitics check
 and fast                               rules (slow and fast scaled by +12% and -12%)
 SDC of each level and mode             ``constraints/``, func and shift                the sign-off's constraint checks

@@ -129,7 +129,8 @@ puts "eco: [llength $slanted_nets] slanted or edge wires taken up"
 detailed_route -output_drc $reports/5_2_eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
 set antenna_rounds 0
 while {[check_antennas -report_file $reports/5_2_eco_antenna.txt] && $antenna_rounds < 3} {
-  repair_antennas sg13g2_antennanp -ratio_margin 30
+  repair_antennas sg13g2_antennanp -ratio_margin 30 -jumper_only
+  repair_antennas sg13g2_antennanp -ratio_margin 30 -diode_only
   detailed_route -output_drc $reports/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
   incr antenna_rounds
 }

@@ -59,7 +59,11 @@ report_worst_slack -min -digits 3
 
 # Antennas
 global_route -start_incremental
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# Jumpers first, then diodes for what they leave. With antenna areas in the
+# lane abstract, the tied seam inputs of the outer lanes show their long wires
+# from distant tie cells, and no row lies within reach of those pins for a diode.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -jumper_only
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -diode_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_antenna.rpt
 check_placement
@@ -69,7 +73,8 @@ write_db $level_dir/5_1_global.odb
 detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
 set antenna_rounds 0
 while {[check_antennas -report_file $reports/5_route_antenna.txt] && $antenna_rounds < 3} {
-  repair_antennas sg13g2_antennanp -ratio_margin 30
+  repair_antennas sg13g2_antennanp -ratio_margin 30 -jumper_only
+  repair_antennas sg13g2_antennanp -ratio_margin 30 -diode_only
   detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
   incr antenna_rounds
 }

@@ -173,7 +173,8 @@ puts "touchup: wires taken up on $touched nets"
 detailed_route -output_drc $reports/5_3_touchup_${round}_drc.rpt -droute_end_iter 64 -verbose 1
 set antenna_rounds 0
 while {[check_antennas -report_file $reports/5_3_touchup_${round}_antenna.txt] && $antenna_rounds < 3} {
-  repair_antennas sg13g2_antennanp -ratio_margin 30
+  repair_antennas sg13g2_antennanp -ratio_margin 30 -jumper_only
+  repair_antennas sg13g2_antennanp -ratio_margin 30 -diode_only
   detailed_route -output_drc $reports/5_3_touchup_${round}_drc.rpt -droute_end_iter 64 -verbose 1
   incr antenna_rounds
 }
