@@ -31,6 +31,11 @@ release-1           dpc_top   cts    +0.397    0          +0.035    n/a      n/a
 release-1           dpc_top   final  +0.320    0          +0.004    0        0     7,700,018        release-1.rst
 release-2           dpc_lane  final  -0.028    -0.028     +0.043    0        0     1,364,158        release-2.rst
 release-2           dpc_top   final  +0.019    0          +0.036    0        0     7,704,143        release-2.rst
+closure-1           dpc_lane  touch  +0.033    n/a        +0.043    n/a      0     n/a              closure-1.rst
+release-3           dpc_lane  place  +0.715    0          -0.200    0        n/a   1,257,747        release-3.rst
+release-3           dpc_lane  cts    +0.039    0          +0.046    n/a      n/a   1,348,372        release-3.rst
+release-3           dpc_lane  final  -0.028    -0.094     +0.041    0        0     1,357,199        release-3.rst
+release-3           dpc_top   cts    +0.355    0          +0.048    n/a      n/a   7,727,192        release-3.rst
 =================== ========= ====== ========= ========== ========= ======== ===== ================ ==========================
 
 The pictures in ``img/`` are generated: ``dpc_top_place.png`` by ``make
