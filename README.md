@@ -12,53 +12,66 @@ SRAMs and the AXI4-Lite registers. The design is built for IHP SG13G2 with 18
 SRAMs: every 32-line buffer of a lane sits on two RM_IHPSG13_1P_512x64 banks
 (even and odd lines) since the single 1024x64 macro was withdrawn.
 
-![Routed top with its four lanes](runs/img/dpc_top_final.png)
+![Routed top with its four lanes (release-2)](runs/img/dpc_top_final.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, the rebank
 note in `doc/rebank.rst` and the review table in `doc/design_review.rst`.
 
+## Status
+
+The design is not signed off. No `signoff run` has passed every check at
+either level, and release 1.0 has not been made. The last whole layout of both
+levels is release-2 (commit bff01ef, runs/release-2.rst), which failed at the
+lane on one clock-gate enable's setup and one pin's capacitance, and at the top
+on one net with a split RC network, on slew and capacitance of long top nets
+and on levels. The closure work since (runs/closure-1.rst) traced each of these
+to its cause in the flow. Release-3 (commit 7e5a99b, runs/release-3.rst) took
+the lane through with those fixes: its parasitics, electrical and clock-gate
+misses are gone, but it failed its setup slack (-0.083 ns on five `lane_id`
+input paths) and the die-area goal, and the top's route stage stopped on
+antenna diodes that no row could take. The three causes are fixed on main
+(commits 9047201, 5687c3e, 2a65846) and were tried on the lane and the top's
+route stage only (runs/closure-1.rst), not in a whole `make signoff`.
+
+`signoff/pending` is empty: no item is open against a run of the current
+flow, because the current flow has not built the top. The items that can't be
+judged today, with their reasons:
+
+| item | state | reason |
+|---|---|---|
+| top sign-off, flat timing, level report, scan shift through the top | not run on the current flow | release-3's top stopped in routing; release-2's figures stand |
+| lane model against flat timing (integration notes) | not measured | needs a whole run; `make model-compare` failed on release-2 on its split net |
+| top DRC extra rules | not run | the top's sign-off runs the kit's main rule set only, because the extra rules take over an hour on a die this size; every lane cell is checked against them in the lane's own run |
+| lane IR drop | ideal feed | the lane's sign-off feeds each supply over all its TopMetal1 pin shapes, since the chip's bump plan is not known |
+
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`) and the commit it
-was made on. Nothing is signed off yet: no `signoff run` has passed every check
-at either level. Release-1 and release-2 are `make signoff` from an empty
-build folder: release-1 on the frozen RTL (layouts of f27095c, sign-off
-configuration of ce7d32c), release-2 at bff01ef with the fixes for release-1's
-misses (runs/release-2.rst). Rows that name release-1 were not measured again.
+was made on.
 
 | target (the specification's) | limit | measured | run | commit |
 |---|---|---|---|---|
-| clk_core period, lane (routed, extracted, 5% OCV) | setup and hold 0 or better | setup -0.028 ns on one clock-gate enable (the read-back now a two-cycle path), hold met | release-2 | bff01ef |
+| clk_core period, lane (routed, extracted, 5% OCV) | setup and hold 0 or better | setup -0.083 ns on `lane_id` input paths (port delays placed on an early clock arrival, fixed since), hold +0.041 ns | release-3 | 7e5a99b |
+| clock-gate enables, lane | setup and hold 0 or better | 54 gates, setup at least +0.299 ns (slow), hold at least +0.215 ns (fast); release-2 had 98 gates and -0.028 ns | release-3 | 7e5a99b |
+| slew, capacitance, parasitics, lane | within limits, every net whole | pass | release-3 | 7e5a99b |
 | clk_core and clk_cfg periods, top (lanes by their Liberty) | setup and hold 0 or better | setup +0.019 ns, hold +0.036 ns | release-2 | bff01ef |
-| flat timing, top with four lanes (own check) | setup and hold 0 or better | not measured: the check stops on a top net with partial parasitics (release-2); release-1 read setup -0.081 ns and hold -0.031 ns inside lane 0 | release-2 | bff01ef |
+| flat timing, top with four lanes (own check) | setup and hold 0 or better | not measured since release-1 (setup -0.081 ns and hold -0.031 ns inside lane 0) | release-1 | f27095c |
+| lane outline (die-area goal) | 1,793,731 um2 at most | 1,803,930 um2 (3,139.68 x 574.56 um, derived from the synthesized area, fixed since at 3,121.92 x 574.56 um) | release-3 | 7e5a99b |
+| top outline (die-area goal) | 8,829,233 um2 at most | 3,639.36 x 2,426.04 um (8,829,233 um2) | release-2 | bff01ef |
 | lane port-register skew, clock-pin slew | 0.5 ns, 150 ps | 0.328 ns, 86.8 ps | release-1 | f27095c |
-| trial placement goal | WNS no worse than -0.43 ns | met at both levels (lane +0.058 ns, top +0.881 ns) | release-1 | f27095c |
-| throughput | at least 920 Mpixel/s | 920.07 Mpixel/s (`FIGURE diff_mpixel_s`) | release-1 (test=workload) | f27095c |
-| patch pair record | at most 65 beats | 65 (`FIGURE patch_pair_beats`) | release-1 (test=workload) | f27095c |
-| pixel to difference latency | 16 L + 12 cycles, fixed | exact in every beat at L = 128, 200, 333, through drains and back-to-back swaths | release-1 (test=latency) | f27095c |
+| throughput | at least 920 Mpixel/s | 920.07 Mpixel/s (`FIGURE diff_mpixel_s`) | release-3 (test=workload) | 7e5a99b |
+| patch pair record | at most 65 beats | 65 (`FIGURE patch_pair_beats`) | release-3 (test=workload) | 7e5a99b |
+| pixel to difference latency | 16 L + 12 cycles, fixed | exact in every beat at L = 128, 200, 333, through drains and back-to-back swaths | release-3 (test=latency, lane bench) | 7e5a99b |
 | n to n+2 shift | line n sets line n+2 | checked at +7.9 and -7.9 px, L = 128 and 256 | release-1 (test=estimator) | f27095c |
-| lane size | about 17,000 cells (ceiling 34,000 planned) | 31,824 cells less buffers and ties, 39,061 from synthesis (HTAPS = 2) | release-1 | f27095c |
-| SRAMs | 18, no 1024x64 | 16 x 512x64 in the lanes, 512x64 and 256x32 in the top; withdrawn-macro search passes on every netlist, database, GDS and SPEF | release-1 | f27095c |
-| lane starting utilization | 52% | 52.0% (64.8% once routed, with repair and clock buffers) | release-1 | f27095c |
-| outline | 3:2, lanes as bands, channels at most 30 um | 3,639.36 x 2,426.04 um (8.83 mm2), 30 um channels, lane 3,121.92 x 574.56 um | release-1 | f27095c |
-| mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 17 of 20; lane 27 of 30, 16 of 20 | release-1 | f27095c |
-| coverage | 90% lines and branches | 100% lines and 99.4% branches (top), 100% and 99.8% (lane) | release-1 | f27095c |
-| static IR drop | 1.5% a level | lane 0.107% (VDD), top 0.097% (VSS) at 130 bump points a net | release-1 | f27095c |
-| DRC | clean | lane clean (main and extra rules); top clean (main rules only) | release-2 | bff01ef |
-| LVS, antennas, routing | clean | clean at both levels | release-1 | f27095c |
-| scan shift, four-state run (own checks) | every chain, no unknown control output | 24 chains pass; no unknown in 6,834 cycles | release-2 | bff01ef |
-
-In release-2 the lane's sign-off failed on two new misses (a clock-gate
-enable path lengthened by hold delay cells, and one pin's capacitance), which
-were not yet listed; run again on the same layouts with them listed, it reads
-SIGNOFF OPEN. The top's failed on three: one net with partial parasitics,
-slew and capacitance on long top nets, and levels, which reads the lane's
-verdict. Release-1's misses (the read-back, the A_REN slew, the reset
-synchronizer's fan-out and NW.b1) passed. Each open item stands in
-`signoff/pending` with its figure, and runs/release-2.rst gives the reports'
-lines. Flat timing and the level report, both own checks, stop on the net with
-partial parasitics and so fail.
+| lane size | about 17,000 cells (ceiling 34,000 planned) | 32,601 cells less buffers and ties, 40,194 from synthesis (HTAPS = 2) | release-3 | 7e5a99b |
+| SRAMs | 18, no 1024x64 | 16 x 512x64 in the lanes, 512x64 and 256x32 in the top; the withdrawn-macro search passes on every netlist, database, GDS and SPEF of the run (39 lane files, 7 top files) and catches its planted netlist | release-3 | 7e5a99b |
+| lane starting utilization | 52% | 52.4% in the fixed outline (release-3 had 52.0% in its own, wider outline) | closure-1 (fix-1) | 5687c3e |
+| mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 (90%), 16 of 20 in control (80%); 3 survivors listed in the report | release-3 | 7e5a99b |
+| coverage | 90% lines and branches | lane 100% lines (1,180), 99.77% branches (435 of 436) | release-3 | 7e5a99b |
+| static IR drop, power | 1.5% a level | lane 0.142% (1.7 mV), 54.41 mW, with the ideal feed above | release-3 | 7e5a99b |
+| DRC, LVS, antennas, routing | clean | lane clean (862 KLayout rules); top clean in release-2 (main rules only, lane inputs not seen by its antenna check) | release-3, release-2 | 7e5a99b, bff01ef |
+| scan shift, four-state run (own checks) | every chain, no unknown control output | four-state passes (6,834 cycles); scan shift through the top not run since release-2 (24 chains passed) | release-3, release-2 | 7e5a99b, bff01ef |
 
 ## Tools
 
@@ -80,14 +93,24 @@ SG13G2 PDK under `$PDK_ROOT` with OpenROAD-flow-scripts' platform files under
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants`, `make coverage` | the bench's mutant and coverage checks |
 | `make early` | `signoff run --early` on the placed lane and the synthesized top |
+| `make handoff` | the hand-off views of the last `make signoff` run, collected in `build/handoff` (integration notes, Hand-off views); fails on any missing or empty view |
+| `make gate-enables` | setup and hold slack of every clock-gate enable of the routed lane, slow and fast |
+| `make model-compare` | slack at every lane pin, flat against the lane's Liberty model, func at slow and fast |
 | `make ci` | everything that CI runs |
+
+Every stage depends on a stamp of its inputs' content (scripts, constraints,
+sources and the stamp of the stage before), rewritten only when that content
+changes. A checkout over a kept build folder therefore redoes only the stages
+whose inputs changed, and `make -n` lists them. A release still starts from an
+empty build folder.
 
 The test command is `.ci/run`, which runs `make ci` step by step and closes with
 a line `ci: N passed, N failed`. It covers the bench, mutants, coverage, the
 four-state run, the lane's placement and floorplan checks, the top's placement
-and the withdrawn-macro search, but not the back end, which takes about three
-hours on 8 threads with its sign-off. A release is `make signoff` in a fresh
-checkout, whose build folder starts empty.
+and the withdrawn-macro search, but not the back end. The back end took the
+lane to its views in about an hour on 10 threads in release-3, and the top took
+about 100 minutes in release-2. A release is `make signoff` in a fresh
+checkout, whose build folder starts empty, then `make handoff`.
 
 ## Own checks
 
