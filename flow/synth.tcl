@@ -53,11 +53,10 @@ chformal -remove
 opt -purge
 
 # Clock gates for shared enables
-# Only enables of 16 registers or more get a gate. Each gate brings its own tree,
-# root buffer and balancing delay, which clocked every cycle cost about what eight
-# registers' clock pins save, and every extra tree adds to the spread that the
-# balancing must close.
-clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size 16
+# Gating only enables of 16 registers or more replaced 44 gates by 1,133 cells
+# of enable multiplexers, which no longer fit the lane's frozen outline (the
+# global route overflowed), so every enable of 8 registers or more keeps its gate.
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size 8
 yosys rename -wire
 
 # Test enable of inferred gates
