@@ -16,7 +16,7 @@ $(LEVELS:%=$(BUILD)/%/4_cts.odb): $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.stamp |
 	$(stage_env) $(OPENROAD) flow/cts.tcl > $(@D)/logs/4_cts.log 2>&1 || (tail -20 $(@D)/logs/4_cts.log; exit 1)
 	cat $(@D)/reports/4_cts_summary.txt
 
-$(LEVELS:%=$(BUILD)/%/5_route.stamp): $(BUILD)/%/5_route.stamp: $(BUILD)/%/4_cts.stamp flow/route.tcl $$(if $$(filter dpc_top,$$*),flow/lane_antennas.tcl) \
+$(LEVELS:%=$(BUILD)/%/5_route.stamp): $(BUILD)/%/5_route.stamp: $(BUILD)/%/4_cts.stamp flow/route.tcl flow/antenna_repair.tcl $$(if $$(filter dpc_top,$$*),flow/lane_antennas.tcl) \
     flow/extract.tcl constraints/$$*_func.sdc $(stage_scripts) FORCE
 	$(stamp)
 
@@ -24,7 +24,7 @@ $(LEVELS:%=$(BUILD)/%/5_route.odb): $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.s
 	$(stage_env) $(OPENROAD) flow/route.tcl > $(@D)/logs/5_route.log 2>&1 || (tail -20 $(@D)/logs/5_route.log; exit 1)
 	cat $(@D)/reports/5_route_summary.txt
 
-$(LEVELS:%=$(BUILD)/%/5_2_eco.stamp): $(BUILD)/%/5_2_eco.stamp: $(BUILD)/%/5_route.stamp flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl flow/split_nets.py constraints/$$*_func.sdc \
+$(LEVELS:%=$(BUILD)/%/5_2_eco.stamp): $(BUILD)/%/5_2_eco.stamp: $(BUILD)/%/5_route.stamp flow/eco.tcl flow/eco_procs.tcl flow/antenna_repair.tcl flow/extract.tcl flow/split_nets.py constraints/$$*_func.sdc \
     $(stage_scripts) FORCE
 	$(stamp)
 
@@ -35,7 +35,7 @@ $(LEVELS:%=$(BUILD)/%/5_2_eco.odb): $(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_2_eco.s
 # Touch-up rounds on the extracted wiring, each in a session of its own, until
 # a round finds nothing to repair or the rounds run out
 TOUCHUP_ROUNDS ?= 2
-$(LEVELS:%=$(BUILD)/%/5_3_touchup.stamp): $(BUILD)/%/5_3_touchup.stamp: $(BUILD)/%/5_2_eco.stamp flow/touchup.tcl flow/eco_procs.tcl flow/extract.tcl flow/split_nets.py constraints/$$*_func.sdc \
+$(LEVELS:%=$(BUILD)/%/5_3_touchup.stamp): $(BUILD)/%/5_3_touchup.stamp: $(BUILD)/%/5_2_eco.stamp flow/touchup.tcl flow/eco_procs.tcl flow/antenna_repair.tcl flow/extract.tcl flow/split_nets.py constraints/$$*_func.sdc \
     $(stage_scripts) FORCE
 	$(stamp)
 

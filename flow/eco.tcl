@@ -14,6 +14,7 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 source flow/extract.tcl
 source flow/eco_procs.tcl
+source flow/antenna_repair.tcl
 
 proc report_corners {tag} {
   foreach corner {slow typ fast} {
@@ -129,8 +130,7 @@ puts "eco: [llength $slanted_nets] slanted or edge wires taken up"
 detailed_route -output_drc $reports/5_2_eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
 set antenna_rounds 0
 while {[check_antennas -report_file $reports/5_2_eco_antenna.txt] && $antenna_rounds < 3} {
-  repair_antennas sg13g2_antennanp -ratio_margin 30 -jumper_only
-  repair_antennas sg13g2_antennanp -ratio_margin 30 -diode_only
+  repair_antenna_round
   detailed_route -output_drc $reports/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
   incr antenna_rounds
 }

@@ -69,12 +69,13 @@ global_route -end_incremental -congestion_report_file $reports/5_route_congestio
 check_placement
 write_db $level_dir/5_1_global.odb
 
+source flow/antenna_repair.tcl
+
 # Detailed route
 detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
 set antenna_rounds 0
 while {[check_antennas -report_file $reports/5_route_antenna.txt] && $antenna_rounds < 3} {
-  repair_antennas sg13g2_antennanp -ratio_margin 30 -jumper_only
-  repair_antennas sg13g2_antennanp -ratio_margin 30 -diode_only
+  repair_antenna_round
   detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
   incr antenna_rounds
 }

@@ -3,6 +3,7 @@ set ::env(VIEW_CORNER) {slow typ fast}
 source flow/setup.tcl
 source flow/extract.tcl
 source flow/eco_procs.tcl
+source flow/antenna_repair.tcl
 set round $::env(TOUCHUP_ROUND)
 set previous $level_dir/5_3_touchup_[expr {$round - 1}]
 read_stage $previous.odb
@@ -173,8 +174,7 @@ puts "touchup: wires taken up on $touched nets"
 detailed_route -output_drc $reports/5_3_touchup_${round}_drc.rpt -droute_end_iter 64 -verbose 1
 set antenna_rounds 0
 while {[check_antennas -report_file $reports/5_3_touchup_${round}_antenna.txt] && $antenna_rounds < 3} {
-  repair_antennas sg13g2_antennanp -ratio_margin 30 -jumper_only
-  repair_antennas sg13g2_antennanp -ratio_margin 30 -diode_only
+  repair_antenna_round
   detailed_route -output_drc $reports/5_3_touchup_${round}_drc.rpt -droute_end_iter 64 -verbose 1
   incr antenna_rounds
 }

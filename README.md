@@ -31,8 +31,11 @@ the lane through with those fixes: its parasitics, electrical and clock-gate
 misses are gone, but it failed its setup slack (-0.083 ns on five `lane_id`
 input paths) and the die-area goal, and the top's route stage stopped on
 antenna diodes that no row could take. The three causes are fixed on main
-(commits 9047201, 5687c3e, 2a65846) and were tried on the lane and the top's
-route stage only (runs/closure-1.rst), not in a whole `make signoff`.
+(commits 9047201, 5687c3e, 2a65846), and the clock gates are inferred from 8
+registers again (de202b4), because the enable multiplexers that release-3's
+threshold of 16 brought did not route in the frozen outline. These were tried
+on the lane and on the top's route stage only (runs/closure-1.rst), not in a
+whole `make signoff`.
 
 `signoff/pending` is empty: no item is open against a run of the current
 flow, because the current flow has not built the top. The items that can't be
@@ -64,9 +67,9 @@ was made on.
 | patch pair record | at most 65 beats | 65 (`FIGURE patch_pair_beats`) | release-3 (test=workload) | 7e5a99b |
 | pixel to difference latency | 16 L + 12 cycles, fixed | exact in every beat at L = 128, 200, 333, through drains and back-to-back swaths | release-3 (test=latency, lane bench) | 7e5a99b |
 | n to n+2 shift | line n sets line n+2 | checked at +7.9 and -7.9 px, L = 128 and 256 | release-1 (test=estimator) | f27095c |
-| lane size | about 17,000 cells (ceiling 34,000 planned) | 32,601 cells less buffers and ties, 40,194 from synthesis (HTAPS = 2) | release-3 | 7e5a99b |
+| lane size | about 17,000 cells (ceiling 34,000 planned) | 31,824 cells less buffers and ties, 39,061 from synthesis (HTAPS = 2); release-3's 40,194 came from gating fewer enables, undone since | release-2 | bff01ef |
 | SRAMs | 18, no 1024x64 | 16 x 512x64 in the lanes, 512x64 and 256x32 in the top; the withdrawn-macro search passes on every netlist, database, GDS and SPEF of the run (39 lane files, 7 top files) and catches its planted netlist | release-3 | 7e5a99b |
-| lane starting utilization | 52% | 52.4% in the fixed outline (release-3 had 52.0% in its own, wider outline) | closure-1 (fix-1) | 5687c3e |
+| lane starting utilization | 52% | 52.0% in the frozen outline | fix-1 | de202b4 |
 | mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 (90%), 16 of 20 in control (80%); 3 survivors listed in the report | release-3 | 7e5a99b |
 | coverage | 90% lines and branches | lane 100% lines (1,180), 99.77% branches (435 of 436) | release-3 | 7e5a99b |
 | static IR drop, power | 1.5% a level | lane 0.142% (1.7 mV), 54.41 mW, with the ideal feed above | release-3 | 7e5a99b |
