@@ -250,6 +250,15 @@ check. The diodes beside the lane pins stay, since the areas count gates
 reached on any layer of the lane and the top's check reads them at the pin's
 layer only.
 
+With the areas in view, the tied seam inputs of lanes 0 and 3 break the ratio
+at the top. Their tie cells stand far off, because the pins lie on the die's
+margin north of lane 0 and south of lane 3, where the top has no rows, and no
+diode can be placed within reach either. In run fix-2 jumpers and diodes
+cleared every violation on the global routes, but 35 nets, these among them,
+were over their ratio after detailed routing, and the repair could not finish
+while those four diodes found no row. This is open: rows in the margins beside
+the outer lanes, or ties for those inputs inside the lane, would remove it.
+
 Lane model against flat timing
 ==============================
 

@@ -163,9 +163,58 @@ and every placed pin was compared:
 Pin files with a port left out, a layer against its edge and seam partners out
 of order each stopped the floorplan with its own message.
 
+Run fix-1: the lane with the fixes of release-3's misses
+--------------------------------------------------------
+
+Release-3's lane build folder was copied, and a fresh checkout of main was made
+over the copy. ``make -n --debug=why LEVEL=dpc_lane views`` then listed only the
+stages whose inputs had changed. With the SDC order changed in the clock tree,
+route, ECO, touch-up, final and view scripts (commit 9047201) it listed:
+
+.. code-block:: text
+
+   update target 'build/dpc_lane/4_cts.odb' due to: build/dpc_lane/4_cts.stamp
+   update target 'build/dpc_lane/5_route.odb' due to: build/dpc_lane/5_route.stamp
+   update target 'build/dpc_lane/5_2_eco.odb' due to: build/dpc_lane/5_2_eco.stamp
+   update target 'build/dpc_lane/5_3_touchup.odb' due to: build/dpc_lane/5_3_touchup.stamp
+   update target 'build/dpc_lane/6_final.gds' due to: build/dpc_lane/6_final.stamp
+   update target 'build/dpc_lane/views.done' due to: build/dpc_lane/views.stamp
+
+Synthesis, floorplan, grid and placement were kept, although every file of the
+checkout was newer than the build folder. With the fixed outline (commit
+5687c3e) added, the floorplan and everything after it were listed, and
+synthesis was kept. That lane started at 52.4% in the frozen outline, and its
+global route overflowed (Metal3 1, Metal5 3), so the stage stopped:
+
+.. code-block:: text
+
+   Metal3          275216        156553           56.88%             1 /  0 /  1
+   Metal5          275207         69616           25.30%             1 /  0 /  3
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The 1,133 cells of enable multiplexers that the gating threshold of 16 had
+brought did not fit, so the threshold went back to 8 (commit de202b4), which
+gives the frozen outline at 52.0% again. The lane was then built from
+synthesis at de202b4 (FIX1_RESULT).
+
+Run fix-2: the top's route stage on release-3's lane
+----------------------------------------------------
+
+The top's route stage was run again on release-3's own databases and lane
+views, with the antenna changes only. Jumpers first (80 jumpers on 62 nets) and
+then diodes (73) left no violation on the global routes. After detailed routing
+the checker found 35 nets. The diode repair stopped again on four diodes for the
+tied seam inputs of lane 0 (``net6072``, ``net6059``, ``net6050``, ``net6049``)
+that no row can take. Dropping those diodes (``flow/antenna_repair.tcl``, commit
+3c5d352) let the stage finish, with no router violation, setup +0.016 ns and
+hold -0.073 ns on its extraction, but the repair had stopped before it inserted
+any diode, so all 35 nets were still over their ratio after its three rounds.
+The top's antenna repair after detailed routing is therefore still open. The
+likely fix at the cause is rows in the die's margin beside lanes 0 and 3, or
+ties for those inputs inside the lane.
+
 Not checked here
 ----------------
 
-The new synthesis and clock wire model were not taken through routing before
-the next release run, and the top's touch-up was not run to its end with the
-load split.
+The top's touch-up was not run to its end with the load split, and the top was
+not taken past its route stage with any of these fixes.
