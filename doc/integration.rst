@@ -12,7 +12,7 @@ what a chip flow needs to place, clock, power and time the block, and the
 figures come from run release-2 (``make signoff`` at bff01ef) unless stated
 otherwise.
 
-.. Figures of run release-2 throughout, to be replaced by those of the release run.
+.. Figures of run release-2 throughout, the last run with both levels routed.
 
 Placing the lanes
 =================
@@ -267,7 +267,7 @@ reads the top with the four lanes' own final netlists and parasitics instead.
 For each path that crosses a lane pin, the flat slack less the slack of the
 top's own sign-off on the lane model gives the error of the model.
 
-.. Figures of run release-2; the release run fills this table.
+.. Figures of run release-2.
 
 =======  ===================  =====================  ==========
 Corner   Check                Worst difference (ns)  Run

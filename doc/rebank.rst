@@ -100,8 +100,7 @@ Every strip has a 10 um keep-out.
 Results
 =======
 
-.. Figures of run release-2 (make signoff at bff01ef), to be replaced by those
-   of the release run.
+.. Figures of run release-2 (make signoff at bff01ef).
 
 Withdrawn-macro search
 ----------------------

@@ -195,7 +195,39 @@ global route overflowed (Metal3 1, Metal5 3), so the stage stopped:
 The 1,133 cells of enable multiplexers that the gating threshold of 16 had
 brought did not fit, so the threshold went back to 8 (commit de202b4), which
 gives the frozen outline at 52.0% again. The lane was then built from
-synthesis at de202b4 (FIX1_RESULT).
+synthesis at de202b4, in 76 minutes on 10 threads beside other runs.
+
+=================================  ==========  ==========  =======================
+stage (slow setup, fast hold)      setup (ns)  hold (ns)   note
+=================================  ==========  ==========  =======================
+route, extracted                   -1.364      -0.021
+ECO, extracted                     +0.076      +0.039      both modes' paths
+touch-up round 1                   n/a         +0.039      3 nets split
+final, extracted, func             -0.041      +0.039      one endpoint
+=================================  ==========  ==========  =======================
+
+Its 98 clock-gate enables had at least +0.407 ns of setup slack at slow and
++0.174 ns of hold slack at fast (``runs/gate_enables/fix-1_*.tsv``), against
+-0.028 ns and +0.226 ns in release-2.
+
+The lane's sign-off on that layout (``signoff run``, not recording) agreed with
+the final report to the picosecond:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.041116 ns (at least 0), u_patch_cutter.g_check[0].g_candidate[0].u_ref.item[4]$_DFFE_PN0P_/Q to u_patch_cutter.pr_even_offset[1]$_DFF_PN0_/D; 1 of 11827 endpoints miss, by 0.04112 ns in all
+
+The run read ``SIGNOFF FAIL dpc_lane (not signed off): 28 passed; failed:
+slack, record``. record failed only because the run, made without
+``--record``, compared its 39,061 synthesized cells with release-3's 40,194 in
+``runs/signoff.csv``. goals (1,793,700 um2) and drc passed. The port paths no
+longer miss, and parasitics, electrical,
+equiv, lvs, routing, antenna, power and ir passed. The touch-up did not repair
+the last path. It times both modes at once, with scan_en and scan_mode left
+free, and there a path that exists only in shift read -1.239 ns at the func
+period. Its setup repair worked on that path, resized 8 cells without gain,
+changed no wire, and so the rounds ended. The touch-up must judge setup in each
+mode as sign-off does, which is the next change.
 
 Run fix-2: the top's route stage on release-3's lane
 ----------------------------------------------------

@@ -35,7 +35,11 @@ antenna diodes that no row could take. The three causes are fixed on main
 registers again (de202b4), because the enable multiplexers that release-3's
 threshold of 16 brought did not route in the frozen outline. These were tried
 on the lane and on the top's route stage only (runs/closure-1.rst), not in a
-whole `make signoff`.
+whole `make signoff`. The lane built so (run fix-1, commit de202b4) failed its
+sign-off on one endpoint by 0.041 ns of setup inside the patch cutter and
+passed parasitics, electrical, drc, lvs, routing, antenna, power, ir and the
+die-area goal. The top's
+route stage (run fix-2) finished but left 35 nets over their antenna ratio.
 
 `signoff/pending` is empty: no item is open against a run of the current
 flow, because the current flow has not built the top. The items that can't be
@@ -56,7 +60,7 @@ was made on.
 | target (the specification's) | limit | measured | run | commit |
 |---|---|---|---|---|
 | clk_core period, lane (routed, extracted, 5% OCV) | setup and hold 0 or better | setup -0.083 ns on `lane_id` input paths (port delays placed on an early clock arrival, fixed since), hold +0.041 ns | release-3 | 7e5a99b |
-| clock-gate enables, lane | setup and hold 0 or better | 54 gates, setup at least +0.299 ns (slow), hold at least +0.215 ns (fast); release-2 had 98 gates and -0.028 ns | release-3 | 7e5a99b |
+| clock-gate enables, lane | setup and hold 0 or better | 98 gates, setup at least +0.407 ns (slow), hold at least +0.174 ns (fast); release-2 had -0.028 ns on the same 98 | fix-1 | de202b4 |
 | slew, capacitance, parasitics, lane | within limits, every net whole | pass | release-3 | 7e5a99b |
 | clk_core and clk_cfg periods, top (lanes by their Liberty) | setup and hold 0 or better | setup +0.019 ns, hold +0.036 ns | release-2 | bff01ef |
 | flat timing, top with four lanes (own check) | setup and hold 0 or better | not measured since release-1 (setup -0.081 ns and hold -0.031 ns inside lane 0) | release-1 | f27095c |
