@@ -64,7 +64,7 @@ was made on.
 | slew, capacitance, parasitics, lane | within limits, every net whole | pass | release-3 | 7e5a99b |
 | clk_core and clk_cfg periods, top (lanes by their Liberty) | setup and hold 0 or better | setup +0.019 ns, hold +0.036 ns | release-2 | bff01ef |
 | flat timing, top with four lanes (own check) | setup and hold 0 or better | not measured since release-1 (setup -0.081 ns and hold -0.031 ns inside lane 0) | release-1 | f27095c |
-| lane outline (die-area goal) | 1,793,731 um2 at most | 1,803,930 um2 (3,139.68 x 574.56 um, derived from the synthesized area, fixed since at 3,121.92 x 574.56 um) | release-3 | 7e5a99b |
+| lane outline (die-area goal) | 1,793,731 um2 at most | 1,793,700 um2 (3,121.92 x 574.56 um, now fixed in the floorplan); release-3 derived 3,139.68 um from its synthesis and missed | fix-1 | de202b4 |
 | top outline (die-area goal) | 8,829,233 um2 at most | 3,639.36 x 2,426.04 um (8,829,233 um2) | release-2 | bff01ef |
 | lane port-register skew, clock-pin slew | 0.5 ns, 150 ps | 0.328 ns, 86.8 ps | release-1 | f27095c |
 | throughput | at least 920 Mpixel/s | 920.07 Mpixel/s (`FIGURE diff_mpixel_s`) | release-3 (test=workload) | 7e5a99b |
