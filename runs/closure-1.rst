@@ -81,19 +81,20 @@ of the trees spread over 0.466 ns on the extracted wiring, against a balancing
 target that made them equal on the estimate. We estimated the final database
 again with three clock wire models:
 
-=============================================  ===============  ==============  =================
-clock wire RC                                  mean error (ns)  error spread    long trees (ns)
-=============================================  ===============  ==============  =================
-platform's ``set_wire_rc -clock``              +0.094           0.051           +0.282, +0.370
+==============================================  ===============  ==============  =================
+clock wire RC                                   mean error (ns)  error spread    long trees (ns)
+==============================================  ===============  ==============  =================
+platform's ``set_wire_rc -clock``               +0.094           0.051           +0.282, +0.370
 ``set_wire_rc -clock -layers {Metal4 Metal5}``  -0.317           0.067           -0.588, -0.537
 ``set_wire_rc -clock -layers {Metal3 Metal4}``  +0.091           0.029           +0.158, +0.235
-=============================================  ===============  ==============  =================
+==============================================  ===============  ==============  =================
 
 The error is the estimate less the extracted latency, and its spread (standard
 deviation over the trees) is what the balancing cannot correct. Every stage now
-estimates clock wires with the average of Metal3 and Metal4. Synthesis gates
+estimates clock wires with the average of Metal3 and Metal4. Release-3 also gated
 only enables of 16 registers or more, which took the lane from 93 inferred gates
-to 49 (40,198 cells from synthesis against 39,065).
+to 49 (40,198 cells from synthesis against 39,065). That was undone after run
+fix-1 (below), because the enable multiplexers did not fit the frozen outline.
 
 Hold repair held to 0.1 ns of setup slack (``-setup_margin 0.1``) made exactly
 the same 247 insertions in the ECO as before, because the ECO judges setup on
