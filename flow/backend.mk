@@ -34,7 +34,7 @@ $(LEVELS:%=$(BUILD)/%/5_2_eco.odb): $(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_2_eco.s
 
 # Touch-up rounds on the extracted wiring, each in a session of its own, until
 # a round finds nothing to repair or the rounds run out
-TOUCHUP_ROUNDS ?= 2
+TOUCHUP_ROUNDS ?= 3
 $(LEVELS:%=$(BUILD)/%/5_3_touchup.stamp): $(BUILD)/%/5_3_touchup.stamp: $(BUILD)/%/5_2_eco.stamp flow/touchup.tcl flow/eco_procs.tcl flow/antenna_repair.tcl flow/extract.tcl flow/split_nets.py constraints/$$*_func.sdc \
     $(stage_scripts) FORCE
 	$(stamp)

@@ -1,8 +1,9 @@
 # Antenna diodes at the lanes' edges
-# The lane's abstract has no antenna areas, so the checker sees neither a lane
-# gate on a top net nor a lane driver on a top gate. Seam nets between lanes
-# have no top cell, and the outer lanes' tied seam inputs have no row within
-# reach, so the GDS antenna deck is their only check.
+# Diodes beside the lane pins, within reach of the lane's gates on every layer
+# that the top draws. Seam nets between lanes have no top cell, and the outer
+# lanes' tied seam inputs have no top row within reach: the lane carries its own
+# diode at every seam input (flow/seam_diodes.tcl), and its abstract gives that
+# diffusion on the pin.
 
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 if {$diode_master eq "NULL"} {

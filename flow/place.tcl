@@ -31,6 +31,9 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+if {$level eq "dpc_lane"} {
+  source flow/seam_diodes.tcl
+}
 detailed_placement
 optimize_mirroring
 check_placement

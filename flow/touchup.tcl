@@ -22,13 +22,22 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 read_corners $previous {slow typ fast}
 
 # What the extracted wiring still misses
+# (sta::max_fanout_violation_count crashes in this build, so fanout misses are
+# counted from the report.)
+proc fanout_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set text [sta::redirect_string_end]
+  return [regexp -all -line {^\S+\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $text]
+}
 proc misses {} {
-  return [list [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] \
+  return [list [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+                      [fanout_misses]}] \
     [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 set split [split_nets ${previous}_typ.spef]
 lassign [misses] electrical setup hold
-puts [format "touchup %d before: %d split nets, %d slew or capacitance violations, setup %.3f, hold %.3f" \
+puts [format "touchup %d before: %d split nets, %d slew, capacitance or fanout violations, setup %.3f, hold %.3f" \
   $round [llength $split] $electrical $setup $hold]
 set output $level_dir/5_3_touchup_$round
 set summary [open $reports/5_3_touchup_$round.txt w]
@@ -44,19 +53,21 @@ if {[llength $split] == 0 && $electrical == 0 && $setup >= 0 && $hold >= 0} {
   exit
 }
 
-# Loads split on every net still over its slew or capacitance limit
+# Loads split on every net still over its slew, capacitance or fanout limit
 # With extracted wiring loaded, repair_design judges the nets that it builds by
-# wire load models, which have no wire, and on release-2's lane it left a
-# 305 fF miss that way. What it leaves, the far half of the net's loads by
-# distance from the driver gets a buffer at their centroid, or halfway for a
-# single load. A later round splits again if need be.
+# wire load models, which have no wire: on release-2's lane it left a 305 fF
+# miss that way, and in run fix-1 it mended a fanout of 11 with a buf_1 that
+# then drove 0.215 pF of wire and cost a path 1.2 ns. So the touch-up does not
+# run it. The far half of a violating net's loads by distance from the driver
+# gets a buf_8 at their centroid, or halfway for a single load. A later round
+# splits again if need be.
 proc pin_location {iterm} {
   return [$iterm getAvgXY]
 }
 
 proc violating_nets {} {
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
   set text [sta::redirect_string_end]
   set nets [dict create]
   foreach line [split $text "\n"] {
@@ -126,16 +137,19 @@ proc split_loads {} {
 }
 
 # Repairs on the extracted wiring
-# New and resized cells are placed around the rest, which stays locked.
+# New and resized cells are placed around the rest, which stays locked. Setup is
+# judged again after the splits. The nets that a repair builds have no wire until
+# the next round extracts them, which read 0.117 ns worse than the repair's own
+# figure in run fix-1, hence the repair's margin of 0.1 ns.
 take_snapshot
 remove_fillers
 global_route -start_incremental
 if {$electrical > 0} {
-  repair_design -slew_margin 10 -cap_margin 10
   split_loads
+  set setup [sta::worst_slack -max]
 }
 if {$setup < 0} {
-  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 20
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 50
 }
 if {$hold < 0} {
   repair_timing -hold -hold_margin 0.02 -setup_margin 0.05 -max_buffer_percent 1
@@ -146,6 +160,15 @@ unlock
 check_placement
 
 # Wires of changed and split nets
+# Cells that the repairs added, resized or moved count as repairs too: in
+# incremental global routing their nets may have lost their wires already, and
+# in run fix-1 a round that resized 8 cells counted no net and ended the rounds.
+set changed_cells 0
+foreach inst [$block getInsts] {
+  if {[cell_changed $inst]} {
+    incr changed_cells
+  }
+}
 set touched [take_up_changed]
 set names [dict create]
 foreach net [$block getNets] {
@@ -168,7 +191,7 @@ foreach net [$block getNets] {
     incr touched
   }
 }
-puts "touchup: wires taken up on $touched nets"
+puts "touchup: $changed_cells cells added, resized or moved; wires taken up on $touched nets"
 
 # Detailed route and antennas
 detailed_route -output_drc $reports/5_3_touchup_${round}_drc.rpt -droute_end_iter 64 -verbose 1
@@ -188,9 +211,9 @@ extract_corners $output
 read_corners $output {slow typ fast}
 lassign [misses] electrical setup hold
 set split [split_nets ${output}_typ.spef]
-puts [format "touchup %d after: %d split nets, %d slew or capacitance violations, setup %.3f, hold %.3f" \
+puts [format "touchup %d after: %d split nets, %d slew, capacitance or fanout violations, setup %.3f, hold %.3f" \
   $round [llength $split] $electrical $setup $hold]
-report_check_types -max_slew -max_capacitance -violators
-puts $summary "repaired $touched"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts $summary "repaired [expr {$touched + $changed_cells}]"
 puts $summary [format "setup %.3f hold %.3f electrical %d split %d" $setup $hold $electrical [llength $split]]
 close $summary
