@@ -250,14 +250,20 @@ check. The diodes beside the lane pins stay, since the areas count gates
 reached on any layer of the lane and the top's check reads them at the pin's
 layer only.
 
-With the areas in view, the tied seam inputs of lanes 0 and 3 break the ratio
+With the areas in view, the tied seam inputs of lanes 0 and 3 broke the ratio
 at the top. Their tie cells stand far off, because the pins lie on the die's
 margin north of lane 0 and south of lane 3, where the top has no rows, and no
-diode can be placed within reach either. In run fix-2 jumpers and diodes
-cleared every violation on the global routes, but 35 nets, these among them,
-were over their ratio after detailed routing, and the repair could not finish
-while those four diodes found no row. This is open: rows in the margins beside
-the outer lanes, or ties for those inputs inside the lane, would remove it.
+top diode can be placed within reach either. In run fix-2 the repair tried a
+diode there in every round, its legalization failed, and the round ended
+before the diodes of the other 31 nets over their ratio were wired, so 35 nets
+stayed over it after detailed routing.
+
+The lane therefore carries its own ``sg13g2_antennanp`` beside each of its 54
+seam inputs (``seam_prev_in_*`` and ``seam_next_in_*``), placed with the lane's
+cells (``flow/seam_diodes.tcl``). Each such pin has 2.02 um2 of diffusion in
+the abstract, which lets the pin's net carry far more metal than any seam or
+tie wire at the top needs. A chip that drives a seam input itself gets the same
+protection. The top's tie cells for these inputs may stand anywhere.
 
 Lane model against flat timing
 ==============================

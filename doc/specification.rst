@@ -946,8 +946,9 @@ Port                     τ of the beats   Columns (lower, upper)
                                           output register
 =======================  ===============  =========================================
 
-The receiver counts only beats with valid high. The previous lane's 10 columns
-are in place at the end of τ = 6, before the first tap selection at τ = 7, and
+The receiver counts only beats with valid high. Between beats the sender holds
+the data of its last beat, so each set of seam wires toggles only in its five
+beats of a line. The previous lane's 10 columns are in place at the end of τ = 6, before the first tap selection at τ = 7, and
 the next lane's are in place at the end of τ = 133, in time for the last beats
 of the line. Lane 0 ignores ``seam_prev_in`` and lane 3 ignores ``seam_next_in``.
 

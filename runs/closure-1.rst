@@ -224,11 +224,10 @@ slack, record``. record failed only because the run, made without
 ``runs/signoff.csv``. goals (1,793,700 um2) and drc passed. The port paths no
 longer miss, and parasitics, electrical,
 equiv, lvs, routing, antenna, power and ir passed. The touch-up did not repair
-the last path. It times both modes at once, with scan_en and scan_mode left
-free, and there a path that exists only in shift read -1.239 ns at the func
-period. Its setup repair worked on that path, resized 8 cells without gain,
-changed no wire, and so the rounds ended. The touch-up must judge setup in each
-mode as sign-off does, which is the next change.
+the last path. Its first round left setup at -1.239 ns and its second round
+resized 8 cells, counted no changed wire and so ended the rounds at -0.041 ns.
+We first took the -1.239 ns path for one that exists only in shift mode. It is
+a functional path, and closure-2 gives its cause and the fix.
 
 Run fix-2: the top's route stage on release-3's lane
 ----------------------------------------------------

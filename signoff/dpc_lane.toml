@@ -31,6 +31,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones and chains are stitched by location after global placement"
 
+# The lane alone, for two behaviours that the top's bench can't reach: a shift
+# written on the last cycle that the shift table takes, and seam data that holds
+# while its valid is low
+[[extra_bench]]
+top = "dpc_lane_tb"
+files = ["tb/dpc_lane_tb.sv"]
+plusargs = ["+tau=-23", "+tau=-22"]
+
 # Port budgets of the lane, shared out from the top's (see the specification, Lane
 # interface budgets); the top's own port limits are the specification's.
 [[timing.port]]

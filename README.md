@@ -158,7 +158,7 @@ Neither changes the lane, whose RTL is still that of c384919.
 |---|---|
 | rtl/ | SystemVerilog, one module per file (`dpc_lane_*` for the lane, `dpc_top_*` for the top) |
 | model/ | reference model (SystemVerilog package) |
-| tb/ | self-checking top-level testbench |
+| tb/ | self-checking testbenches: the top-level one, and the lane alone for the shift deadline and seam hold |
 | constraints/ | SDC by level and mode |
 | flow/ | Yosys and OpenROAD scripts, one a stage, and the project's own checks |
 | signoff/ | sign-off configurations, the specification's limits and the pending list |
