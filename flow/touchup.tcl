@@ -23,12 +23,12 @@ read_corners $previous {slow typ fast}
 
 # What the extracted wiring still misses
 # (sta::max_fanout_violation_count crashes in this build, so fanout misses are
-# counted from the report.)
+# counted from the report, where a fanout one over its limit has no slack printed.)
 proc fanout_misses {} {
   sta::redirect_string_begin
   report_check_types -max_fanout -violators
   set text [sta::redirect_string_end]
-  return [regexp -all -line {^\S+\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $text]
+  return [regexp -all -line {^\S+\s.*\(VIOLATED\)\s*$} $text]
 }
 proc misses {} {
   return [list [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
@@ -71,7 +71,7 @@ proc violating_nets {} {
   set text [sta::redirect_string_end]
   set nets [dict create]
   foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} continue
     set pin [get_pins -quiet $name]
     if {[llength $pin] == 0} {
       set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
