@@ -1,10 +1,11 @@
 # Clock tree, routing, GDS and the lane's hand-off views: make LEVEL=dpc_lane views
-.PHONY: cts route eco touchup final views
+.PHONY: cts route eco touchup fix final views
 
 cts: $(LEVEL_DIR)/4_cts.odb
 route: $(LEVEL_DIR)/5_route.odb
 eco: $(LEVEL_DIR)/5_2_eco.odb
 touchup: $(LEVEL_DIR)/5_3_touchup.odb
+fix: $(LEVEL_DIR)/5_4_fix.odb
 final: $(LEVEL_DIR)/6_final.gds
 views: $(BUILD)/dpc_lane/views.done
 
@@ -52,11 +53,21 @@ $(LEVELS:%=$(BUILD)/%/5_3_touchup.odb): $(BUILD)/%/5_3_touchup.odb: $(BUILD)/%/5
 	done; \
 	cp $(@D)/5_3_touchup_$$last.odb $@
 
-$(LEVELS:%=$(BUILD)/%/6_final.stamp): $(BUILD)/%/6_final.stamp: $(BUILD)/%/5_3_touchup.stamp flow/final.tcl flow/extract.tcl flow/stream.py \
+# Routed ECO for what the touch-up rounds left over their slew, capacitance or
+# fanout limits, a copy where nothing is
+$(LEVELS:%=$(BUILD)/%/5_4_fix.stamp): $(BUILD)/%/5_4_fix.stamp: $(BUILD)/%/5_3_touchup.stamp flow/eco_fix.tcl flow/eco_procs.tcl flow/antenna_repair.tcl flow/extract.tcl flow/split_nets.py constraints/$$*_func.sdc \
+    $(stage_scripts) FORCE
+	$(stamp)
+
+$(LEVELS:%=$(BUILD)/%/5_4_fix.odb): $(BUILD)/%/5_4_fix.odb: $(BUILD)/%/5_4_fix.stamp | $(BUILD)/%/5_3_touchup.odb
+	$(stage_env) $(OPENROAD) flow/eco_fix.tcl > $(@D)/logs/5_4_fix.log 2>&1 || (tail -20 $(@D)/logs/5_4_fix.log; exit 1)
+	cat $(@D)/reports/5_4_fix.txt
+
+$(LEVELS:%=$(BUILD)/%/6_final.stamp): $(BUILD)/%/6_final.stamp: $(BUILD)/%/5_4_fix.stamp flow/final.tcl flow/extract.tcl flow/stream.py \
     $$(if $$(filter dpc_top,$$*),$(BUILD)/dpc_lane/6_final.stamp) $(stage_scripts) FORCE
 	$(stamp)
 
-$(LEVELS:%=$(BUILD)/%/6_final.gds): $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.stamp | $(BUILD)/%/5_3_touchup.odb
+$(LEVELS:%=$(BUILD)/%/6_final.gds): $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.stamp | $(BUILD)/%/5_4_fix.odb
 	$(stage_env) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl > $(@D)/logs/6_final.log 2>&1 \
 	  || (tail -20 $(@D)/logs/6_final.log; exit 1)
 	klayout -zz -r flow/stream.py -rd layout_def=$(@D)/6_final.def -rd top=$* -rd platform=$(PLATFORM_DIR) -rd output=$@ \

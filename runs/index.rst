@@ -36,6 +36,8 @@ release-3           dpc_lane  place  +0.715    0          -0.200    0        n/a
 release-3           dpc_lane  cts    +0.039    0          +0.046    n/a      n/a   1,348,372        release-3.rst
 release-3           dpc_lane  final  -0.028    -0.094     +0.041    0        0     1,357,199        release-3.rst
 release-3           dpc_top   cts    +0.355    0          +0.048    n/a      n/a   7,727,192        release-3.rst
+closure-2           dpc_lane  touch  +0.111    n/a        +0.039    n/a      n/a   n/a              closure-2.rst
+mutants-3           dpc_lane  bench  n/a       n/a        n/a       n/a      n/a   n/a              mutants-3.rst
 =================== ========= ====== ========= ========== ========= ======== ===== ================ ==========================
 
 The pictures in ``img/`` are generated: ``dpc_top_place.png`` by ``make
