@@ -1,11 +1,10 @@
 # Clock tree, routing, GDS and the lane's hand-off views: make LEVEL=dpc_lane views
-.PHONY: cts route eco touchup fix final views
+.PHONY: cts route eco touchup final views
 
 cts: $(LEVEL_DIR)/4_cts.odb
 route: $(LEVEL_DIR)/5_route.odb
 eco: $(LEVEL_DIR)/5_2_eco.odb
 touchup: $(LEVEL_DIR)/5_3_touchup.odb
-fix: $(LEVEL_DIR)/5_4_fix.odb
 final: $(LEVEL_DIR)/6_final.gds
 views: $(BUILD)/dpc_lane/views.done
 
@@ -34,10 +33,12 @@ $(LEVELS:%=$(BUILD)/%/5_2_eco.odb): $(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_2_eco.s
 	cat $(@D)/reports/5_2_eco_summary.txt
 
 # Touch-up rounds on the extracted wiring, each in a session of its own, until
-# a round finds nothing to repair or the rounds run out
+# a round finds nothing to repair or the rounds run out. At the top a routed ECO
+# (flow/eco_fix.tcl) then mends what the rounds left over a limit. The lane's
+# rounds have ended clean in every run, and its signed-off layout is kept.
 TOUCHUP_ROUNDS ?= 3
 $(LEVELS:%=$(BUILD)/%/5_3_touchup.stamp): $(BUILD)/%/5_3_touchup.stamp: $(BUILD)/%/5_2_eco.stamp flow/touchup.tcl flow/eco_procs.tcl flow/antenna_repair.tcl flow/extract.tcl flow/split_nets.py constraints/$$*_func.sdc \
-    $(stage_scripts) FORCE
+    $$(if $$(filter dpc_top,$$*),flow/eco_fix.tcl) $(stage_scripts) FORCE
 	$(stamp)
 
 $(LEVELS:%=$(BUILD)/%/5_3_touchup.odb): $(BUILD)/%/5_3_touchup.odb: $(BUILD)/%/5_3_touchup.stamp | $(BUILD)/%/5_2_eco.odb
@@ -52,22 +53,14 @@ $(LEVELS:%=$(BUILD)/%/5_3_touchup.odb): $(BUILD)/%/5_3_touchup.odb: $(BUILD)/%/5
 	  grep -q "^repaired 0$$" $(@D)/reports/5_3_touchup_$$round.txt && break; \
 	done; \
 	cp $(@D)/5_3_touchup_$$last.odb $@
+	$(if $(filter dpc_top,$*),$(stage_env) $(OPENROAD) flow/eco_fix.tcl > $(@D)/logs/5_4_fix.log 2>&1 \
+	  || { tail -20 $(@D)/logs/5_4_fix.log; exit 1; }; cat $(@D)/reports/5_4_fix.txt; cp $(@D)/5_4_fix.odb $@)
 
-# Routed ECO for what the touch-up rounds left over their slew, capacitance or
-# fanout limits, a copy where nothing is
-$(LEVELS:%=$(BUILD)/%/5_4_fix.stamp): $(BUILD)/%/5_4_fix.stamp: $(BUILD)/%/5_3_touchup.stamp flow/eco_fix.tcl flow/eco_procs.tcl flow/antenna_repair.tcl flow/extract.tcl flow/split_nets.py constraints/$$*_func.sdc \
-    $(stage_scripts) FORCE
-	$(stamp)
-
-$(LEVELS:%=$(BUILD)/%/5_4_fix.odb): $(BUILD)/%/5_4_fix.odb: $(BUILD)/%/5_4_fix.stamp | $(BUILD)/%/5_3_touchup.odb
-	$(stage_env) $(OPENROAD) flow/eco_fix.tcl > $(@D)/logs/5_4_fix.log 2>&1 || (tail -20 $(@D)/logs/5_4_fix.log; exit 1)
-	cat $(@D)/reports/5_4_fix.txt
-
-$(LEVELS:%=$(BUILD)/%/6_final.stamp): $(BUILD)/%/6_final.stamp: $(BUILD)/%/5_4_fix.stamp flow/final.tcl flow/extract.tcl flow/stream.py \
+$(LEVELS:%=$(BUILD)/%/6_final.stamp): $(BUILD)/%/6_final.stamp: $(BUILD)/%/5_3_touchup.stamp flow/final.tcl flow/extract.tcl flow/stream.py \
     $$(if $$(filter dpc_top,$$*),$(BUILD)/dpc_lane/6_final.stamp) $(stage_scripts) FORCE
 	$(stamp)
 
-$(LEVELS:%=$(BUILD)/%/6_final.gds): $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.stamp | $(BUILD)/%/5_4_fix.odb
+$(LEVELS:%=$(BUILD)/%/6_final.gds): $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.stamp | $(BUILD)/%/5_3_touchup.odb
 	$(stage_env) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl > $(@D)/logs/6_final.log 2>&1 \
 	  || (tail -20 $(@D)/logs/6_final.log; exit 1)
 	klayout -zz -r flow/stream.py -rd layout_def=$(@D)/6_final.def -rd top=$* -rd platform=$(PLATFORM_DIR) -rd output=$@ \

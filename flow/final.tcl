@@ -1,6 +1,6 @@
 # Parasitics, netlist, DEF and picture of the routed level
 source flow/setup.tcl
-read_stage $level_dir/5_4_fix.odb
+read_stage $level_dir/5_3_touchup.odb
 set block [ord::get_db_block]
 set reports $level_dir/reports
 
