@@ -23,6 +23,7 @@ done
 if [ -n "$planted" ]; then
   mkdir -p "$out/input/dpc_top"
   ln -sfn "$(realpath "$build/dpc_lane")" "$out/input/dpc_lane"
+  ln -sfn "$(realpath "$build/platform")" "$out/input/platform"
   for file in "$build"/dpc_top/6_final.v "$build"/dpc_top/6_final_*.spef; do
     ln -sf "$(realpath "$file")" "$out/input/dpc_top/"
   done

@@ -21,6 +21,7 @@ done
 # tree's root would go without parasitics unless the check stops on it.
 if [ "$planted" = --planted ]; then
   mkdir -p "$out/input/dpc_lane"
+  ln -sfn "$(realpath "$build/platform")" "$out/input/platform"
   for file in "$build"/dpc_lane/6_final.odb "$build"/dpc_lane/6_final_slow.spef; do
     ln -sf "$(realpath "$file")" "$out/input/dpc_lane/"
   done
