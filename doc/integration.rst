@@ -67,15 +67,15 @@ clocks at the ports comes out of the 0.26 ns setup and 0.05 ns hold
 uncertainty of the top's constraints. The lanes run on clk_core alone.
 
 The lane's own tree, from its ``clk_core`` pin to its registers, is part of its
-views. Its insertion delay in the views of release-2, routed and extracted,
+views. Its insertion delay in the views of release-4, routed and extracted,
 without derate or uncertainty, is:
 
 ================  =========  =========  ==========
 Corner            min (ns)   max (ns)   mean (ns)
 ================  =========  =========  ==========
-slow_1p08V_125C   2.791      3.447      3.133
-typ_1p20V_25C     1.807      2.216      2.016
-fast_1p32V_m40C   1.258      1.555      1.390
+slow_1p08V_125C   2.780      3.330      3.042
+typ_1p20V_25C     1.802      2.160      1.959
+fast_1p32V_m40C   1.257      1.495      1.351
 ================  =========  =========  ==========
 
 The top's clock tree script gives the four lane clock pins a net of their own
@@ -83,8 +83,9 @@ The top's clock tree script gives the four lane clock pins a net of their own
 their trunk is built apart from the column's registers. It then balances every
 tree of the top at the slow corner to the latest tree's mean, counting each
 lane pin as its arrival plus the lane's mean insertion delay at the slow corner
-(3.133 ns). In release-2 the lane trunk set the target of 4.773 ns, so the
-lanes got no delay and the column's trees were delayed up to it. The clk_cfg
+(3.133 ns in release-2). In release-2 the lane trunk set the target of
+4.773 ns, so the lanes got no delay and the column's trees were delayed up to
+it. In release-4 the target was 4.588 ns. In release-2 the clk_cfg
 root was delayed by 4.137 ns (8 cells), which brings clk_cfg to the clk_core
 insertion at the crossing registers. The balancing is done at the slow corner
 only. At the other corners the sign-off's port-register skew is the check

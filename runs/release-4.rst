@@ -1,0 +1,115 @@
+Release-4: make signoff from an empty build folder
+=================================================
+
+``make signoff`` was started at commit aa19f4e in a fresh checkout with an
+empty build folder, on 10 threads for the flow and ``-j 4`` for each sign-off
+run. It was stopped twice and started again in the same checkout and build
+folder after a flow fix, and make redid only the stages whose inputs had
+changed:
+
+=========  ========  ===================================================  =========================
+part       commit    what make ran                                        why it was stopped
+=========  ========  ===================================================  =========================
+1          aa19f4e   lane synthesis to ECO (55 minutes)                   the touch-up missed a
+                                                                          fanout miss (below)
+2          c0ba8e3   lane touch-up, final, views, sign-off; top build,    the top's electrical
+                     sign-off, own checks                                 check failed
+3          6e2d76c,  top touch-up with its routed ECO, final, sign-off;   (release run)
+           4ff170f   lane sign-off again; own checks; release bars
+=========  ========  ===================================================  =========================
+
+The lane's layout is that of part 2. Its stages after the ECO did not change in
+part 3, because the ECO stage added there runs at the top only. 4ff170f changed
+only the own checks' Liberty (below), between the top's build and its checks.
+
+Changes since release-3
+-----------------------
+
+- The lane places an antenna diode beside each of its 54 seam inputs, and its
+  abstract carries their diffusion (closure-2).
+- The touch-up splits loads instead of running repair_design on extracted
+  wiring, judges setup again after the splits, counts resized cells as repairs,
+  and runs up to three rounds (closure-2). It now reads every violator line of
+  the check report. In part 1 the lane's ECO left ``place9398/X`` at a fanout of
+  9 against 8, which the report prints without a slack, and the touch-up's
+  pattern wanted four fields, so that miss would have been left alone.
+- At the top, the touch-up closes with a routed ECO (``flow/eco_fix.tcl``), added
+  after part 2 (below).
+- SDC after parasitics in every stage, the lane outline fixed at 3,121.92 x
+  574.56 um, clock gates from 8 registers, antenna jumpers first (all from
+  closure-1, untried in a whole run before this one).
+
+Stages
+------
+
+================================= ========== ========== ========== ======== ===== ===========
+stage                             WNS (ns)   TNS (ns)   hold (ns)  overflow DRC   area (um2)
+================================= ========== ========== ========== ======== ===== ===========
+lane placed                       +0.300     0          -0.261     0        n/a   1,252,015
+lane clock tree                   -0.007     -0.007     +0.048     n/a      n/a   1,347,794
+lane routed, estimate             -1.306     -6.778     -0.028     0        0     1,350,412
+lane ECO, extracted               -0.823     -0.823     +0.022     n/a      0     1,351,959
+lane touch-up round 1, extracted  +0.041     0          +0.023     n/a      0     n/a
+lane final, extracted             +0.041     0          +0.023     0        0     1,352,067
+top placed                        +0.876     0          -1.256     0        n/a   7,639,585
+top clock tree                    +0.319     0          +0.049     n/a      n/a   7,690,544
+top routed, estimate              +0.162     0          -0.056     0        0     7,701,146
+top ECO, extracted                -0.128     -0.225     -0.030     n/a      0     7,703,215
+top touch-up rounds 1 to 3        +0.091     0          +0.027     n/a      0     n/a
+top routed ECO, 2 rounds          +0.096     0          +0.023     n/a      0     n/a
+top final, extracted              +0.096     0          +0.023     0        0     7,704,000
+================================= ========== ========== ========== ======== ===== ===========
+
+WNS is at slow and hold at fast (the ECO row's hold is the worst corner's),
+from each stage's own summary. The lane's ECO left one path at -0.823 ns and
+three electrical misses. Its first touch-up round split four nets (among them
+``net8035``, fanout 11, and ``net9398``, fanout 9), repaired setup and ended at
++0.041 ns. The second round found nothing to repair.
+
+The top's antenna repair finished in its route stage for the first time. The
+global routes had 38 violations after the jumpers, and the diodes cleared them.
+After detailed routing 29 nets were over their ratio, and two repair rounds
+left none:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 29 net violations.
+   [INFO GRT-0015] Inserted 46 diodes.
+   [INFO ANT-0002] Found 2 net violations.
+   [INFO GRT-0015] Inserted 2 diodes.
+   [INFO ANT-0002] Found 0 net violations.
+
+The lane's 98 clock-gate enables have at least +0.102 ns of setup slack at slow
+and +0.178 ns of hold slack at fast (``runs/gate_enables/release-4_*.tsv``,
+written by ``make gate-enables``). The lane's clock insertion from its views is
+2.780 to 3.330 ns at slow (mean 3.042), 1.802 to 2.160 ns at typical (mean
+1.959) and 1.257 to 1.495 ns at fast (mean 1.351).
+
+The top's electrical misses
+---------------------------
+
+In part 2 the top's sign-off failed on electrical alone (29 passed):
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst touchup_3_buffer_07522/A 2.579 ns (at most 2.507), lane_diode_759/A 2.579 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst load_slew7379/X 303.8 fF (at most 300)
+
+Its touch-up had split the nets behind a buffer at the centroid of their far
+loads. On ``evt_window_drop[2]`` (a lane output with two loads) the far load is
+a single pin, so each round put the buffer beside that pin and left the long
+wire on the lane's side, and three rounds ended at the same 2.58 ns. A clock
+net of the top's register tree also had a fanout of 9, which sign-off's
+electrical check did not report.
+
+The routed ECO puts the buffer halfway between the driver and the far loads'
+centroid, gives a clock driver over its fanout a copy on the same input that
+takes the far half of its sinks, and routes and extracts up to three rounds.
+Its first round mended the three nets and the clock net, and two 300 fF nets
+beside them went over by less than 1 fF on the new extraction. Its second round
+mended those and left none. The second round took up 581 nets for rerouting
+against 4 in the first, which we have not traced.
+
+It runs at the top only. The lane's touch-up has ended clean in every run, and
+keeping the lane's stages unchanged kept its signed-off layout and the top's
+views of it.

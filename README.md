@@ -12,7 +12,7 @@ SRAMs and the AXI4-Lite registers. The design is built for IHP SG13G2 with 18
 SRAMs: every 32-line buffer of a lane sits on two RM_IHPSG13_1P_512x64 banks
 (even and odd lines) since the single 1024x64 macro was withdrawn.
 
-![Routed top with its four lanes (release-2)](runs/img/dpc_top_final.png)
+![Routed top with its four lanes (release-4)](runs/img/dpc_top_final.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, the rebank
@@ -20,35 +20,22 @@ note in `doc/rebank.rst` and the review table in `doc/design_review.rst`.
 
 ## Status
 
-The design is not signed off. No `signoff run` has passed every check at
-either level, and release 1.0 has not been made. The last whole layout of both
-levels is release-2 (commit bff01ef, runs/release-2.rst), which failed at the
-lane on one clock-gate enable's setup and one pin's capacitance, and at the top
-on one net with a split RC network, on slew and capacitance of long top nets
-and on levels. The closure work since (runs/closure-1.rst) traced each of these
-to its cause in the flow. Release-3 (commit 7e5a99b, runs/release-3.rst) took
-the lane through with those fixes: its parasitics, electrical and clock-gate
-misses are gone, but it failed its setup slack (-0.083 ns on five `lane_id`
-input paths) and the die-area goal, and the top's route stage stopped on
-antenna diodes that no row could take. The three causes are fixed on main
-(commits 9047201, 5687c3e, 2a65846), and the clock gates are inferred from 8
-registers again (de202b4), because the enable multiplexers that release-3's
-threshold of 16 brought did not route in the frozen outline. These were tried
-on the lane and on the top's route stage only (runs/closure-1.rst), not in a
-whole `make signoff`. The lane built so (run fix-1, commit de202b4) failed its
-sign-off on one endpoint by 0.041 ns of setup inside the patch cutter and
-passed parasitics, electrical, drc, lvs, routing, antenna, power, ir and the
-die-area goal. The top's
-route stage (run fix-2) finished but left 35 nets over their antenna ratio.
+Both levels are signed off. Run release-4 (`make signoff` from an empty build
+folder, runs/release-4.rst) gave `SIGNOFF PASS dpc_lane` (29 passed) and
+`SIGNOFF PASS dpc_top` (30 passed), and `signoff/pending` is empty. The run
+started at commit aa19f4e and was stopped twice for a flow fix, and make redid
+only the stages whose inputs had changed (the lane's touch-up at c0ba8e3, the
+top's touch-up with its routed ECO at 6e2d76c). Its last commit is 4ff170f.
 
-`signoff/pending` is empty: no item is open against a run of the current
-flow, because the current flow has not built the top. The items that can't be
-judged today, with their reasons:
+Own checks of release-4 that did not pass, and items that sign-off did not
+judge:
 
 | item | state | reason |
 |---|---|---|
-| top sign-off, flat timing, level report, scan shift through the top | not run on the current flow | release-3's top stopped in routing; release-2's figures stand |
-| lane model against flat timing (integration notes) | not measured | needs a whole run; `make model-compare` failed on release-2 on its split net |
+| flat timing, hold at fast | -0.0008 ns on top output paths (worst `diff_data[55]`, total -0.0024 ns) | the output delays are set on the mean arrival of all clk_core registers, which in flat timing includes the lanes' registers, 0.023 ns later at fast than the top's own; the top's hold repair keeps no margin |
+| lane model against flat timing | flat worse than the model by up to 0.575 ns (setup, slow) and 0.268 ns (hold, fast) at a lane pin | measured by `make model-compare`, not yet traced (integration notes) |
+| closure margins | lane setup +0.041 ns, hold +0.023 ns; top +0.096 and +0.023 ns | the specification asks the post-route repair to keep 0.1 ns of setup and 0.05 ns of hold; the touch-up repairs to zero |
+| standard-cell Liberty revision | the flow and sign-off time with the platform's revision 0.1.3 | the kit also ships revision 0.1.4, about 2% slower a cell at slow, on which the lane's worst path reads -0.224 ns |
 | top DRC extra rules | not run | the top's sign-off runs the kit's main rule set only, because the extra rules take over an hour on a die this size; every lane cell is checked against them in the lane's own run |
 | lane IR drop | ideal feed | the lane's sign-off feeds each supply over all its TopMetal1 pin shapes, since the chip's bump plan is not known |
 
@@ -59,26 +46,26 @@ was made on.
 
 | target (the specification's) | limit | measured | run | commit |
 |---|---|---|---|---|
-| clk_core period, lane (routed, extracted, 5% OCV) | setup and hold 0 or better | setup -0.083 ns on `lane_id` input paths (port delays placed on an early clock arrival, fixed since), hold +0.041 ns | release-3 | 7e5a99b |
-| clock-gate enables, lane | setup and hold 0 or better | 98 gates, setup at least +0.407 ns (slow), hold at least +0.174 ns (fast); release-2 had -0.028 ns on the same 98 | fix-1 | de202b4 |
-| slew, capacitance, parasitics, lane | within limits, every net whole | pass | release-3 | 7e5a99b |
-| clk_core and clk_cfg periods, top (lanes by their Liberty) | setup and hold 0 or better | setup +0.019 ns, hold +0.036 ns | release-2 | bff01ef |
-| flat timing, top with four lanes (own check) | setup and hold 0 or better | not measured since release-1 (setup -0.081 ns and hold -0.031 ns inside lane 0) | release-1 | f27095c |
-| lane outline (die-area goal) | 1,793,731 um2 at most | 1,793,700 um2 (3,121.92 x 574.56 um, now fixed in the floorplan); release-3 derived 3,139.68 um from its synthesis and missed | fix-1 | de202b4 |
-| top outline (die-area goal) | 8,829,233 um2 at most | 3,639.36 x 2,426.04 um (8,829,233 um2) | release-2 | bff01ef |
-| lane port-register skew, clock-pin slew | 0.5 ns, 150 ps | 0.328 ns, 86.8 ps | release-1 | f27095c |
-| throughput | at least 920 Mpixel/s | 920.07 Mpixel/s (`FIGURE diff_mpixel_s`) | release-3 (test=workload) | 7e5a99b |
-| patch pair record | at most 65 beats | 65 (`FIGURE patch_pair_beats`) | release-3 (test=workload) | 7e5a99b |
-| pixel to difference latency | 16 L + 12 cycles, fixed | exact in every beat at L = 128, 200, 333, through drains and back-to-back swaths | release-3 (test=latency, lane bench) | 7e5a99b |
+| clk_core period, lane (routed, extracted, 5% OCV) | setup and hold 0 or better | setup +0.041 ns (`u_patch_cutter`), hold +0.023 ns | release-4 | c0ba8e3 |
+| clock-gate enables, lane | setup and hold 0 or better | 98 gates, setup at least +0.102 ns (slow), hold at least +0.178 ns (fast) | release-4 | c0ba8e3 |
+| slew, capacitance, fanout, parasitics, both levels | within limits, every net whole | pass (lane worst 294.9 fF of 300; top worst SRAM address slew 0.589 of 0.595 ns) | release-4 | c0ba8e3, 6e2d76c |
+| clk_core and clk_cfg periods, top (lanes by their Liberty) | setup and hold 0 or better | setup +0.096 ns, hold +0.023 ns | release-4 | 6e2d76c |
+| flat timing, top with four lanes (own check) | setup and hold 0 or better | setup +0.041 ns (inside lane 0); hold -0.0008 ns on top output ports at fast (see Status) | release-4 | 4ff170f |
+| lane outline (die-area goal) | 1,793,731 um2 at most | 1,793,730 um2 (3,121.92 x 574.56 um) | release-4 | c0ba8e3 |
+| top outline (die-area goal) | 8,829,233 um2 at most | 8,829,233 um2 (3,639.36 x 2,426.04 um) | release-4 | 6e2d76c |
+| lane port-register skew, clock-pin slew | 0.5 ns, 150 ps | 0.288 ns, 114.4 ps | release-4 | c0ba8e3 |
+| top port-register skew | 0.5 ns (clk_cfg 0.52 ns) | clk_core 0.277 ns, clk_cfg 0.088 ns | release-4 | 6e2d76c |
+| throughput | at least 920 Mpixel/s | 920.07 Mpixel/s (`FIGURE diff_mpixel_s`) | release-4 (test=workload) | c0ba8e3 |
+| patch pair record | at most 65 beats | 65 (`FIGURE patch_pair_beats`) | release-4 (test=workload) | c0ba8e3 |
+| pixel to difference latency | 16 L + 12 cycles, fixed | exact in every beat at L = 128, 200, 333, through drains and back-to-back swaths | release-4 (test=latency, lane bench) | c0ba8e3 |
 | n to n+2 shift | line n sets line n+2 | checked at +7.9 and -7.9 px, L = 128 and 256 | release-1 (test=estimator) | f27095c |
-| lane size | about 17,000 cells (ceiling 34,000 planned) | 31,824 cells less buffers and ties, 39,061 from synthesis (HTAPS = 2); release-3's 40,194 came from gating fewer enables, undone since | release-2 | bff01ef |
-| SRAMs | 18, no 1024x64 | 16 x 512x64 in the lanes, 512x64 and 256x32 in the top; the withdrawn-macro search passes on every netlist, database, GDS and SPEF of the run (39 lane files, 7 top files) and catches its planted netlist | release-3 | 7e5a99b |
-| lane starting utilization | 52% | 52.0% in the frozen outline | fix-1 | de202b4 |
-| mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 (90%), 16 of 20 in control (80%); 3 survivors listed in the report | release-3 | 7e5a99b |
-| coverage | 90% lines and branches | lane 100% lines (1,180), 99.77% branches (435 of 436) | release-3 | 7e5a99b |
-| static IR drop, power | 1.5% a level | lane 0.142% (1.7 mV), 54.41 mW, with the ideal feed above | release-3 | 7e5a99b |
-| DRC, LVS, antennas, routing | clean | lane clean (862 KLayout rules); top clean in release-2 (main rules only, lane inputs not seen by its antenna check) | release-3, release-2 | 7e5a99b, bff01ef |
-| scan shift, four-state run (own checks) | every chain, no unknown control output | four-state passes (6,834 cycles); scan shift through the top not run since release-2 (24 chains passed) | release-3, release-2 | 7e5a99b, bff01ef |
+| lane size | about 17,000 cells (ceiling 34,000 planned) | 39,061 cells from synthesis (HTAPS = 2) | release-4 | c0ba8e3 |
+| SRAMs | 18, no 1024x64 | 16 x 512x64 in the lanes, 512x64 and 256x32 in the top; the withdrawn-macro search passes and catches its planted netlist | release-4 | 4ff170f |
+| mutants | 85% of 30, 70% of 20 in control | lane 28 of 30 (93%), 17 of 20 in control (85%) with the lane bench; 27 and 16 by the top's bench alone, which binds at a release (runs/mutants-3.rst) | release-4 | c0ba8e3 |
+| coverage | 90% lines and branches | lane 100% lines (1,180), 99.77% branches (435 of 436) | release-4 | c0ba8e3 |
+| static IR drop, power | 1.5% a level | lane 0.116% (1.39 mV), 53.86 mW; top 0.119% (1.43 mV), 226.5 mW; the lane with the ideal feed above | release-4 | c0ba8e3, 6e2d76c |
+| DRC, LVS, antennas, routing | clean | both levels clean (lane 862 KLayout rules, top 590, main rules only) | release-4 | c0ba8e3, 6e2d76c |
+| scan shift, four-state run (own checks) | every chain, no unknown control output | scan shift through the top passes (20 chains with the lanes'); four-state passes (6,834 cycles) | release-4 | 4ff170f |
 
 ## Tools
 
@@ -115,9 +102,9 @@ The test command is `.ci/run`, which runs `make ci` step by step and closes with
 a line `ci: N passed, N failed`. It covers the bench, mutants, coverage, the
 four-state run, the lane's placement and floorplan checks, the top's placement
 and the withdrawn-macro search, but not the back end. The back end took the
-lane to its views in about an hour on 10 threads in release-3, and the top took
-about 100 minutes in release-2. A release is `make signoff` in a fresh
-checkout, whose build folder starts empty, then `make handoff`.
+lane to its views in about 65 minutes on 10 threads in release-4, and the top
+took about 52 minutes, then 20 minutes for its touch-up and routed ECO. A
+release is `make signoff` in a fresh checkout, whose build folder starts empty, then `make handoff`.
 
 ## Own checks
 
@@ -127,7 +114,7 @@ the same name with `-planted`, which passes only when the check fails).
 
 | target | what it checks | planted fault |
 |---|---|---|
-| `flat-timing` | the top with its four lanes, each level's final netlist and SPEF, slow and fast, func and shift, 5% OCV, clocks propagated | a top netlist without `u_lane3`; a top SPEF that names a missing lane pin |
+| `flat-timing` | the top with its four lanes, each level's final netlist and SPEF, slow and fast, func and shift, 5% OCV, clocks propagated, with the standard-cell Liberty that sign-off reads | a top netlist without `u_lane3`; a top SPEF that names a missing lane pin |
 | `level-report` | utilization, clock insertion (min, mean, max) and skew at each level, slow and fast | a lane SPEF with its clock net renamed |
 | `scan-shift` | a pseudo-random pattern through every chain (4 in a lane, 20 at the top with its lanes), gate level in Icarus, with the chain lengths traced in the netlists | a flop held at 0, a chain length off by one, an inferred gate without its test enable |
 | `four-state` | the RTL top in Icarus from reset, idle, register accesses and a swath, with no control output unknown after reset | no reset; `patch_last` forced to X |
