@@ -8,11 +8,10 @@ The chip instantiates ``dpc_top`` once. It contains four copies of the hardened
 lane ``dpc_lane`` (``u_lane0`` to ``u_lane3``, lane 0 at the north), its own
 logic in a column along the east edge, and two SRAMs. The chip sees only the
 ports of ``dpc_top``, which are listed in :ref:`interface`. These notes give
-what a chip flow needs to place, clock, power and time the block, and the
-figures come from run release-2 (``make signoff`` at bff01ef) unless stated
-otherwise.
-
-.. Figures of run release-2 throughout, the last run with both levels routed.
+what a chip flow needs to place, clock, power and time the block. Each figure
+names its run: release-4 is the signed-off layout of both levels, and figures
+of release-2 (``make signoff`` at bff01ef) are kept where release-4 was not
+measured the same way.
 
 Placing the lanes
 =================
@@ -89,8 +88,8 @@ it. In release-4 the target was 4.588 ns. In release-2 the clk_cfg
 root was delayed by 4.137 ns (8 cells), which brings clk_cfg to the clk_core
 insertion at the crossing registers. The balancing is done at the slow corner
 only. At the other corners the sign-off's port-register skew is the check
-(lane 0.342, 0.210 and 0.165 ns at slow, typical and fast, top 0.342 ns at
-slow, against 0.5 ns).
+(release-4: lane 0.288, 0.201 and 0.144 ns at slow, typical and fast, top
+0.277, 0.173 and 0.115 ns, against 0.5 ns).
 
 In scan shift both clock ports run at 25 MHz (40 ns) and scan_mode and scan_en
 are 1.
@@ -151,7 +150,7 @@ wide at a 75.6 um pitch), Metal5 straps 2.0 um wide every 30.24 um for each net
 across the whole lane and its SRAMs, and TopMetal1 straps in VDD and VSS pairs,
 4.0 um wide and 2.0 um apart at a 75.6 um pitch over the full height. The
 TopMetal1 straps are the lane's supply pins (42 VDD and 43 VSS shapes in
-release-2).
+release-4).
 
 The top adds TopMetal2 straps 6.0 um wide at a 60 um pitch across the die,
 which are its supply pins. Over each lane they connect only to the lane's
@@ -172,10 +171,10 @@ grid must feed the block at least that densely.
 =======  ======  =====================  ================  =========
 Level    Net     Worst static drop      Limit             Run
 =======  ======  =====================  ================  =========
-lane     VDD     1.39 mV (0.116%)       1.5%              release-2
-lane     VSS     1.09 mV (0.091%)       1.5%              release-2
-top      VDD     1.50 mV (0.125%)       1.5%              release-2
-top      VSS     1.24 mV (0.103%)       1.5%              release-2
+lane     VDD     1.39 mV (0.116%)       1.5%              release-4
+lane     VSS     1.11 mV (0.092%)       1.5%              release-4
+top      VDD     1.33 mV (0.111%)       1.5%              release-4
+top      VSS     1.43 mV (0.119%)       1.5%              release-4
 =======  ======  =====================  ================  =========
 
 The top's figures are estimates, because the top's analysis draws each lane's
@@ -211,7 +210,7 @@ the same bit of ``scan_out`` through an AND gate with scan_en, so ``scan_out``
 is 0 outside shift.
 
 =============  ==========  ========  ====================================
-Chains         Level       Clock     Flops (run release-2)
+Chains         Level       Clock     Flops (run release-4)
 =============  ==========  ========  ====================================
 4k to 4k+3     dpc_lane k  clk_core  1,429, 1,429, 1,429, 1,427
 16             dpc_top     clk_cfg   144
@@ -224,7 +223,7 @@ are cut into slices by x, one a chain, and each slice is run as a serpentine in
 and last flop of each chain stand in each level's ``reports/scan_chains.txt``,
 and the full order is in the final netlists. The scan shift check ran a
 pseudo-random pattern through all 4 lane chains and all 20 top chains at gate
-level, 1,685 shift cycles, and passed in release-2.
+level, 1,685 shift cycles, and passed in release-4.
 
 Antennas at the lane pins
 =========================
@@ -274,23 +273,27 @@ reads the top with the four lanes' own final netlists and parasitics instead.
 For each path that crosses a lane pin, the flat slack less the slack of the
 top's own sign-off on the lane model gives the error of the model.
 
-.. Figures of run release-2.
+``make model-compare`` times every lane pin both ways in the func mode, with
+the same constraints and the standard-cell Liberty that sign-off reads, and
+takes for each pin the worst slack of the paths through it. On release-4's
+layout (1,664 pins, clock pins left out), flat less model:
 
-=======  ===================  =====================  ==========
-Corner   Check                Worst difference (ns)  Run
-=======  ===================  =====================  ==========
-slow     setup, func          not measured           release-2
-fast     hold, func           not measured           release-2
-=======  ===================  =====================  ==========
+=======  =======  ===================================  ===================================  ==========
+Corner   Check    Flat worse by up to (ns)             Flat better by up to (ns)            Run
+=======  =======  ===================================  ===================================  ==========
+slow     setup    0.575 (``u_lane1/shift_x[1]``)       0.253 (``u_lane2/pd_slot[2]``)       release-4
+fast     setup    0.317 (``u_lane0/scan_in[2]``)       0.111 (``u_lane2/pd_slot[2]``)       release-4
+slow     hold     0.893 (``u_lane0/cfg_rdata[1]``)     0.323 (``u_lane0/slot_gnt``)         release-4
+fast     hold     0.268 (``u_lane0/cfg_rdata[1]``)     0.135 (``u_lane2/shift_valid``)      release-4
+=======  =======  ===================================  ===================================  ==========
 
-Release-2 has no figure. Its flat timing stopped in every mode and corner on
-one top net with partial parasitics
-(``u_patch_arbiter.u_output.gap_count[0]``), the same net on which the top's
-sign-off failed its parasitics check. The flat timing check also reports only
-the worst slack of each mode and corner, so the difference on paths crossing a
-lane pin needs those paths matched between the two analyses. In release-1
-flat timing read setup -0.081 ns (func, slow) and hold -0.031 ns (fast), both
-inside lane 0, on paths that meet in the lane's own sign-off.
+These differences are larger than the model should give, and they have not
+been traced. At an input pin the flat path goes on to the register inside the
+lane, while the model ends at the pin's setup or hold arc, so the two need not
+name the same path. Take the model's slack at a lane pin as an estimate within
+the figures above. No path that crosses a lane pin fails in either analysis:
+the top's sign-off on the model passed, and flat timing passed setup with
++0.041 ns (inside lane 0) and missed hold only on top output ports.
 
 Hand-off views
 ==============
@@ -326,6 +329,6 @@ pin order files                        kept in ``flow/pins/`` and read by       
 =====================================  ==============================================  =============================================
 
 The lane's Liberty and LEF are written from the routed lane in their own
-session for each corner, and the top of release-2 was floorplanned and
+session for each corner, and the top of release-4 was floorplanned and
 routed on them. Timing that the top reads at a lane pin therefore rests on the
 abstract and is an estimate until flat timing confirms it.

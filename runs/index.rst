@@ -38,11 +38,17 @@ release-3           dpc_lane  final  -0.028    -0.094     +0.041    0        0  
 release-3           dpc_top   cts    +0.355    0          +0.048    n/a      n/a   7,727,192        release-3.rst
 closure-2           dpc_lane  touch  +0.111    n/a        +0.039    n/a      n/a   n/a              closure-2.rst
 mutants-3           dpc_lane  bench  n/a       n/a        n/a       n/a      n/a   n/a              mutants-3.rst
+release-4           dpc_lane  place  +0.300    0          -0.261    0        n/a   1,252,015        release-4.rst
+release-4           dpc_lane  cts    -0.007    -0.007     +0.048    n/a      n/a   1,347,794        release-4.rst
+release-4           dpc_lane  final  +0.041    0          +0.023    0        0     1,352,067        release-4.rst
+release-4           dpc_top   place  +0.876    0          -1.256    0        n/a   7,639,585        release-4.rst
+release-4           dpc_top   cts    +0.319    0          +0.049    n/a      n/a   7,690,544        release-4.rst
+release-4           dpc_top   final  +0.096    0          +0.023    0        0     7,704,000        release-4.rst
 =================== ========= ====== ========= ========== ========= ======== ===== ================ ==========================
 
 The pictures in ``img/`` are generated: ``dpc_top_place.png`` by ``make
 pictures`` from run place-1's top database, ``dpc_lane_place.png`` and
 ``dpc_lane_route.png`` and ``dpc_top_route.png`` from the images that ``flow/place.tcl`` and
 ``flow/final.tcl`` save beside each database, and ``dpc_lane_final.png`` and
-``dpc_top_final.png`` from run release-2's final images, each reduced to 1000
+``dpc_top_final.png`` from run release-4's final images, each reduced to 1000
 pixels wide in 64 colours with ImageMagick.

@@ -113,3 +113,79 @@ against 4 in the first, which we have not traced.
 It runs at the top only. The lane's touch-up has ended clean in every run, and
 keeping the lane's stages unchanged kept its signed-off layout and the top's
 views of it.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   SIGNOFF PASS dpc_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS dpc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The lane was signed off twice on the same layout, in parts 2 and 3, with the
+same figures. The top's run in part 3 is on the layout with the routed ECO.
+
+==============================  =====================  =====================
+figure                          dpc_lane               dpc_top
+==============================  =====================  =====================
+setup slack, slow               +0.041355 ns           +0.09621 ns
+hold slack                      +0.022762 ns           +0.022887 ns
+worst capacitance, slow         294.9 fF of 300        62.3 fF of 64 (SRAM)
+static IR drop                  0.116% (1.39 mV)       0.119% (1.43 mV)
+power, typical, workload        53.86 mW               226.5 mW
+die area                        1,793,730 um2          8,829,233 um2
+DRC rules run                   862                    590 (main rules)
+synthesized cells               39,061                 11,415
+==============================  =====================  =====================
+
+``runs/signoff.csv`` holds the figures that these runs recorded.
+
+Own checks
+----------
+
+================================  =========  ===============================================
+check                             result     note
+================================  =========  ===============================================
+``check-withdrawn-all``           PASS       planted netlist caught
+``level-report``                  PASS       planted SPEF caught
+``flat-timing``                   FAIL       setup +0.0411 ns, hold -0.0008 ns at fast
+``scan-shift``                    PASS       20 top chains with the lanes', 1,685 cycles
+``four-state``                    PASS       both planted faults caught
+================================  =========  ===============================================
+
+Flat timing first read setup -0.224 ns in part 2, inside lane 0 on the path
+that the lane's sign-off gives +0.041 ns. Timing the lane alone with the same
+netlist, SPEF and SDC gave -0.2237 ns in ``sta`` and +0.0414 ns in OpenROAD.
+The difference was the Liberty: the own checks read the kit's
+``sg13g2_stdcell_slow_1p08V_125C.lib`` (revision 0.1.4), and the flow and
+sign-off read the platform's copy (revision 0.1.3). Every cell on the path was
+about 2% slower in 0.1.4. Flat timing and the level report now read the
+platform's copy (commit 4ff170f), which gives setup +0.0411 ns, equal to the
+lane alone. The design is not closed on revision 0.1.4.
+
+Flat hold misses by 0.8 ps at fast on ``diff_data[55]`` and other top output
+ports (total -0.0024 ns). The top's constraints put the output delays on
+the mean arrival of the clk_core registers. Flat timing sees the lanes'
+registers too, whose mean is 0.023 ns later at fast, so the ports' reference
+moves later than in the top's own sign-off (+0.0229 ns hold). The top's hold
+repair keeps no margin, although the specification asks for 0.05 ns. This miss
+is open.
+
+Lane model against flat timing
+------------------------------
+
+``make model-compare`` timed every lane pin flat and on the lane's Liberty
+model (1,664 pins, func mode). Flat timing was worse than the model by up to
+0.575 ns of setup at slow (``u_lane1/shift_x[1]``) and 0.268 ns of hold at fast
+(``u_lane0/cfg_rdata[1]``), and better by up to 0.253 and 0.135 ns. The cause
+has not been traced. The top's sign-off, which reads the model, passed, and
+flat timing of the same layout passed setup, so no path that crosses a lane pin
+fails either way.
+
+Not checked
+-----------
+
+The release bars (``signoff run --release``) and the hand-off views are
+recorded in the next section as they were run. The top's DRC ran the kit's main
+rules only. The lane's IR drop assumes an ideal feed over its pins. The routed
+ECO's second round took up 581 nets, which was not traced.
