@@ -84,8 +84,8 @@ with the derate, which leaves 1.61 ns of the 8.435 ns after setup uncertainty.
 The select and the capture flop's setup take about 0.52 ns of that, and about
 1.1 ns remains for the DOUT wire and for clock skew between the macro and the
 flop. The budget is derived in the specification's SRAM timing budget section.
-In release-2 the lane's only setup miss at the slow corner was a clock-gate
-enable (1 of 11,827 endpoints), so every DOUT capture met.
+In release-4 the lane met setup at the slow corner on every endpoint (worst
++0.041 ns, inside the patch cutter), so every DOUT capture met.
 
 In the floorplan the four strips (784.48 x 191.34 um each) form a 2 x 2 block at
 the west end of the band, 600,410 um2 of the lane's 1,793,730 um2. The test
@@ -100,7 +100,7 @@ Every strip has a 10 um keep-out.
 Results
 =======
 
-.. Figures of run release-2 (make signoff at bff01ef).
+.. Figures of run release-4 (make signoff, runs/release-4.rst).
 
 Withdrawn-macro search
 ----------------------
@@ -115,9 +115,9 @@ beside a database stub, which the check must reject.
 ==============================  ========================================  ==========  =======
 Check                           Result                                    Run         Commit
 ==============================  ========================================  ==========  =======
-``check-withdrawn-all``         PASS, 199 files of the platform copy,     release-2   bff01ef
-                                26 of ``dpc_lane``, 22 of ``dpc_top``
-``check-withdrawn-planted``     the planted ``1_synth.v`` is reported     release-2   bff01ef
+``check-withdrawn-all``         PASS, 200 files of the platform copy,     release-4   4ff170f
+                                39 of ``dpc_lane``, 43 of ``dpc_top``
+``check-withdrawn-planted``     the planted ``1_synth.v`` is reported     release-4   4ff170f
                                 and the check fails, as it must
 ==============================  ========================================  ==========  =======
 
@@ -141,9 +141,9 @@ single cycle fails the test. The test runs three segments:
 =============================================  =================================  ==========  =======
 Run of the test                                Result                             Run         Commit
 =============================================  =================================  ==========  =======
-RTL, top's sign-off bench                      PASS in all three segments         release-2   bff01ef
-RTL, lane's sign-off bench                     PASS in all three segments         release-2   bff01ef
-synthesized and final netlists, both levels    PASS from seeds 1, 2, 3 and ones   release-2   bff01ef
+RTL, top's sign-off bench                      PASS in all three segments         release-4   6e2d76c
+RTL, lane's sign-off bench                     PASS in all three segments         release-4   6e2d76c
+synthesized and final netlists, both levels    PASS from seeds 1, 2, 3 and ones   release-4   6e2d76c
 =============================================  =================================  ==========  =======
 
 The logs print one PASS line for each segment's latency check (for example
