@@ -182,10 +182,47 @@ has not been traced. The top's sign-off, which reads the model, passed, and
 flat timing of the same layout passed setup, so no path that crosses a lane pin
 fails either way.
 
+Release bars
+------------
+
+``signoff run --release`` on each level, after its sign-off passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS dpc_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dpc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+At the release each level's record check compared the run's figures with
+``runs/signoff.csv`` and passed (17 of 17). The lane's mutants check counts the
+top's bench alone there (27 of 30 and 16 of 20). ``make signoff`` ended with
+``signoff.sh: 15 passed, 1 failed``, the failure being flat timing's hold.
+
+Hand-off views
+--------------
+
+``make handoff`` collected 21 views from the run's build folder into
+``build/handoff`` with their ``SHA256SUMS``, and none was missing or empty:
+
+.. code-block:: text
+
+   handoff: 21 views of build in build/handoff
+   92a13e63857030a62e2a7420d284b746671cefa8b6f1f58e283ebfb2464515a5  dpc_lane.gds
+   3ea0add01dc521b0b262d00e33e9b575457f2eb0a4fafd03e050223b974b28ea  dpc_top.gds
+   7f2929e38c63351ceeadd1f900a2c0d7def7563607c7a83e989280c1a263c467  dpc_lane.lef
+   cfc4e20b15cf489c10ee6e0e020a315b8bc56e2effc8451963488ca3914cd36a  dpc_lane_slow.lib
+
+Rebuild by content
+------------------
+
+A fresh checkout of main at fe1ddbc over a copy of this run's complete build
+folder listed no stage to rebuild (``make -n --debug=why LEVEL=dpc_top
+final``). With a comment added to ``flow/eco.tcl`` it listed the lane's ECO,
+touch-up, final and views, and then every stage of the top from its
+floorplan, since the top is built on the lane's views. Synthesis, floorplan,
+grid, placement, clock tree and routing of the lane were kept.
+
 Not checked
 -----------
 
-The release bars (``signoff run --release``) and the hand-off views are
-recorded in the next section as they were run. The top's DRC ran the kit's main
-rules only. The lane's IR drop assumes an ideal feed over its pins. The routed
+The top's DRC ran the kit's main rules only. The lane's IR drop assumes an ideal feed over its pins. The routed
 ECO's second round took up 581 nets, which was not traced.

@@ -26,6 +26,13 @@ folder, runs/release-4.rst) gave `SIGNOFF PASS dpc_lane` (29 passed) and
 started at commit aa19f4e and was stopped twice for a flow fix, and make redid
 only the stages whose inputs had changed (the lane's touch-up at c0ba8e3, the
 top's touch-up with its routed ECO at 6e2d76c). Its last commit is 4ff170f.
+The release bars (`signoff run --release`) passed at both levels, and `make
+handoff` collected the 21 hand-off views.
+
+Release 1.0 is that run: the layouts, views and sign-off reports of release-4,
+made by the flow of commit 4ff170f. Its one own check that failed, flat
+timing's hold on three top output ports by at most 0.8 ps, is listed below
+with the other open items.
 
 Own checks of release-4 that did not pass, and items that sign-off did not
 judge:
