@@ -31,7 +31,7 @@ handoff` collected the 21 hand-off views.
 
 Release 1.0 is that run: the layouts, views and sign-off reports of release-4,
 made by the flow of commit 4ff170f. Its one own check that failed, flat
-timing's hold on three top output ports by at most 0.8 ps, is listed below
+timing's hold on top output ports by at most 0.8 ps, is listed below
 with the other open items.
 
 Own checks of release-4 that did not pass, and items that sign-off did not
