@@ -44,6 +44,7 @@ release-4           dpc_lane  final  +0.041    0          +0.023    0        0  
 release-4           dpc_top   place  +0.876    0          -1.256    0        n/a   7,639,585        release-4.rst
 release-4           dpc_top   cts    +0.319    0          +0.049    n/a      n/a   7,690,544        release-4.rst
 release-4           dpc_top   final  +0.096    0          +0.023    0        0     7,704,000        release-4.rst
+hold-1              dpc_top   final  +0.093    0          +0.052    n/a      n/a   7,704,291        release-4.rst
 =================== ========= ====== ========= ========== ========= ======== ===== ================ ==========================
 
 The pictures in ``img/`` are generated: ``dpc_top_place.png`` by ``make

@@ -164,12 +164,25 @@ platform's copy (commit 4ff170f), which gives setup +0.0411 ns, equal to the
 lane alone. The design is not closed on revision 0.1.4.
 
 Flat hold misses by 0.8 ps at fast on ``diff_data[55]`` and other top output
-ports (total -0.0024 ns). The top's constraints put the output delays on
-the mean arrival of the clk_core registers. Flat timing sees the lanes'
-registers too, whose mean is 0.023 ns later at fast, so the ports' reference
-moves later than in the top's own sign-off (+0.0229 ns hold). The top's hold
-repair keeps no margin, although the specification asks for 0.05 ns. This miss
-is open.
+ports (total -0.0024 ns). The top's constraints put the port delays on the
+mean clock arrival of the registers (``at_mean_arrival clk_core``). In the
+top's own timing that reference is a top register at 1.793 ns, and in flat
+timing, which sees the lanes' 22,596 registers as well, a lane register at
+1.910 ns. The data arrival is the same 1.9591 ns in both, so the top's own
+timing gives this path +0.116 ns and flat timing -0.0008 ns:
+
+.. code-block:: text
+
+   top alone:  1.7930 clock network delay ... u_estimator.u_divider_y.extended[6]$_DFF_PN0_/CLK   slack  0.1161
+   flat:       1.9100 ... u_lane1/u_test_buffer.delay[128]$_DFF_PN0_/CLK                        slack -0.0008
+
+So the miss comes from the port reference moving with what the analysis sees,
+not from the layout. Run hold-1 tried the other reading: a copy of release-4's
+build with the top's routed ECO repairing hold to the specification's 0.05 ns
+margin (14 and then 1 hold buffers, top hold +0.052 ns, setup +0.093 ns). Flat
+hold then read -0.0013 ns on the same port, as the reference explains. The
+flat check must put the top's port delays on the reference that the top's
+sign-off uses, which is the next change, and this miss is open until then.
 
 Lane model against flat timing
 ------------------------------

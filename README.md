@@ -39,7 +39,7 @@ judge:
 
 | item | state | reason |
 |---|---|---|
-| flat timing, hold at fast | -0.0008 ns on top output paths (worst `diff_data[55]`, total -0.0024 ns) | the output delays are set on the mean arrival of all clk_core registers, which in flat timing includes the lanes' registers, 0.023 ns later at fast than the top's own; the top's hold repair keeps no margin |
+| flat timing, hold at fast | -0.0008 ns on top output paths (worst `diff_data[55]`, total -0.0024 ns) | the port delays are set on the mean clock arrival of the registers, which in flat timing includes the lanes' registers and lies 0.117 ns later at fast (1.910 against 1.793 ns); the same path has +0.116 ns in the top's sign-off, and a top repaired to 0.05 ns of hold (run hold-1) read the same miss |
 | lane model against flat timing | flat worse than the model by up to 0.575 ns (setup, slow) and 0.268 ns (hold, fast) at a lane pin | measured by `make model-compare`, not yet traced (integration notes) |
 | closure margins | lane setup +0.041 ns, hold +0.023 ns; top +0.096 and +0.023 ns | the specification asks the post-route repair to keep 0.1 ns of setup and 0.05 ns of hold; the touch-up repairs to zero |
 | standard-cell Liberty revision | the flow and sign-off time with the platform's revision 0.1.3 | the kit also ships revision 0.1.4, about 2% slower a cell at slow, on which the lane's worst path reads -0.224 ns |
