@@ -1,6 +1,21 @@
 # Medick-DPC top, scan shift at 25 MHz
 source /opt/signoff/sdc.tcl
 
+# Port reference
+# Port budgets count from the mean clock arrival at the registers. The top's own
+# timing sees each lane through its timing view, so the lanes' registers are not
+# among them; flat timing of the top with its lanes sees them, and its mean moves
+# (0.117 ns later at the fast corner in run release-4). Flat timing therefore
+# first times the top on the lane views, takes the register that the SDC chose
+# there and hands it in ::port_reference, so that the budgets count from the
+# same register in both. Without ::port_reference this is at_mean_arrival.
+proc port_edge {clock} {
+    if {[info exists ::port_reference] && [dict exists $::port_reference $clock]} {
+        return [list -clock $clock -reference_pin [get_pins [dict get $::port_reference $clock]]]
+    }
+    return [at_mean_arrival $clock]
+}
+
 # Clocks
 # Both clock ports carry the 25 MHz shift clock.
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
@@ -24,8 +39,8 @@ set_case_analysis 1 [get_ports scan_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-set core_edge [at_mean_arrival clk_core]
-set cfg_edge [at_mean_arrival clk_cfg]
+set core_edge [port_edge clk_core]
+set cfg_edge [port_edge clk_cfg]
 
 # South, scan chains
 set_input_delay {*}$core_edge -max 10.0 [get_ports scan_in*]

@@ -9,11 +9,12 @@ TIMING_CHECKS ?= $(BUILD)/checks
 flat-timing:
 	NUM_THREADS=$(NUM_THREADS) flow/flat_timing.sh $(BUILD) $(TIMING_CHECKS)/flat_timing
 
-# The top netlist without u_lane3 must fail on the lane count, and a top SPEF
-# that names a missing lane pin must fail on that line.
+# The top netlist without u_lane3 must fail on the lane count, a top SPEF
+# that names a missing lane pin must fail on that line, and a port reference
+# inside lane 3 must fail on the reference.
 flat-timing-planted:
 	mkdir -p $(TIMING_CHECKS)
-	for plant in lane spef; do \
+	for plant in lane spef reference; do \
 	  log=$(TIMING_CHECKS)/flat_timing_planted_$$plant.log; \
 	  if MODES=func CORNERS=slow NUM_THREADS=1 flow/flat_timing.sh $(BUILD) \
 	       $(TIMING_CHECKS)/flat_timing_planted_$$plant --planted=$$plant > $$log 2>&1; then \
@@ -21,6 +22,7 @@ flat-timing-planted:
 	  fi; \
 	  expected="dpc_top holds 3 lanes"; \
 	  [ $$plant = spef ] && expected="SPEF line not annotated: .*clk_core_planted"; \
+	  [ $$plant = reference ] && expected="port reference u_lane3/.* of clk_core is inside u_lane3"; \
 	  grep "^FAIL func slow: .*$$expected" $$log || { tail -5 $$log; exit 1; }; \
 	done
 

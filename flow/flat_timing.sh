@@ -1,5 +1,5 @@
 #!/bin/bash
-# Flat timing of dpc_top: flow/flat_timing.sh BUILD OUT [--planted=lane|spef]
+# Flat timing of dpc_top: flow/flat_timing.sh BUILD OUT [--planted=lane|spef|reference]
 set -u
 
 build=$1
@@ -19,7 +19,8 @@ done
 # Planted inputs
 # lane: the top netlist loses the instance u_lane3, which must stop the run on
 # the lane count. spef: the top SPEF names a lane pin that does not exist,
-# which must stop it on that SPEF line.
+# which must stop it on that SPEF line. reference: the port reference handed to
+# the flat session is a register inside lane 3, which must stop it there.
 if [ -n "$planted" ]; then
   mkdir -p "$out/input/dpc_top"
   ln -sfn "$(realpath "$build/dpc_lane")" "$out/input/dpc_lane"
@@ -45,6 +46,7 @@ if [ -n "$planted" ]; then
           || { echo "FAIL the planted SPEF does not rename u_lane3/clk_core"; exit 1; }
       done
       ;;
+    --planted=reference) ;;
     *) echo "FAIL unknown option $planted"; exit 1 ;;
   esac
   build=$out/input
@@ -57,7 +59,27 @@ running=0
 for mode in $modes; do
   for corner in $corners; do
     (
-      BUILD=$build MODE=$mode CORNER=$corner REPORT=$out/flat_${mode}_${corner}.rpt \
+      # The top on the lane views first, for the register that its port
+      # delays count from (see flow/flat_timing.tcl, Port reference).
+      reference=$out/reference_${mode}_${corner}
+      BUILD=$build MODE=$mode CORNER=$corner LANE_MODEL=1 REPORT=$reference.rpt REFERENCE_OUT=$reference.txt \
+        timeout $limit sta -no_init -no_splash -threads 1 -exit flow/flat_timing.tcl \
+        > "$reference.log" 2>&1
+      status=$?
+      if [ $status != 0 ] || grep -q -E '^(FAIL|Error)' "$reference.log"; then
+        echo "FAIL reference session ended with $status: $(grep -m1 -E '^(FAIL|Error)' "$reference.log")" \
+          > "$out/flat_${mode}_${corner}.log"
+        echo 1 > "$out/flat_${mode}_${corner}.status"
+        exit
+      fi
+      if [ "$planted" = --planted=reference ]; then
+        # The planted reference is the clock pin of a register inside lane 3.
+        register=$(awk '$1 == "sg13g2_sdfrbpq_1" {name = $2; sub(/^\\/, "", name); print name; exit}' "$build/dpc_lane/6_final.v")
+        [ -n "$register" ] || { echo "FAIL no lane register to plant" > "$out/flat_${mode}_${corner}.log"; echo 1 > "$out/flat_${mode}_${corner}.status"; exit; }
+        grep -q '^clk_core ' "$reference.txt" || { echo "FAIL no clk_core reference to replace" > "$out/flat_${mode}_${corner}.log"; echo 1 > "$out/flat_${mode}_${corner}.status"; exit; }
+        sed -i "s|^clk_core .*|clk_core u_lane3/$register/CLK|" "$reference.txt"
+      fi
+      BUILD=$build MODE=$mode CORNER=$corner PORT_REFERENCE=$reference.txt REPORT=$out/flat_${mode}_${corner}.rpt \
         timeout $limit sta -no_init -no_splash -threads 1 -exit flow/flat_timing.tcl \
         > "$out/flat_${mode}_${corner}.log" 2>&1
       echo $? > "$out/flat_${mode}_${corner}.status"

@@ -104,7 +104,52 @@ proc annotate {} {
     return $open
 }
 
-set open_nodes [annotate]
+# On the lane model the SDC times the design for the mean clock arrival, so the
+# parasitics are read before it and again after it (below). The flat session
+# takes its reference from the lane model and times nothing in the SDC, so it
+# reads them once, after the SDC: read twice with no timing between, the
+# lanes' clocks came out 0.5 ns later at slow than with one read (run on
+# release-4's layout; the cause inside the timer was not traced).
+if {$lane_model} {
+    set open_nodes [annotate]
+}
+
+# Port reference
+# The top's port budgets count from the mean clock arrival at its registers. The
+# top's sign-off times each lane by its timing view, so the lanes' registers are
+# not among them; in flat timing they are, and the mean moves (0.117 ns later at
+# the fast corner in run release-4). The session on the lane model writes the
+# register that the SDC chose there (REFERENCE_OUT), and the flat session hands
+# it to the SDC in ::port_reference (PORT_REFERENCE), so that both time the ports
+# against the same register.
+proc lane_of {name} {
+    foreach lane $::lanes {
+        if {[string first $lane/ $name] == 0} { return $lane }
+    }
+    return ""
+}
+proc find_pin {name} {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
+    return $pin
+}
+if {!$lane_model} {
+    if {![info exists ::env(PORT_REFERENCE)]} { fail "no PORT_REFERENCE from the session on the lane model" }
+    set channel [open [need_file $::env(PORT_REFERENCE)]]
+    set text [read $channel]
+    close $channel
+    # (Nothing is timed before the SDC: a query here left the lanes' clock
+    # nets timed on stale parasitics, 0.5 ns late at slow.)
+    set ::port_reference {}
+    foreach line [split $text \n] {
+        if {[string trim $line] eq ""} continue
+        if {![regexp {^(\S+) (\S+)$} $line -> clock name]} { fail "unparsed port reference line: $line" }
+        if {[dict exists $::port_reference $clock]} { fail "two port references for $clock" }
+        if {[lane_of $name] ne ""} { fail "port reference $name of $clock is inside [lane_of $name]" }
+        dict set ::port_reference $clock $name
+    }
+    if {![dict size $::port_reference]} { fail "PORT_REFERENCE $::env(PORT_REFERENCE) names no register" }
+}
 
 # Constraints
 set ::clock_tree_built 1
@@ -119,7 +164,11 @@ sta::set_gated_clk_checks_enabled 1
 
 # The SDC asks for the mean clock arrival, after which the timer keeps each
 # net's reduced model. Read the parasitics again so that the SDC's loads count.
-annotate
+if {$lane_model} {
+    annotate
+} else {
+    set open_nodes [annotate]
+}
 
 # Derates and annotation
 set effective_sdc [file rootname $report_file].sdc
@@ -127,6 +176,38 @@ write_sdc -no_timestamp -digits 4 $effective_sdc
 set channel [open $effective_sdc]
 set text [read $channel]
 close $channel
+# Every port delay must count from one register of its clock: in the flat
+# session the one handed in, which must have been taken up.
+set references {}
+foreach line [split $text \n] {
+    if {![regexp {^set_(input|output)_delay } $line]} continue
+    if {![regexp {\-clock \[get_clocks \{(\S+)\}\]} $line -> clock] ||
+        ![regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> name]} {
+        fail "port delay without a clock and reference register: $line"
+    }
+    if {[dict exists $references $clock] && [dict get $references $clock] ne $name} {
+        fail "port delays of $clock count from [dict get $references $clock] and $name"
+    }
+    dict set references $clock $name
+}
+if {![dict size $references]} { fail "the SDC sets no port delay" }
+set register_pins {}
+foreach pin [all_registers -clock_pins] { dict set register_pins [get_full_name $pin] 1 }
+dict for {clock name} $references {
+    if {[llength [find_pin $name]] != 1 || ![dict exists $register_pins $name]} {
+        fail "port delays of $clock count from $name, which is no register clock pin"
+    }
+    if {[lane_of $name] ne ""} { fail "port delays of $clock count from $name inside [lane_of $name]" }
+    if {!$lane_model && (![dict exists $::port_reference $clock] || [dict get $::port_reference $clock] ne $name)} {
+        fail "port delays of $clock count from $name, not from the reference of the lane model"
+    }
+}
+if {$lane_model && [info exists ::env(REFERENCE_OUT)]} {
+    set channel [open $::env(REFERENCE_OUT) w]
+    dict for {clock name} $references { puts $channel "$clock $name" }
+    close $channel
+}
+
 set derates {}
 foreach line [split $text \n] {
     if {![regexp {^set_timing_derate(?: -(cell_delay|net_delay))? -(early|late) ([0-9.]+)$} $line -> kind side value]} continue
@@ -176,6 +257,7 @@ puts $out "mode $mode"
 puts $out "corner $corner"
 puts $out "lanes $lanes"
 puts $out "open_lane_port_nodes $open_nodes"
+dict for {clock name} $references { puts $out "port_reference $clock $name" }
 puts $out "unannotated_unloaded_drivers $unloaded"
 foreach {side check} {max setup min hold} {
     set worst [sta::worst_slack_cmd $side]

@@ -7,16 +7,18 @@ out=$2
 mkdir -p "$out"
 command -v sta >/dev/null || { echo "FAIL sta not found"; exit 1; }
 
-# Sessions, func mode, slow and fast, flat and on the lane model
+# Sessions, func mode, slow and fast, on the lane model and then flat, whose
+# port delays count from the register chosen on the lane model
 status=0
 for corner in slow fast; do
-  for kind in flat model; do
-    model=0
-    [ $kind = model ] && model=1
-    BUILD=$build MODE=func CORNER=$corner LANE_MODEL=$model REPORT=$out/${kind}_$corner.rpt \
-      PIN_SLACKS=$out/${kind}_$corner.tsv timeout 1800 sta -no_init -no_splash -threads 1 -exit flow/flat_timing.tcl \
-      > "$out/${kind}_$corner.log" 2>&1 &
-  done
+  (
+    BUILD=$build MODE=func CORNER=$corner LANE_MODEL=1 REPORT=$out/model_$corner.rpt REFERENCE_OUT=$out/reference_$corner.txt \
+      PIN_SLACKS=$out/model_$corner.tsv timeout 1800 sta -no_init -no_splash -threads 1 -exit flow/flat_timing.tcl \
+      > "$out/model_$corner.log" 2>&1
+    BUILD=$build MODE=func CORNER=$corner PORT_REFERENCE=$out/reference_$corner.txt REPORT=$out/flat_$corner.rpt \
+      PIN_SLACKS=$out/flat_$corner.tsv timeout 1800 sta -no_init -no_splash -threads 1 -exit flow/flat_timing.tcl \
+      > "$out/flat_$corner.log" 2>&1
+  ) &
 done
 wait
 for corner in slow fast; do
