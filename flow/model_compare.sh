@@ -46,6 +46,10 @@ for corner, check in (("slow", "setup_ns"), ("fast", "hold_ns"), ("slow", "hold_
     model = load(f"{out}/model_{corner}.tsv")
     pairs = []
     for pin, row in flat.items():
+        # A clock pin's slack is that of the paths that its clock times, not of
+        # a path through the pin, so the lanes' clock pins are left out.
+        if pin.endswith("/clk_core"):
+            continue
         if pin in model and row[check] != "-" and model[pin][check] != "-":
             pairs.append((float(row[check]) - float(model[pin][check]), pin, float(row[check]), float(model[pin][check])))
     if not pairs:
