@@ -9,7 +9,8 @@ lane ``dpc_lane`` (``u_lane0`` to ``u_lane3``, lane 0 at the north), its own
 logic in a column along the east edge, and two SRAMs. The chip sees only the
 ports of ``dpc_top``, which are listed in :ref:`interface`. These notes give
 what a chip flow needs to place, clock, power and time the block. Each figure
-names its run: release-4 is the signed-off layout of both levels, and figures
+names its run: release-4 is the signed-off layout of both levels (release-5
+rebuilt it unchanged from an empty build folder), and figures
 of release-2 (``make signoff`` at bff01ef) are kept where release-4 was not
 measured the same way.
 
@@ -140,7 +141,13 @@ every port (shift)                                     in/out  12.0 ns
 Note that every SDC of both levels sources the sign-off installation's
 ``sdc.tcl`` for ``at_mean_arrival``, which places the port delays on the mean
 clock arrival. A chip flow that reads these constraints must provide that
-procedure or put its own clock edge in its place.
+procedure or put its own clock edge in its place. The top's SDC files call it
+through ``port_edge``, which takes a register named in ``::port_reference``
+instead when that is set. Flat timing of the top with its lanes sets it to the
+register that the top's own timing on the lane views chooses, because the mean
+over all registers, the lanes' included, lies later (0.117 ns at the fast
+corner in release-4) and would move the top's budgets. A chip that times the
+top flat should count the top's ports from that register as well.
 
 Power
 =====
@@ -275,25 +282,40 @@ top's own sign-off on the lane model gives the error of the model.
 
 ``make model-compare`` times every lane pin both ways in the func mode, with
 the same constraints and the standard-cell Liberty that sign-off reads, and
-takes for each pin the worst slack of the paths through it. On release-4's
-layout (1,664 pins, clock pins left out), flat less model:
+takes for each pin the worst slack of the paths through it. The flat sessions
+count the top's port budgets from the register that the sessions on the model
+choose, as flat timing does. The lanes' clock pins are left out. On
+release-5's layout (1,664 pins), flat less model:
 
 =======  =======  ===================================  ===================================  ==========
 Corner   Check    Flat worse by up to (ns)             Flat better by up to (ns)            Run
 =======  =======  ===================================  ===================================  ==========
-slow     setup    0.575 (``u_lane1/shift_x[1]``)       0.253 (``u_lane2/pd_slot[2]``)       release-4
-fast     setup    0.317 (``u_lane0/scan_in[2]``)       0.111 (``u_lane2/pd_slot[2]``)       release-4
-slow     hold     0.893 (``u_lane0/cfg_rdata[1]``)     0.323 (``u_lane0/slot_gnt``)         release-4
-fast     hold     0.268 (``u_lane0/cfg_rdata[1]``)     0.135 (``u_lane2/shift_valid``)      release-4
+slow     setup    0.575 (``u_lane1/shift_x[1]``)       0.253 (``u_lane2/pd_slot[2]``)       release-5
+fast     setup    0.211 (``u_lane3/cfg_data[0]``)      0.111 (``u_lane2/pd_slot[2]``)       release-5
+slow     hold     0.893 (``u_lane0/cfg_rdata[1]``)     0.323 (``u_lane0/slot_gnt``)         release-5
+fast     hold     0.268 (``u_lane0/cfg_rdata[1]``)     0.135 (``u_lane2/shift_valid``)      release-5
 =======  =======  ===================================  ===================================  ==========
 
-These differences are larger than the model should give, and they have not
-been traced. At an input pin the flat path goes on to the register inside the
-lane, while the model ends at the pin's setup or hold arc, so the two need not
-name the same path. Take the model's slack at a lane pin as an estimate within
-the figures above. No path that crosses a lane pin fails in either analysis:
-the top's sign-off on the model passed, and flat timing passed setup with
-+0.041 ns (inside lane 0) and missed hold only on top output ports.
+The setup error at inputs has a traced cause (run closure-3). The lane's
+Liberty view gives each input's setup and hold constraint as one number, made
+on an ideal input edge and without derates. Inside the lane, an input can pass
+through a hold delay cell, whose delay grows with the edge that the top
+delivers: at ``u_lane1/shift_x[1]`` the top's ``sg13g2_buf_1`` drives 0.292 pF
+and delivers 1.84 ns of slew, and the lane's ``sg13g2_dlygate4sd3_1`` behind
+the pin then takes 1.146 ns, about twice its delay on a sharp edge. In flat
+timing the 5% derates also apply to that internal path and the lane's clock,
+but not to the model's constraint. So the model is optimistic for setup at an
+input that the top drives with a slow edge. On release-4's top, 175 of the 644
+lane inputs other than clocks arrive with more than 0.5 ns of slew at slow,
+and 16 with more than 1.5 ns; the top's timing holds them only to the library's
+2.507 ns.
+
+An integrator who reuses the lane's views must therefore either keep the edges
+at the lane's inputs sharp or time the top flat, as this project's flat timing does. A
+slew bound at the lane's inputs in the top's constraints is not in the flow
+yet. The hold errors at outputs (``cfg_rdata[1]``) have not been traced. No
+path that crosses a lane pin fails in either analysis: the top's sign-off on
+the model passed, and flat timing passed in both modes at both corners.
 
 Hand-off views
 ==============

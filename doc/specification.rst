@@ -438,8 +438,12 @@ reconvergence pessimism removal, so the cost is the derate on the arrival that
 differs between lanes and on the pin slew that the top's tree gives, about
 0.05 x 1.35 ns = 0.068 ns at slow and 0.03 ns at fast. Release-1 measured
 0.081 ns of setup and 0.031 ns of hold lost in flat timing on paths that met in
-the lane alone. The lane's post-route repair therefore keeps 0.1 ns of setup
-margin and 0.05 ns of hold margin, and the top uses the same margins.
+the lane alone. The lane's post-route repair therefore aims for 0.1 ns of setup
+margin and 0.05 ns of hold margin, and the top uses the same margins. The flow
+does not yet hold them: its ECO stage repairs to them on estimated wiring, and
+its touch-up on the extracted wiring repairs only what is below zero, so run
+release-5 ended at +0.041 ns of setup and +0.023 ns of hold in the lane. Flat
+timing, which these margins protect, passed on that layout (run release-5).
 
 The modes are ``func`` and ``shift``. In shift, scan_mode and scan_en are 1, both
 clock ports run at 25 MHz, the resets are held inactive by scan_mode and the

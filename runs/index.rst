@@ -45,6 +45,10 @@ release-4           dpc_top   place  +0.876    0          -1.256    0        n/a
 release-4           dpc_top   cts    +0.319    0          +0.049    n/a      n/a   7,690,544        release-4.rst
 release-4           dpc_top   final  +0.096    0          +0.023    0        0     7,704,000        release-4.rst
 hold-1              dpc_top   final  +0.093    0          +0.052    n/a      n/a   7,704,291        release-4.rst
+margin-1            dpc_lane  touch  +0.175    n/a        +0.066    n/a      n/a   n/a              closure-3.rst
+margin-1            dpc_top   touch  +0.152    n/a        +0.053    n/a      n/a   n/a              closure-3.rst
+release-5           dpc_lane  final  +0.041    0          +0.023    0        0     1,352,067        release-5.rst
+release-5           dpc_top   final  +0.096    0          +0.023    0        0     7,704,000        release-5.rst
 =================== ========= ====== ========= ========== ========= ======== ===== ================ ==========================
 
 The pictures in ``img/`` are generated: ``dpc_top_place.png`` by ``make

@@ -12,7 +12,7 @@ SRAMs and the AXI4-Lite registers. The design is built for IHP SG13G2 with 18
 SRAMs: every 32-line buffer of a lane sits on two RM_IHPSG13_1P_512x64 banks
 (even and odd lines) since the single 1024x64 macro was withdrawn.
 
-![Routed top with its four lanes (release-4)](runs/img/dpc_top_final.png)
+![Routed top with its four lanes (release-4, rebuilt unchanged by release-5)](runs/img/dpc_top_final.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, the rebank
@@ -20,28 +20,25 @@ note in `doc/rebank.rst` and the review table in `doc/design_review.rst`.
 
 ## Status
 
-Both levels are signed off. Run release-4 (`make signoff` from an empty build
-folder, runs/release-4.rst) gave `SIGNOFF PASS dpc_lane` (29 passed) and
-`SIGNOFF PASS dpc_top` (30 passed), and `signoff/pending` is empty. The run
-started at commit aa19f4e and was stopped twice for a flow fix, and make redid
-only the stages whose inputs had changed (the lane's touch-up at c0ba8e3, the
-top's touch-up with its routed ECO at 6e2d76c). Its last commit is 4ff170f.
-The release bars (`signoff run --release`) passed at both levels, and `make
-handoff` collected the 21 hand-off views.
+Both levels are signed off, and every own check passes. Run release-5 (`make
+signoff` from an empty build folder in a fresh checkout at commit 3e85741, with
+no stop, runs/release-5.rst) gave `SIGNOFF PASS dpc_lane` (29 passed) and
+`SIGNOFF PASS dpc_top` (30 passed), every own check passed and caught its
+planted fault, and `signoff/pending` is empty. The release bars (`signoff run
+--release`) passed at both levels, and `make signoff` ended with 16 steps
+passed and none failed.
 
-Release 1.0 is that run: the layouts, views and sign-off reports of release-4,
-made by the flow of commit 4ff170f. Its one own check that failed, flat
-timing's hold on top output ports by at most 0.8 ps, is listed below
-with the other open items.
+Release 1.0 is the layout of run release-4 (runs/release-4.rst), whose build
+was stopped twice for flow fixes and resumed by content stamps. Release-5
+rebuilt it from nothing: its netlists and parasitics are release-4's byte for
+byte, and its GDS files differ only in their creation dates.
 
-Own checks of release-4 that did not pass, and items that sign-off did not
-judge:
+Open items, and items that sign-off did not judge:
 
 | item | state | reason |
 |---|---|---|
-| flat timing, hold at fast | -0.0008 ns on top output paths (worst `diff_data[55]`, total -0.0024 ns) | the port delays are set on the mean clock arrival of the registers, which in flat timing includes the lanes' registers and lies 0.117 ns later at fast (1.910 against 1.793 ns); the same path has +0.116 ns in the top's sign-off, and a top repaired to 0.05 ns of hold (run hold-1) read the same miss |
-| lane model against flat timing | flat worse than the model by up to 0.575 ns (setup, slow) and 0.268 ns (hold, fast) at a lane pin | measured by `make model-compare`, not yet traced (integration notes) |
-| closure margins | lane setup +0.041 ns, hold +0.023 ns; top +0.096 and +0.023 ns | the specification asks the post-route repair to keep 0.1 ns of setup and 0.05 ns of hold; the touch-up repairs to zero |
+| closure margins | lane setup +0.041 ns, hold +0.023 ns; top +0.096 and +0.023 ns (release-5) | the specification asks the post-route repair for 0.1 ns of setup and 0.05 ns of hold; the touch-up repairs only below zero, and the lane's worst path has an `sg13g2_xnor2_1` (no larger size) on 0.100 pF of wire. A touch-up that repairs to the margins and buffers such drivers gave lane +0.175/+0.066 ns and top +0.152/+0.053 ns on copies of release-4's databases (run margin-1, runs/closure-3.rst); it is not in the flow, because only a whole run from an empty build folder can show it through sign-off |
+| lane model against flat timing | flat worse than the model by up to 0.575 ns (setup, slow, `u_lane1/shift_x[1]`) and 0.268 ns (hold, fast) at a lane pin | the model's input constraints are single numbers made on an ideal edge, and the top delivers up to 1.84 ns of slew to lane inputs (175 of 644 over 0.5 ns), which slows the lane's hold delay cells behind them; a slew bound at the lane inputs is not in the top's constraints yet (integration notes). The hold difference at outputs is not traced. Flat timing, which times the real edges, passes |
 | standard-cell Liberty revision | the flow and sign-off time with the platform's revision 0.1.3 | the kit also ships revision 0.1.4, about 2% slower a cell at slow, on which the lane's worst path reads -0.224 ns |
 | top DRC extra rules | not run | the top's sign-off runs the kit's main rule set only, because the extra rules take over an hour on a die this size; every lane cell is checked against them in the lane's own run |
 | lane IR drop | ideal feed | the lane's sign-off feeds each supply over all its TopMetal1 pin shapes, since the chip's bump plan is not known |
@@ -49,7 +46,9 @@ judge:
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`) and the commit it
-was made on.
+was made on. Release-5 (commit 3e85741) gave the same sign-off figures at both
+levels and the same own-check results as every release-4 row below, on the same
+layout.
 
 | target (the specification's) | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -57,7 +56,7 @@ was made on.
 | clock-gate enables, lane | setup and hold 0 or better | 98 gates, setup at least +0.102 ns (slow), hold at least +0.178 ns (fast) | release-4 | c0ba8e3 |
 | slew, capacitance, fanout, parasitics, both levels | within limits, every net whole | pass (lane worst 294.9 fF of 300; top worst SRAM address slew 0.589 of 0.595 ns) | release-4 | c0ba8e3, 6e2d76c |
 | clk_core and clk_cfg periods, top (lanes by their Liberty) | setup and hold 0 or better | setup +0.096 ns, hold +0.023 ns | release-4 | 6e2d76c |
-| flat timing, top with four lanes (own check) | setup and hold 0 or better | setup +0.041 ns (inside lane 0); hold -0.0008 ns on top output ports at fast (see Status) | release-4 | 4ff170f |
+| flat timing, top with four lanes (own check) | setup and hold 0 or better | setup +0.041 ns at slow, hold +0.023 ns at fast, both inside lane 0, in func and shift | release-5 | 3e85741 |
 | lane outline (die-area goal) | 1,793,731 um2 at most | 1,793,730 um2 (3,121.92 x 574.56 um) | release-4 | c0ba8e3 |
 | top outline (die-area goal) | 8,829,233 um2 at most | 8,829,233 um2 (3,639.36 x 2,426.04 um) | release-4 | 6e2d76c |
 | lane port-register skew, clock-pin slew | 0.5 ns, 150 ps | 0.288 ns, 114.4 ps | release-4 | c0ba8e3 |
@@ -109,8 +108,8 @@ The test command is `.ci/run`, which runs `make ci` step by step and closes with
 a line `ci: N passed, N failed`. It covers the bench, mutants, coverage, the
 four-state run, the lane's placement and floorplan checks, the top's placement
 and the withdrawn-macro search, but not the back end. The back end took the
-lane to its views in about 65 minutes on 10 threads in release-4, and the top
-took about 52 minutes, then 20 minutes for its touch-up and routed ECO. A
+lane to its views in 59 minutes on 10 threads in release-5, and the top to its
+GDS in 63 minutes, its touch-up and routed ECO included. A
 release is `make signoff` in a fresh checkout, whose build folder starts empty, then `make handoff`.
 
 ## Own checks
@@ -121,7 +120,7 @@ the same name with `-planted`, which passes only when the check fails).
 
 | target | what it checks | planted fault |
 |---|---|---|
-| `flat-timing` | the top with its four lanes, each level's final netlist and SPEF, slow and fast, func and shift, 5% OCV, clocks propagated, with the standard-cell Liberty that sign-off reads | a top netlist without `u_lane3`; a top SPEF that names a missing lane pin |
+| `flat-timing` | the top with its four lanes, each level's final netlist and SPEF, slow and fast, func and shift, 5% OCV, clocks propagated, with the standard-cell Liberty that sign-off reads; the top's port budgets count from the register that the top's own timing on the lane views chooses | a top netlist without `u_lane3`; a top SPEF that names a missing lane pin; a port reference inside lane 3 |
 | `level-report` | utilization, clock insertion (min, mean, max) and skew at each level, slow and fast | a lane SPEF with its clock net renamed |
 | `scan-shift` | a pseudo-random pattern through every chain (4 in a lane, 20 at the top with its lanes), gate level in Icarus, with the chain lengths traced in the netlists | a flop held at 0, a chain length off by one, an inferred gate without its test enable |
 | `four-state` | the RTL top in Icarus from reset, idle, register accesses and a swath, with no control output unknown after reset | no reset; `patch_last` forced to X |
