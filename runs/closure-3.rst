@@ -153,3 +153,32 @@ round, 1 net). None of these databases went through the final stage or
 sign-off, so DRC, LVS and the other checks were not run on them. In the lane's first round
 with drivers, nine drivers got a buffer, ``_56786_`` among them. The top's
 trials ran on release-4's lane views, which release-5's lane repeats.
+
+Closure margins through sign-off (run margin-2)
+-----------------------------------------------
+
+To see the trial touch-up through sign-off, ``make signoff`` ran in a checkout
+of commit 6bf4e69 with ``runs/margin-1.patch`` applied (not committed to this
+project's history), over a copy of release-5's complete build folder. The
+content stamps redid the lane from its touch-up on and the whole top, whose
+inputs include the lane's views; every lane stage before the touch-up is
+release-5's.
+
+The lane's touch-up ended its first round at setup +0.175 ns and hold
++0.066 ns with no electrical miss, and its second round found nothing to
+repair; the final stage read the same slack (cell area 1,354,844 um2 against
+1,352,067). The lane's sign-off then failed on one pin:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout10820/X 300.5 fF (at most 300)
+   SIGNOFF FAIL dpc_lane (not signed off): 28 passed; failed: electrical
+
+The flow's own timing of the lane's final database shows the same miss
+(``fanout10820/X``, a ``sg13g2_buf_1``, 0.28 pF of wire to 8 loads spread over
+835 um, slack -0.00 at slow). The touch-up's rounds saw it within the limit,
+and the final stage's extraction put it just over. So the trial touch-up needs
+a margin on the electrical limits as well (splitting nets that come within a
+few percent of a limit, as the ECO stage's 20% margins do), and it is not
+ready for the flow. In release-5 the lane's worst capacitance was 294.9 fF.
