@@ -182,3 +182,25 @@ and the final stage's extraction put it just over. So the trial touch-up needs
 a margin on the electrical limits as well (splitting nets that come within a
 few percent of a limit, as the ECO stage's 20% margins do), and it is not
 ready for the flow. In release-5 the lane's worst capacitance was 294.9 fF.
+
+The top, built on the new lane views, repaired to +0.146 ns of setup and
++0.070 ns of hold in its touch-up rounds (4 electrical misses left), and its
+routed ECO then mended those misses but ended at setup +0.082 ns and hold
++0.029 ns (final stage: +0.082 and +0.035 ns). So the routed ECO gives back
+margin that the touch-up won, and it needs the same margins in its own
+rounds. Flat timing on margin-2's layouts passed: setup +0.0822 ns at slow and
+hold +0.0366 ns at fast (func), against +0.0411 and +0.0226 ns in release-5.
+The top's sign-off failed on one capacitance miss of the same kind and on the
+lane's verdict:
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst load_slew7305/X 300.1 fF (at most 300)
+   fail dpc_lane: build/signoff/dpc_lane/report.json says FAIL
+   SIGNOFF FAIL dpc_top (not signed off): 28 passed; failed: electrical, levels
+
+The top's figures were setup +0.082219 ns and hold +0.028596 ns. Every own
+check of margin-2 passed (``signoff.sh: 12 passed, 2 failed``, the two being
+the sign-offs); the release bars were not run. For the next attempt the trial
+needs: electrical misses counted with a margin in the touch-up and the routed
+ECO, and the routed ECO's rounds held to the closure margins as well.

@@ -49,6 +49,8 @@ margin-1            dpc_lane  touch  +0.175    n/a        +0.066    n/a      n/a
 margin-1            dpc_top   touch  +0.152    n/a        +0.053    n/a      n/a   n/a              closure-3.rst
 release-5           dpc_lane  final  +0.041    0          +0.023    0        0     1,352,067        release-5.rst
 release-5           dpc_top   final  +0.096    0          +0.023    0        0     7,704,000        release-5.rst
+margin-2            dpc_lane  final  +0.175    0          +0.066    n/a      n/a   1,354,844        closure-3.rst
+margin-2            dpc_top   final  +0.082    0          +0.035    n/a      n/a   7,703,757        closure-3.rst
 =================== ========= ====== ========= ========== ========= ======== ===== ================ ==========================
 
 The pictures in ``img/`` are generated: ``dpc_top_place.png`` by ``make

@@ -37,7 +37,7 @@ Open items, and items that sign-off did not judge:
 
 | item | state | reason |
 |---|---|---|
-| closure margins | lane setup +0.041 ns, hold +0.023 ns; top +0.096 and +0.023 ns (release-5) | the specification asks the post-route repair for 0.1 ns of setup and 0.05 ns of hold; the touch-up repairs only below zero, and the lane's worst path has an `sg13g2_xnor2_1` (no larger size) on 0.100 pF of wire. A touch-up that repairs to the margins and buffers such drivers gave lane +0.175/+0.066 ns and top +0.152/+0.053 ns on copies of release-4's databases (run margin-1, runs/closure-3.rst). Taken through sign-off over a copy of release-5's build (run margin-2), the lane then failed electrical on one net at 300.5 fF against 300, so the trial also needs a margin on the electrical limits and is not in the flow |
+| closure margins | lane setup +0.041 ns, hold +0.023 ns; top +0.096 and +0.023 ns (release-5) | the specification asks the post-route repair for 0.1 ns of setup and 0.05 ns of hold; the touch-up repairs only below zero, and the lane's worst path has an `sg13g2_xnor2_1` (no larger size) on 0.100 pF of wire. A touch-up that repairs to the margins and buffers such drivers gave lane +0.175/+0.066 ns and top +0.152/+0.053 ns on copies of release-4's databases (run margin-1, runs/closure-3.rst). Taken through sign-off over a copy of release-5's build (run margin-2), the lane then failed electrical on one net at 300.5 fF against 300 and the top on one at 300.1 fF, and the top's routed ECO gave back margin (+0.146/+0.070 to +0.082/+0.029 ns), so the trial also needs margins on the electrical limits and in the routed ECO, and is not in the flow |
 | lane model against flat timing | flat worse than the model by up to 0.575 ns (setup, slow, `u_lane1/shift_x[1]`) and 0.268 ns (hold, fast) at a lane pin | the model's input constraints are single numbers made on an ideal edge, and the top delivers up to 1.84 ns of slew to lane inputs (175 of 644 over 0.5 ns), which slows the lane's hold delay cells behind them; a slew bound at the lane inputs is not in the top's constraints yet (integration notes). The hold difference at outputs is not traced. Flat timing, which times the real edges, passes |
 | standard-cell Liberty revision | the flow and sign-off time with the platform's revision 0.1.3 | the kit also ships revision 0.1.4, about 2% slower a cell at slow, on which the lane's worst path reads -0.224 ns |
 | top DRC extra rules | not run | the top's sign-off runs the kit's main rule set only, because the extra rules take over an hour on a die this size; every lane cell is checked against them in the lane's own run |
