@@ -22,6 +22,12 @@ set_case_analysis 0 [get_ports scan_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Lane input edge
+# The timing views are made on this edge in place of the driver above, and give
+# it to every data input as its max_transition, so that the top holds each lane
+# input to the edge that the view was made for.
+set ::lane_input_edge 0.5
+
 set outside [at_mean_arrival clk_core]
 
 # West, pixel streams from the top's ports

@@ -43,6 +43,10 @@ set_case_analysis 0 [get_ports scan_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Lane inputs
+# The lanes' timing views give every data input the lane input edge as its
+# max_transition, since set_max_transition here names no instance pin.
+
 # West, pixel streams on clk_core
 set core_edge [port_edge clk_core]
 set_input_delay {*}$core_edge -max 3.5 [get_ports px_test*]

@@ -439,11 +439,21 @@ differs between lanes and on the pin slew that the top's tree gives, about
 0.05 x 1.35 ns = 0.068 ns at slow and 0.03 ns at fast. Release-1 measured
 0.081 ns of setup and 0.031 ns of hold lost in flat timing on paths that met in
 the lane alone. The lane's post-route repair therefore aims for 0.1 ns of setup
-margin and 0.05 ns of hold margin, and the top uses the same margins. The flow
-does not yet hold them: its ECO stage repairs to them on estimated wiring, and
-its touch-up on the extracted wiring repairs only what is below zero, so run
-release-5 ended at +0.041 ns of setup and +0.023 ns of hold in the lane. Flat
-timing, which these margins protect, passed on that layout (run release-5).
+margin and 0.05 ns of hold margin, and the top uses the same margins. Both the
+ECO stage on estimated wiring and the touch-up rounds on the extracted wiring
+repair to them. Up to release-5 the touch-up repaired only what was below zero,
+and that run ended at +0.041 ns of setup and +0.023 ns of hold in the lane.
+
+Electrical margins
+------------------
+
+The touch-up rounds also keep every pin 5% inside its Liberty slew and
+capacitance limits at the slow corner, and split any net that comes closer. The
+flow's extraction and sign-off's give the same wire capacitance, but sign-off
+timed one lane pin (``fanout10820/X``) at 300.5 fF against 300 where the flow's
+own timing of the same parasitics read 294.9 fF, 1.9% less (run margin-2). The
+5% margin covers that difference with room for the wires that a later round
+moves around a net.
 
 The modes are ``func`` and ``shift``. In shift, scan_mode and scan_en are 1, both
 clock ports run at 25 MHz, the resets are held inactive by scan_mode and the
@@ -528,6 +538,28 @@ period, against 10.0 ns at the top's ports. In func the top's scan ports have
 lane pins that the lane's timing model times from clk_core, while
 ``scan_out[19:16]`` is 0 through its AND gate.
 
+Lane input edges
+----------------
+
+The lane's timing view gives each data input a single setup and hold number,
+made on one input edge, while the delay inside the lane depends on the edge
+that the top delivers. A hold delay cell is the extreme case: an
+``sg13g2_dlygate4sd3_1`` takes 0.54 ns at the slow corner on a sharp edge,
+about 0.75 ns on a 0.5 ns edge and 1.15 ns on the 1.84 ns edge that release-5's
+top delivered at ``u_lane1/shift_x[1]``. The views are therefore made on a
+fixed edge of 0.5 ns for setup and an ideal edge for hold, and every data input
+carries 0.5 ns as its ``max_transition``, so the top's timing holds each lane
+input to the edge that the model was made for.
+
+The bound follows from what the column can drive. A lane's east pins lie within
+about 600 um (a band and its channel) of a buffer in the column beside it,
+which is 0.11 pF of Metal3 at 0.183 fF/um plus pins of 3 to 29 fF. An
+``sg13g2_buf_4`` drives that at about 0.25 ns at slow, and it stays within
+0.5 ns up to about 0.31 pF. So one column buffer serves a lane's pins from
+anywhere beside it, and only the three inputs whose own wiring inside the lane
+is about 0.3 pF (``scan_en``, ``scan_in[1]``, ``slot_id[1]``) need a larger
+driver. The lane's own SDC keeps the ``sg13g2_buf_4`` driver of the interface
+budgets above, which is the driver that sign-off asks for at every port.
 
 .. _spec-resets:
 

@@ -33,12 +33,10 @@ $(LEVELS:%=$(BUILD)/%/5_2_eco.odb): $(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_2_eco.s
 	cat $(@D)/reports/5_2_eco_summary.txt
 
 # Touch-up rounds on the extracted wiring, each in a session of its own, until
-# a round finds nothing to repair or the rounds run out. At the top a routed ECO
-# (flow/eco_fix.tcl) then mends what the rounds left over a limit. The lane's
-# rounds have ended clean in every run, and its signed-off layout is kept.
-TOUCHUP_ROUNDS ?= 3
-$(LEVELS:%=$(BUILD)/%/5_3_touchup.stamp): $(BUILD)/%/5_3_touchup.stamp: $(BUILD)/%/5_2_eco.stamp flow/touchup.tcl flow/eco_procs.tcl flow/antenna_repair.tcl flow/extract.tcl flow/split_nets.py constraints/$$*_func.sdc \
-    $$(if $$(filter dpc_top,$$*),flow/eco_fix.tcl) $(stage_scripts) FORCE
+# a round finds nothing to repair or the rounds run out
+TOUCHUP_ROUNDS ?= 4
+$(LEVELS:%=$(BUILD)/%/5_3_touchup.stamp): $(BUILD)/%/5_3_touchup.stamp: $(BUILD)/%/5_2_eco.stamp flow/touchup.tcl flow/eco_procs.tcl flow/antenna_repair.tcl flow/extract.tcl flow/split_nets.py flow/pin_limits.py \
+    constraints/$$*_func.sdc $(stage_scripts) FORCE
 	$(stamp)
 
 $(LEVELS:%=$(BUILD)/%/5_3_touchup.odb): $(BUILD)/%/5_3_touchup.odb: $(BUILD)/%/5_3_touchup.stamp | $(BUILD)/%/5_2_eco.odb
@@ -53,8 +51,6 @@ $(LEVELS:%=$(BUILD)/%/5_3_touchup.odb): $(BUILD)/%/5_3_touchup.odb: $(BUILD)/%/5
 	  grep -q "^repaired 0$$" $(@D)/reports/5_3_touchup_$$round.txt && break; \
 	done; \
 	cp $(@D)/5_3_touchup_$$last.odb $@
-	$(if $(filter dpc_top,$*),$(stage_env) $(OPENROAD) flow/eco_fix.tcl > $(@D)/logs/5_4_fix.log 2>&1 \
-	  || { tail -20 $(@D)/logs/5_4_fix.log; exit 1; }; cat $(@D)/reports/5_4_fix.txt; cp $(@D)/5_4_fix.odb $@)
 
 $(LEVELS:%=$(BUILD)/%/6_final.stamp): $(BUILD)/%/6_final.stamp: $(BUILD)/%/5_3_touchup.stamp flow/final.tcl flow/extract.tcl flow/stream.py \
     $$(if $$(filter dpc_top,$$*),$(BUILD)/dpc_lane/6_final.stamp) $(stage_scripts) FORCE
@@ -69,7 +65,7 @@ $(LEVELS:%=$(BUILD)/%/6_final.gds): $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.s
 	cat $(@D)/reports/6_final_summary.txt
 
 # Routed lane views, one corner a session, in place of the placed abstract
-$(BUILD)/dpc_lane/views.stamp: $(BUILD)/dpc_lane/6_final.stamp flow/views.tcl flow/lane_lef_antenna.tcl \
+$(BUILD)/dpc_lane/views.stamp: $(BUILD)/dpc_lane/6_final.stamp flow/views.tcl flow/view_edges.tcl flow/lane_lef_antenna.tcl \
     constraints/dpc_lane_func.sdc $(stage_scripts) FORCE
 	$(stamp)
 

@@ -3,7 +3,7 @@ BUILD ?= build
 NUM_THREADS ?= 8
 TIMING_CHECKS ?= $(BUILD)/checks
 
-.PHONY: flat-timing flat-timing-planted level-report level-report-planted gate-enables model-compare
+.PHONY: flat-timing flat-timing-planted level-report level-report-planted gate-enables model-compare liberty-revision
 
 # Both levels as built in $(BUILD), which the back end must have taken to 6_final
 flat-timing:
@@ -50,3 +50,7 @@ gate-enables:
 # Slack at the lane pins, flat against the lane model, func at slow and fast
 model-compare:
 	flow/model_compare.sh $(BUILD) $(TIMING_CHECKS)/model_compare
+
+# Worst slack of both final netlists on the kit's stdcell Liberty 0.1.4 against 0.1.3
+liberty-revision:
+	flow/liberty_revision.sh $(BUILD) $(TIMING_CHECKS)/liberty_revision

@@ -93,7 +93,7 @@ $(LEVELS:%=$(BUILD)/%/3_place.odb): $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.s
 	cat $(@D)/reports/3_place_global_route_wns.txt
 
 # Lane views for the top, one corner a session
-$(BUILD)/dpc_lane/abstract.stamp: $(BUILD)/dpc_lane/3_place.stamp flow/abstract.tcl constraints/dpc_lane_func.sdc \
+$(BUILD)/dpc_lane/abstract.stamp: $(BUILD)/dpc_lane/3_place.stamp flow/abstract.tcl flow/view_edges.tcl constraints/dpc_lane_func.sdc \
     $(stage_scripts) FORCE
 	$(stamp)
 

@@ -20,9 +20,9 @@ if {[catch {
 # The SRAM views come from the kit, because the flow's platform copy of the
 # 512x64 view carries a wrong A_DOUT max load.
 # The standard cells come from the flow's platform copy, which is the view that
-# sign-off times with (revision 0.1.3). The kit's own copy is revision 0.1.4 and
-# about 2% slower a cell at slow, so timing on it read release-4's lane 0.265 ns
-# worse than sign-off on one path.
+# sign-off times with (revision 0.1.3). The kit's own copy is revision 0.1.4,
+# whose input capacitance ranges reach about 12% above nominal at slow, so
+# timing on it read release-4's lane 0.265 ns worse than sign-off on one path.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set views {
     slow {stdcell slow_1p08V_125C sram slow_1p08V_125C}

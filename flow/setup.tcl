@@ -24,14 +24,18 @@ if {[info exists ::env(VIEW_CORNER)]} {
 }
 define_corners {*}$corners
 foreach corner $corners {
+  set liberty_files($corner) {}
   foreach lib $libs($corner) {
     set cell [file rootname [file tail $lib]]
     if {[string match sg13g2_* $cell] || [regsub {_(slow|typ|fast)_.*} $cell {}] in $used_macros} {
-      read_liberty -corner $corner $lib
+      lappend liberty_files($corner) $lib
     }
   }
   if {$level eq "dpc_top"} {
-    read_liberty -corner $corner $lane_dir/dpc_lane_$corner.lib
+    lappend liberty_files($corner) $lane_dir/dpc_lane_$corner.lib
+  }
+  foreach lib $liberty_files($corner) {
+    read_liberty -corner $corner $lib
   }
 }
 
