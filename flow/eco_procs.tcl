@@ -94,7 +94,8 @@ proc slanted {wire} {
 # A pin counts as a miss once its capacitance or slew comes within the margin of
 # its Liberty limit at the slow corner. Sign-off timed one lane pin at 300.5 fF
 # that the flow's own timing had at 294.9 fF (run margin-2), so the stages keep
-# clear of the limits instead of stopping at them.
+# clear of the limits instead of stopping at them. Antenna diodes are left out,
+# as sign-off leaves them out.
 proc read_pin_limits {libraries} {
   set ::pin_limits [dict create]
   foreach line [split [string trim [exec python3 flow/pin_limits.py {*}$libraries]] "\n"] {
@@ -128,6 +129,7 @@ proc electrical_misses {share scene} {
       set pin [$pins next]
       set instance [$pin instance]
       if {[$pin is_top_level_port] || [$pin is_pwr_gnd] || $instance eq "NULL"} continue
+      if {[[$instance cell] name] eq "sg13g2_antennanp"} continue
       lassign [pin_limit [[$instance cell] name] [$pin port_name]] capacitance transition
       set slew [get_property $pin slew_max]
       if {$transition ne "-" && [string is double -strict $slew] && $slew / $transition > $worst} {
@@ -156,13 +158,18 @@ proc electrical_misses {share scene} {
 # Fanout misses
 # A fanout one over its limit is printed without a slack, so every line that
 # ends in VIOLATED counts. (sta::max_fanout_violation_count crashes in this build.)
+# Antenna diodes do not count, as in sign-off: in run margin-3 the antenna repair
+# of a lane round put two on a net of 8 loads.
 proc fanout_misses {} {
   sta::redirect_string_begin
   report_check_types -max_fanout -violators
   set text [sta::redirect_string_end]
   set misses [dict create]
   foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} continue
+    if {![string match "*(VIOLATED)*" $line]} continue
+    if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s.*\(VIOLATED\)\s*$} $line -> name limit]} {
+      error "fanout line not read: $line"
+    }
     set pin [get_pins -quiet $name]
     if {[llength $pin] == 0} {
       set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
@@ -171,7 +178,20 @@ proc fanout_misses {} {
       error "violating pin $name not found"
     }
     set net [get_nets -of_objects $pin]
-    dict set misses [get_full_name $net] [list $name fanout [sta::sta_to_db_net $net]]
+    set db_net [sta::sta_to_db_net $net]
+    set loads 0
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    foreach bterm [$db_net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        incr loads
+      }
+    }
+    if {$loads <= $limit} continue
+    dict set misses [get_full_name $net] [list $name fanout $db_net]
   }
   return $misses
 }
