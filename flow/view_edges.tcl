@@ -1,7 +1,35 @@
-# Input edge bound of a timing view
-# The view's input constraints are single numbers, made on the lane input edge
-# of the SDC, so every data input carries that edge as its max_transition. The
-# top's timing then holds each lane input to the edge that its model was made for.
+# Timing view of the lane on the edges the top delivers
+
+# View constraints
+# The functional SDC without port drivers, derates, uncertainty and case
+# analysis: the top adds its own, a driver would be counted into every arc, and
+# the scan pins need their arcs in shift. Data inputs take the lane input edge
+# for setup and an ideal edge for hold, and clk_core the edge that the top's
+# lane clock net delivers at this corner (at most 0.30, 0.23 and 0.18 ns on the
+# four lane pins in run candidate-1). With an ideal clock edge the view left out
+# 0.118 ns of the lane's insertion at slow, which the top's edge adds on the
+# 942 um from the pin to the lane's first clock buffer.
+set lane_clock_edge {slow 0.30 typ 0.23 fast 0.18}
+
+proc write_view_sdc {path corner} {
+  set source [open constraints/${::level}_func.sdc]
+  set view_sdc [open $path w]
+  foreach line [split [read $source] "\n"] {
+    if {![regexp {^\s*(set_driving_cell|set_timing_derate|set_clock_uncertainty|set_case_analysis)} $line]} {
+      puts $view_sdc $line
+    }
+  }
+  close $source
+  puts $view_sdc "set_input_transition -max \$::lane_input_edge \[all_inputs -no_clocks\]"
+  puts $view_sdc "set_input_transition -min 0.0 \[all_inputs -no_clocks\]"
+  puts $view_sdc "set_input_transition \[dict get \$::lane_clock_edge $corner\] \[get_ports clk_core\]"
+  close $view_sdc
+}
+
+# Input edge bound
+# The view's input constraints are single numbers made on the lane input edge,
+# so every data input carries that edge as its max_transition, and the top's
+# timing holds each lane input to the edge that its model was made for.
 proc bound_view_inputs {path edge} {
   set handle [open $path]
   set text [read $handle]
@@ -14,4 +42,10 @@ proc bound_view_inputs {path edge} {
   puts -nonewline $handle $text
   close $handle
   return $count
+}
+
+# Liberty view
+proc write_view {path corner} {
+  write_timing_model -scene $corner -library_name ${::level}_$corner -cell_name $::level $path
+  puts "[bound_view_inputs $path $::lane_input_edge] data inputs bounded to $::lane_input_edge ns"
 }
