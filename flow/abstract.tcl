@@ -4,7 +4,7 @@ source flow/view_edges.tcl
 read_stage $level_dir/3_place.odb
 
 set corner $::env(VIEW_CORNER)
-write_view_sdc $level_dir/view_$corner.sdc $corner
+write_view_sdc $level_dir/view_$corner.sdc
 read_sdc $level_dir/view_$corner.sdc
 estimate_parasitics -placement
 

@@ -4,14 +4,11 @@
 # The functional SDC without port drivers, derates, uncertainty and case
 # analysis: the top adds its own, a driver would be counted into every arc, and
 # the scan pins need their arcs in shift. Data inputs take the lane input edge
-# for setup and an ideal edge for hold, and clk_core the edge that the top's
-# lane clock net delivers at this corner (at most 0.30, 0.23 and 0.18 ns on the
-# four lane pins in run candidate-1). With an ideal clock edge the view left out
-# 0.118 ns of the lane's insertion at slow, which the top's edge adds on the
-# 942 um from the pin to the lane's first clock buffer.
-set lane_clock_edge {slow 0.30 typ 0.23 fast 0.18}
-
-proc write_view_sdc {path corner} {
+# for setup and an ideal edge for hold. The clock keeps an ideal edge: made on
+# the slowest edge that the top delivered to the four lane pins (run
+# clock-edge-1), the view's output arcs launched later than lane 1's sharper
+# edge does, and flat hold failed at lane 1's outputs.
+proc write_view_sdc {path} {
   set source [open constraints/${::level}_func.sdc]
   set view_sdc [open $path w]
   foreach line [split [read $source] "\n"] {
@@ -22,7 +19,6 @@ proc write_view_sdc {path corner} {
   close $source
   puts $view_sdc "set_input_transition -max \$::lane_input_edge \[all_inputs -no_clocks\]"
   puts $view_sdc "set_input_transition -min 0.0 \[all_inputs -no_clocks\]"
-  puts $view_sdc "set_input_transition \[dict get \$::lane_clock_edge $corner\] \[get_ports clk_core\]"
   close $view_sdc
 }
 

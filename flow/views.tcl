@@ -4,7 +4,7 @@ source flow/view_edges.tcl
 read_stage $level_dir/6_final.odb
 set corner $::env(VIEW_CORNER)
 
-write_view_sdc $level_dir/views_$corner.sdc $corner
+write_view_sdc $level_dir/views_$corner.sdc
 
 read_spef $level_dir/6_final_$corner.spef
 set ::clock_tree_built 1
