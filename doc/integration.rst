@@ -9,10 +9,11 @@ lane ``dpc_lane`` (``u_lane0`` to ``u_lane3``, lane 0 at the north), its own
 logic in a column along the east edge, and two SRAMs. The chip sees only the
 ports of ``dpc_top``, which are listed in :ref:`interface`. These notes give
 what a chip flow needs to place, clock, power and time the block. Each figure
-names its run: release-4 is the signed-off layout of both levels (release-5
-rebuilt it unchanged from an empty build folder), and figures
-of release-2 (``make signoff`` at bff01ef) are kept where release-4 was not
-measured the same way.
+names its run: release-4 is the signed-off layout of both levels and release
+1.0 (release-5 rebuilt it unchanged from an empty build folder), candidate-1
+is the first ``make signoff`` of the flow that holds the closure margins
+(commit e4af018), and figures of release-2 (``make signoff`` at bff01ef) are
+kept where no later run was measured the same way.
 
 Placing the lanes
 =================
@@ -67,16 +68,34 @@ clocks at the ports comes out of the 0.26 ns setup and 0.05 ns hold
 uncertainty of the top's constraints. The lanes run on clk_core alone.
 
 The lane's own tree, from its ``clk_core`` pin to its registers, is part of its
-views. Its insertion delay in the views of release-4, routed and extracted,
-without derate or uncertainty, is:
+views. Its insertion delay in the views of candidate-1, routed and extracted,
+without derate or uncertainty and on an ideal edge at the pin, is:
 
 ================  =========  =========  ==========
 Corner            min (ns)   max (ns)   mean (ns)
 ================  =========  =========  ==========
-slow_1p08V_125C   2.780      3.330      3.042
-typ_1p20V_25C     1.802      2.160      1.959
-fast_1p32V_m40C   1.257      1.495      1.351
+slow_1p08V_125C   2.781      3.336      3.042
+typ_1p20V_25C     1.802      2.164      1.960
+fast_1p32V_m40C   1.257      1.498      1.351
 ================  =========  =========  ==========
+
+The insertion is set by the number of stages, not by wire or buffer size (run
+closure-4, on release-5's lane). Every tree buffer is an ``sg13g2_buf_16``,
+the library's largest, at 0.11 to 0.14 ns a stage, and wire adds 0.3 to
+0.4 ns. The 1,594 registers behind the line gate pass 19 cells in series,
+because the gated trees are built one behind the other, each from its gate,
+and the balancing then pads every other tree up to that one with delay cells.
+Estimated from the measured stage delays, a buf_16 trunk along the strip
+channel with the gates at its taps would bring the mean to about 1.8 ns and
+a single gating level to about 2.55 ns, while larger tree buffers would change
+nothing. None of these is built yet.
+
+The first tree buffer sits 942 um from the lane's clock pin, so the edge that
+the top delivers at the pin matters: on the top's edge (0.17 to 0.30 ns at
+slow on the four pins in candidate-1) the lane's insertion at slow is up to
+0.118 ns longer than on the ideal edge of the views above. A chip flow that
+uses the views should drive the four lane clock pins with the same, sharp
+edge.
 
 The top's clock tree script gives the four lane clock pins a net of their own
 (``clk_core_lanes``), driven by a root buffer next to the clk_core port, so
@@ -285,37 +304,90 @@ the same constraints and the standard-cell Liberty that sign-off reads, and
 takes for each pin the worst slack of the paths through it. The flat sessions
 count the top's port budgets from the register that the sessions on the model
 choose, as flat timing does. The lanes' clock pins are left out. On
-release-5's layout (1,664 pins), flat less model:
+the 1,664 pins, flat less model:
 
-=======  =======  ===================================  ===================================  ==========
+=======  =======  ===================================  ===================================  ===========
 Corner   Check    Flat worse by up to (ns)             Flat better by up to (ns)            Run
-=======  =======  ===================================  ===================================  ==========
+=======  =======  ===================================  ===================================  ===========
 slow     setup    0.575 (``u_lane1/shift_x[1]``)       0.253 (``u_lane2/pd_slot[2]``)       release-5
-fast     setup    0.211 (``u_lane3/cfg_data[0]``)      0.111 (``u_lane2/pd_slot[2]``)       release-5
-slow     hold     0.893 (``u_lane0/cfg_rdata[1]``)     0.323 (``u_lane0/slot_gnt``)         release-5
 fast     hold     0.268 (``u_lane0/cfg_rdata[1]``)     0.135 (``u_lane2/shift_valid``)      release-5
-=======  =======  ===================================  ===================================  ==========
+slow     setup    0.188 (``u_lane1/rst_core_n``)       0.273 (``u_lane1/pd_slot[2]``)       candidate-1
+fast     setup    0.097 (``u_lane3/pd_valid``)         0.141 (``u_lane3/slot_id[1]``)       candidate-1
+slow     hold     0.911 (``u_lane0/cfg_rdata[1]``)     0.212 (``u_lane2/slot_id[0]``)       candidate-1
+fast     hold     0.276 (``u_lane0/cfg_rdata[1]``)     0.098 (``u_lane0/pd_valid``)         candidate-1
+=======  =======  ===================================  ===================================  ===========
 
-The setup error at inputs has a traced cause (run closure-3). The lane's
-Liberty view gives each input's setup and hold constraint as one number, made
-on an ideal input edge and without derates. Inside the lane, an input can pass
-through a hold delay cell, whose delay grows with the edge that the top
-delivers: at ``u_lane1/shift_x[1]`` the top's ``sg13g2_buf_1`` drives 0.292 pF
-and delivers 1.84 ns of slew, and the lane's ``sg13g2_dlygate4sd3_1`` behind
-the pin then takes 1.146 ns, about twice its delay on a sharp edge. In flat
-timing the 5% derates also apply to that internal path and the lane's clock,
-but not to the model's constraint. So the model is optimistic for setup at an
-input that the top drives with a slow edge. On release-4's top, 175 of the 644
-lane inputs other than clocks arrive with more than 0.5 ns of slew at slow,
-and 16 with more than 1.5 ns; the top's timing holds them only to the library's
-2.507 ns.
+The lane's Liberty view gives each input's setup and hold constraint as one
+number, made on one input edge and without derates. Inside the lane an input
+can pass through a hold delay cell, whose delay grows with the edge that the
+top delivers: in release-5 the top's ``sg13g2_buf_1`` drove 0.292 pF at
+``u_lane1/shift_x[1]`` and delivered 1.84 ns of slew, and the lane's
+``sg13g2_dlygate4sd3_1`` behind the pin then took 1.146 ns, about twice its
+delay on a sharp edge. The views are therefore made on the lane input edge of
+the specification (Lane input edges): 0.5 ns on every data input for setup and
+an ideal edge for hold. Each data input of the views carries
+``max_transition : 0.5``, so the top's timing and its electrical check hold
+every lane input to that edge. An integrator who reuses the views must keep
+the same bound, or time the top flat. In release-5, 175 of the 644 lane inputs
+other than clocks were over 0.5 ns at slow, and the library's 2.507 ns was the
+only bound.
 
-An integrator who reuses the lane's views must therefore either keep the edges
-at the lane's inputs sharp or time the top flat, as this project's flat timing does. A
-slew bound at the lane's inputs in the top's constraints is not in the flow
-yet. The hold errors at outputs (``cfg_rdata[1]``) have not been traced. No
-path that crosses a lane pin fails in either analysis: the top's sign-off on
-the model passed, and flat timing passed in both modes at both corners.
+The hold error at the read-back outputs (``cfg_rdata``) is traced (run
+closure-4). The read-back runs from registers inside the lane through the
+table multiplexer to ``cfg_rdata`` without a register, and the view's arc from
+``clk_core`` to ``cfg_rdata`` holds the latest delay of that cone, while the
+top times hold on it. At fast the arc gives 2.250 ns and the earliest launch
+inside the lane 1.913 ns, which, after the 5% early derate, accounts for
+0.314 ns of model optimism, less 0.046 ns that the model loses on the clock
+edge and output driver. ``write_timing_model`` has no early arcs, so hold at
+these outputs is judged by flat timing, which passes (0.940 ns at fast in
+release-5).
+
+Two further errors remain in candidate-1, where 445 pins read more than
+0.1 ns worse flat at slow. The view was made on an ideal clock edge, so its
+clock-to-output arcs leave out the 0.118 ns that the top's edge adds to the
+lane's insertion at slow; flat setup from lane outputs to top registers
+(+0.092 ns at ``u_lane3/pd_slot[2]``) is that much worse than the top's own
+timing. Views made on the slowest of the four pins' edges instead fixed that
+path (flat setup +0.258 ns) but broke flat hold at lane 1's outputs (-0.059 ns
+at slow), whose edge is sharper, because the output arcs carry only the late
+delay (run clock-edge-1). So the views keep the ideal clock edge until the
+top delivers the same edge to all four lanes. And ``write_timing_model``
+leaves the lane's 5% derates out of the input constraints (the same view came
+out with and without ``set_timing_derate``), while flat timing applies them to
+the lane's data path and capture clock, which cost inputs up to 0.47 ns at
+slow. The views now shift each input's setup and hold values by what the
+lane's derates take from its worst path. Written so from candidate-1's lane
+and timed against candidate-1's top (run views-2, runs/closure-4.rst), flat
+was worse than the model by at most 0.109 ns at slow setup, on two
+``pd_valid`` outputs (the clock edge), and by at most 0.042 ns at fast hold
+outside the read-back outputs (0.313 ns at ``cfg_rdata[1]``). That change has
+not been through a build yet. No path that crosses a lane pin fails in
+candidate-1 either way.
+
+Standard-cell Liberty revision
+==============================
+
+The flow and sign-off time the standard cells with the platform's Liberty,
+revision 0.1.3. The kit also ships revision 0.1.4, whose delay tables are the
+same for all but ten cells (0.7% at most) and whose input capacitances are
+ranges reaching on average 11.6% above nominal at slow. ``make
+liberty-revision`` times both final netlists on each, func mode:
+
+========  ========  ==========  ==========  ===========
+Level     Revision  Setup WNS   Hold WNS    Run
+========  ========  ==========  ==========  ===========
+dpc_lane  0.1.3     +0.258 ns   +0.064 ns   candidate-1
+dpc_lane  0.1.4     +0.029 ns   +0.025 ns   candidate-1
+dpc_top   0.1.3     +0.210 ns   +0.070 ns   candidate-1
+dpc_top   0.1.4     +0.065 ns   +0.038 ns   candidate-1
+dpc_lane  0.1.4     -0.224 ns   -0.016 ns   release-5
+dpc_top   0.1.4     -0.121 ns   -0.008 ns   release-5
+========  ========  ==========  ==========  ===========
+
+The top is timed on lane views made on 0.1.3, so its 0.1.4 figures move only
+the top's own cells. A chip flow that signs off on 0.1.4 keeps both levels
+positive with candidate-1's layout, but not at the closure margins.
 
 Hand-off views
 ==============
@@ -335,9 +407,11 @@ GDS of ``dpc_lane`` and ``dpc_top``    ``flow/final.tcl`` writes the DEF, and   
 lane LEF (abstract)                    ``write_abstract_lef`` in ``flow/views.tcl``,   the top's build and sign-off, which read it,
                                        from the routed lane, with antenna areas from   and ``make handoff``, which fails without
                                        ``flow/lane_lef_antenna.tcl``                   antenna areas
-lane Liberty at slow_1p08V_125C,       ``write_timing_model`` in ``flow/views.tcl``,   the top's sign-off timing, and flat timing
-typ_1p20V_25C and fast_1p32V_m40C      one session a corner, on the routed lane and
-                                       its SPEF of that corner
+lane Liberty at slow_1p08V_125C,       ``write_timing_model`` in ``flow/views.tcl``,   the top's sign-off timing, flat timing and
+typ_1p20V_25C and fast_1p32V_m40C      one session a corner, on the routed lane and    ``make model-compare``
+                                       its SPEF of that corner, with the input edge
+                                       bound and the derate shifts of
+                                       ``flow/view_edges.tcl``
 final netlists of both levels          ``write_verilog`` in ``flow/final.tcl``,        equivalence and the netlist simulations of
                                        without fill cells                              each level's sign-off
 lane netlist with supply pins          ``write_verilog -include_pwr_gnd`` on the       ``make handoff``, which fails without VDD

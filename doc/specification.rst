@@ -442,7 +442,9 @@ the lane alone. The lane's post-route repair therefore aims for 0.1 ns of setup
 margin and 0.05 ns of hold margin, and the top uses the same margins. Both the
 ECO stage on estimated wiring and the touch-up rounds on the extracted wiring
 repair to them. Up to release-5 the touch-up repaired only what was below zero,
-and that run ended at +0.041 ns of setup and +0.023 ns of hold in the lane.
+and that run ended at +0.041 ns of setup and +0.023 ns of hold in the lane; run
+candidate-1 ended at +0.258 and +0.064 ns in the lane and +0.210 and +0.070 ns
+at the top.
 
 Electrical margins
 ------------------
@@ -560,6 +562,18 @@ anywhere beside it, and only the three inputs whose own wiring inside the lane
 is about 0.3 pF (``scan_en``, ``scan_in[1]``, ``slot_id[1]``) need a larger
 driver. The lane's own SDC keeps the ``sg13g2_buf_4`` driver of the interface
 budgets above, which is the driver that sign-off asks for at every port.
+
+Each input's setup and hold values also carry the lane's own 5% derates, which
+the view writer leaves out and flat timing applies inside the lane.
+
+The clock pin is not bounded yet. Its first tree buffer sits 942 um inside the
+lane, so the edge at the pin changes the lane's insertion: on the top's edge
+(0.17 to 0.30 ns at slow on the four pins in run candidate-1) it is up to
+0.118 ns longer than on the ideal edge of the views. One view edge cannot fit
+four lanes whose edges differ, because the view's output arcs carry only the
+late delay: made on the slowest edge, they launched later than lane 1's, and
+flat hold failed there (run clock-edge-1). The views therefore keep the ideal
+clock edge until the four lanes see the same one.
 
 .. _spec-resets:
 

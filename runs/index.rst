@@ -51,6 +51,14 @@ release-5           dpc_lane  final  +0.041    0          +0.023    0        0  
 release-5           dpc_top   final  +0.096    0          +0.023    0        0     7,704,000        release-5.rst
 margin-2            dpc_lane  final  +0.175    0          +0.066    n/a      n/a   1,354,844        closure-3.rst
 margin-2            dpc_top   final  +0.082    0          +0.035    n/a      n/a   7,703,757        closure-3.rst
+margin-3            dpc_lane  touch  +0.325    0          +0.065    n/a      n/a   n/a              closure-4.rst
+margin-3            dpc_top   touch  +0.193    0          +0.057    n/a      n/a   n/a              closure-4.rst
+candidate-1         dpc_lane  cts    -0.007    -0.007     +0.048    n/a      n/a   1,347,794        candidate-1.rst
+candidate-1         dpc_lane  final  +0.258    0          +0.064    0        0     1,354,899        candidate-1.rst
+candidate-1         dpc_top   cts    +0.106    0          +0.044    n/a      n/a   7,691,872        candidate-1.rst
+candidate-1         dpc_top   final  +0.210    0          +0.070    0        0     7,705,385        candidate-1.rst
+corr-1              dpc_lane  cts    +0.058    0          +0.046    n/a      n/a   1,347,218        closure-4.rst
+corr-1              dpc_lane  route  +0.083    0          -0.028    n/a      0     1,348,895        closure-4.rst
 =================== ========= ====== ========= ========== ========= ======== ===== ================ ==========================
 
 The pictures in ``img/`` are generated: ``dpc_top_place.png`` by ``make

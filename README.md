@@ -20,26 +20,57 @@ note in `doc/rebank.rst` and the review table in `doc/design_review.rst`.
 
 ## Status
 
-Both levels are signed off, and every own check passes. Run release-5 (`make
+Release 1.0 is signed off at both levels, and every own check passes. It is
+the layout of run release-4 (runs/release-4.rst). Run release-5 (`make
 signoff` from an empty build folder in a fresh checkout at commit 3e85741, with
-no stop, runs/release-5.rst) gave `SIGNOFF PASS dpc_lane` (29 passed) and
-`SIGNOFF PASS dpc_top` (30 passed), every own check passed and caught its
-planted fault, and `signoff/pending` is empty. The release bars (`signoff run
---release`) passed at both levels, and `make signoff` ended with 16 steps
-passed and none failed.
+no stop, runs/release-5.rst) rebuilt it from nothing: its netlists and
+parasitics are release-4's byte for byte, and its GDS files differ only in
+their creation dates. It gave `SIGNOFF PASS dpc_lane` (29 passed) and `SIGNOFF
+PASS dpc_top` (30 passed) and passed the release bars (`signoff run
+--release`). Release 1.0 stays buildable from commit 3e85741, and the targets
+table below and `runs/signoff.csv` are still release 1.0's.
 
-Release 1.0 is the layout of run release-4 (runs/release-4.rst), whose build
-was stopped twice for flow fixes and resumed by content stamps. Release-5
-rebuilt it from nothing: its netlists and parasitics are release-4's byte for
-byte, and its GDS files differ only in their creation dates.
+Release 1.1, which adds the specification's closure and electrical margins and
+lane views made on a bounded input edge, is not out yet. Run
+candidate-1 (`make signoff` from an empty build folder in a fresh checkout at
+commit e4af018, no stop, runs/candidate-1.rst) is signed off at both levels
+and holds the closure margins in sign-off, but flat timing misses the setup
+margin by 8 ps:
+
+| figure | target | release-5 | candidate-1 |
+|---|---|---|---|
+| lane setup, hold (sign-off) | +0.100, +0.050 ns | +0.041, +0.023 ns | +0.258, +0.064 ns |
+| top setup, hold (sign-off) | +0.100, +0.050 ns | +0.096, +0.023 ns | +0.210, +0.070 ns |
+| flat timing setup at slow, hold at fast (own check) | +0.100, +0.050 ns | +0.041, +0.023 ns | **+0.092**, +0.064 ns |
+| worst pin share of its slew or capacitance limit, lane and top | at most 0.95 | lane 0.989 (top not measured) | 0.942, 0.938 |
+| lane inputs over the 0.5 ns input edge (top, slow) | none | 175 of 644 | none |
+| lane model against flat, setup at slow, flat worse by up to | 0.1 ns | 0.575 ns | 0.188 ns |
+| lane model against flat, hold at fast, flat worse by up to | 0.05 ns | 0.268 ns | 0.276 ns (read-back outputs, traced) |
+| verdicts, release bars, own checks | all pass | pass | pass (`signoff.sh: 16 passed, 0 failed`) |
+
+The flat miss is on a path from a lane 3 register out through `pd_slot[2]` to a
+top register, and its cause is traced: the lane's views were made on an ideal
+clock edge, which leaves out 0.118 ns of the lane's insertion at slow. Since
+then the views are made on the clock edge that the top delivers (commit
+21d60c2), and each input's setup and hold values carry the lane's own derates,
+which `write_timing_model` leaves out (commit 0db89ac). Made on the slowest of
+the four lane pins' clock edges, though, the views' output arcs launched later
+than lane 1's sharper edge: a top built on them over a copy of candidate-1's
+build (run clock-edge-1) read flat setup +0.258 ns but flat hold -0.059 ns at
+lane 1's outputs, so the views went back to the ideal clock edge (commit
+602f783) and keep only the derate shifts. The fix at the cause, the same clock
+edge at all four lane pins, is not built yet, and release 1.1 needs it and one
+more `make signoff` from an empty build folder.
 
 Open items, and items that sign-off did not judge:
 
 | item | state | reason |
 |---|---|---|
-| closure margins | lane setup +0.041 ns, hold +0.023 ns; top +0.096 and +0.023 ns (release-5) | the specification asks the post-route repair for 0.1 ns of setup and 0.05 ns of hold; the touch-up repairs only below zero, and the lane's worst path has an `sg13g2_xnor2_1` (no larger size) on 0.100 pF of wire. A touch-up that repairs to the margins and buffers such drivers gave lane +0.175/+0.066 ns and top +0.152/+0.053 ns on copies of release-4's databases (run margin-1, runs/closure-3.rst). Taken through sign-off over a copy of release-5's build (run margin-2), the lane then failed electrical on one net at 300.5 fF against 300 and the top on one at 300.1 fF, and the top's routed ECO gave back margin (+0.146/+0.070 to +0.082/+0.029 ns), so the trial also needs margins on the electrical limits and in the routed ECO, and is not in the flow |
-| lane model against flat timing | flat worse than the model by up to 0.575 ns (setup, slow, `u_lane1/shift_x[1]`) and 0.268 ns (hold, fast) at a lane pin | the model's input constraints are single numbers made on an ideal edge, and the top delivers up to 1.84 ns of slew to lane inputs (175 of 644 over 0.5 ns), which slows the lane's hold delay cells behind them; a slew bound at the lane inputs is not in the top's constraints yet (integration notes). The hold difference at outputs is not traced. Flat timing, which times the real edges, passes |
-| standard-cell Liberty revision | the flow and sign-off time with the platform's revision 0.1.3 | the kit also ships revision 0.1.4, about 2% slower a cell at slow, on which the lane's worst path reads -0.224 ns |
+| flat timing setup margin | +0.092 ns against 0.1 ns (candidate-1) | the lane views' ideal clock edge leaves out up to 0.118 ns of the lane's insertion at slow on the top's edge; views on the slowest pin edge instead failed flat hold at lane 1, whose edge is sharper (run clock-edge-1, runs/closure-4.rst). Needs the same edge at all four lane clock pins |
+| lane model against flat timing | candidate-1: flat worse than the model by up to 0.188 ns (setup, slow) and 0.276 ns (hold, fast) | two causes traced. `write_timing_model` leaves the lane's derates out of the input constraints; the views now add them (commit 0db89ac), which on candidate-1's layout leaves flat worse by at most 0.109 ns at slow setup (two `pd_valid` outputs, the clock edge above) and 0.042 ns at fast hold outside the read-back outputs (run views-2). At `cfg_rdata` flat hold stays up to 0.313 ns worse, because the view's output arcs carry only the late delay of the read-back cone; hold there is judged by flat timing, which passes. The derate shifts have not been through a build yet |
+| pre-route correlation | the lane's route stage reads -1.306 ns extracted after -0.020 ns on its global-route estimate (candidate-1) | the platform's layer RC gives Metal5 0.086 fF/um against 0.187 extracted, and no layer the slow corner's 12%. A layer RC fitted from the extracted lane took the route stage to +0.083 ns extracted (trial corr-1, runs/closure-4.rst); it is not in the flow yet |
+| lane clock insertion | 3.04 ns mean at slow | set by 19 buf_16 and gate stages in series behind the line gate; a trunk along the strip channel is estimated at about 1.8 ns but not built (runs/closure-4.rst) |
+| standard-cell Liberty revision | the flow and sign-off time with the platform's revision 0.1.3 | on the kit's revision 0.1.4 (input capacitance ranges up to about 12% over nominal) candidate-1 reads lane +0.029 ns and top +0.065 ns of setup, below the closure margins (`make liberty-revision`) |
 | top DRC extra rules | not run | the top's sign-off runs the kit's main rule set only, because the extra rules take over an hour on a die this size; every lane cell is checked against them in the lane's own run |
 | lane IR drop | ideal feed | the lane's sign-off feeds each supply over all its TopMetal1 pin shapes, since the chip's bump plan is not known |
 
@@ -96,6 +127,7 @@ SG13G2 PDK under `$PDK_ROOT` with OpenROAD-flow-scripts' platform files under
 | `make handoff` | the hand-off views of the last `make signoff` run, collected in `build/handoff` (integration notes, Hand-off views); fails on any missing or empty view |
 | `make gate-enables` | setup and hold slack of every clock-gate enable of the routed lane, slow and fast |
 | `make model-compare` | slack at every lane pin, flat against the lane's Liberty model, func at slow and fast |
+| `make liberty-revision` | worst slack of both final netlists on the kit's standard-cell Liberty 0.1.4 against the platform's 0.1.3 |
 | `make ci` | everything that CI runs |
 
 Every stage depends on a stamp of its inputs' content (scripts, constraints,
@@ -108,8 +140,9 @@ The test command is `.ci/run`, which runs `make ci` step by step and closes with
 a line `ci: N passed, N failed`. It covers the bench, mutants, coverage, the
 four-state run, the lane's placement and floorplan checks, the top's placement
 and the withdrawn-macro search, but not the back end. The back end took the
-lane to its views in 59 minutes on 10 threads in release-5, and the top to its
-GDS in 63 minutes, its touch-up and routed ECO included. A
+lane to its views in 63 minutes on 10 threads in candidate-1, and the top to
+its GDS in 35 minutes, its touch-up rounds included; the whole `make signoff`
+took 2 h 44 min. A
 release is `make signoff` in a fresh checkout, whose build folder starts empty, then `make handoff`.
 
 ## Own checks
