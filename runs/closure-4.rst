@@ -293,15 +293,23 @@ clock tree after repair                -0.007              +0.058
 route stage repair on its estimate     11 endpoints        none needed
 route stage, extracted                 -1.306 (TNS -6.78)  +0.083 (TNS 0)
 ECO, extracted, before its repair      -1.306              +0.083
+ECO, extracted, after it               -0.823              +0.104
+touch-up round 1                       +0.269, +0.064      +0.225, +0.058
+last touch-up round (nothing to do)    +0.258, +0.064      +0.223, +0.058
 cell area after the route stage (um2)  1,350,412           1,348,895
+cell area after the ECO (um2)          1,351,959           1,351,820
 =====================================  ==================  ==================
 
-So the estimate now errs on the safe side at placement, and the lane reaches
-routing with positive extracted slack and no repair left for the ECO, at
-slightly less area. The trial's ECO was still in its antenna rounds when this
-record was written, so its touch-up, final stage and sign-off were not run,
-and the top was not built on it. The change is not in the flow: it changes
-every lane stage and needs a run of its own from an empty folder.
+The touch-up rows give setup and hold. So the estimate now errs on the safe
+side at placement, and the lane reaches routing with positive extracted slack,
+which the ECO keeps instead of having to win back 1.3 ns. The touch-up ends at
+about the same place either way, since it repairs to the same margins on the
+extracted wiring. The trial ran at commit 6ce501a, which still counted antenna
+diodes in the touch-up's fanout; its rounds split 5 and then 4 nets (worst
+share 1.810, then 0.894 after round 2). It stopped at the touch-up, so its
+final stage, views and sign-off were not run, and the top was not built on
+it. The change is not in the flow: it changes every lane stage and needs a run
+of its own from an empty folder.
 
 Lane views on the top's edges
 -----------------------------

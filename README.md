@@ -68,7 +68,7 @@ Open items, and items that sign-off did not judge:
 |---|---|---|
 | flat timing setup margin | +0.092 ns against 0.1 ns (candidate-1) | the lane views' ideal clock edge leaves out up to 0.118 ns of the lane's insertion at slow on the top's edge; views on the slowest pin edge instead failed flat hold at lane 1, whose edge is sharper (run clock-edge-1, runs/closure-4.rst). Needs the same edge at all four lane clock pins |
 | lane model against flat timing | candidate-1: flat worse than the model by up to 0.188 ns (setup, slow) and 0.276 ns (hold, fast) | two causes traced. `write_timing_model` leaves the lane's derates out of the input constraints; the views now add them (commit 0db89ac), which on candidate-1's layout leaves flat worse by at most 0.109 ns at slow setup (two `pd_valid` outputs, the clock edge above) and 0.042 ns at fast hold outside the read-back outputs (run views-2). At `cfg_rdata` flat hold stays up to 0.313 ns worse, because the view's output arcs carry only the late delay of the read-back cone; hold there is judged by flat timing, which passes. The derate shifts have not been through a build yet |
-| pre-route correlation | the lane's route stage reads -1.306 ns extracted after -0.020 ns on its global-route estimate (candidate-1) | the platform's layer RC gives Metal5 0.086 fF/um against 0.187 extracted, and no layer the slow corner's 12%. A layer RC fitted from the extracted lane took the route stage to +0.083 ns extracted (trial corr-1, runs/closure-4.rst); it is not in the flow yet |
+| pre-route correlation | the lane's route stage reads -1.306 ns extracted after -0.020 ns on its global-route estimate (candidate-1) | the platform's layer RC gives Metal5 0.086 fF/um against 0.187 extracted, and no layer the slow corner's 12%. A layer RC fitted from the extracted lane took the route stage to +0.083 ns extracted and the ECO to +0.104 ns, with the touch-up ending at +0.223/+0.058 ns (trial corr-1, runs/closure-4.rst); it is not in the flow yet |
 | lane clock insertion | 3.04 ns mean at slow | set by 19 buf_16 and gate stages in series behind the line gate; a trunk along the strip channel is estimated at about 1.8 ns but not built (runs/closure-4.rst) |
 | standard-cell Liberty revision | the flow and sign-off time with the platform's revision 0.1.3 | on the kit's revision 0.1.4 (input capacitance ranges up to about 12% over nominal) candidate-1 reads lane +0.029 ns and top +0.065 ns of setup, below the closure margins (`make liberty-revision`) |
 | top DRC extra rules | not run | the top's sign-off runs the kit's main rule set only, because the extra rules take over an hour on a die this size; every lane cell is checked against them in the lane's own run |
