@@ -93,9 +93,9 @@ nothing. None of these is built yet.
 The first tree buffer sits 942 um from the lane's clock pin, so the edge that
 the top delivers at the pin matters: on the top's edge (0.17 to 0.30 ns at
 slow on the four pins in candidate-1) the lane's insertion at slow is up to
-0.118 ns longer than on the ideal edge of the views above. A chip flow that
-uses the views should drive the four lane clock pins with the same, sharp
-edge.
+0.118 ns longer than on the ideal edge of the views above. The top's tree
+therefore drives each lane clock pin from a buf_16 beside it, and a chip flow
+that reuses the views should do the same.
 
 The top's clock tree script gives the four lane clock pins a net of their own
 (``clk_core_lanes``), driven by a root buffer next to the clk_core port, so
@@ -351,8 +351,9 @@ lane's insertion at slow; flat setup from lane outputs to top registers
 timing. Views made on the slowest of the four pins' edges instead fixed that
 path (flat setup +0.258 ns) but broke flat hold at lane 1's outputs (-0.059 ns
 at slow), whose edge is sharper, because the output arcs carry only the late
-delay (run clock-edge-1). So the views keep the ideal clock edge until the
-top delivers the same edge to all four lanes. And ``write_timing_model``
+delay (run clock-edge-1). So the views keep the ideal clock edge, and the top
+now gives all four lanes the same edge from a buf_16 beside each pin (run
+pin-buffer-1: flat setup +0.259 ns, flat hold +0.061 ns). And ``write_timing_model``
 leaves the lane's 5% derates out of the input constraints (the same view came
 out with and without ``set_timing_derate``), while flat timing applies them to
 the lane's data path and capture clock, which cost inputs up to 0.47 ns at

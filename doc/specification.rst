@@ -566,14 +566,16 @@ budgets above, which is the driver that sign-off asks for at every port.
 Each input's setup and hold values also carry the lane's own 5% derates, which
 the view writer leaves out and flat timing applies inside the lane.
 
-The clock pin is not bounded yet. Its first tree buffer sits 942 um inside the
+The clock pin needs the same care. Its first tree buffer sits 942 um inside the
 lane, so the edge at the pin changes the lane's insertion: on the top's edge
 (0.17 to 0.30 ns at slow on the four pins in run candidate-1) it is up to
 0.118 ns longer than on the ideal edge of the views. One view edge cannot fit
 four lanes whose edges differ, because the view's output arcs carry only the
 late delay: made on the slowest edge, they launched later than lane 1's, and
-flat hold failed there (run clock-edge-1). The views therefore keep the ideal
-clock edge until the four lanes see the same one.
+flat hold failed there (run clock-edge-1). The top therefore puts a
+``sg13g2_buf_16`` beside each lane clock pin, so that all four lanes see the
+same edge, and the views keep the ideal clock edge (run pin-buffer-1: flat
+setup +0.259 ns, flat hold +0.061 ns).
 
 .. _spec-resets:
 

@@ -35,3 +35,21 @@ close $handle
 puts "lane insertion delay at the slow corner: $lane_latency ns"
 
 clock_tree_synthesis {*}$tree_args -clk_nets $tree_nets
+
+# Lane clock pins
+# Each lane pin gets a buf_16 beside it, so that the four lanes see the same
+# sharp edge on the 942 um from the pin to their first tree buffer. Driven over
+# the trunk, their edges ranged from 0.17 to 0.30 ns at slow (run candidate-1),
+# which one lane view can't follow.
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+foreach iterm $lane_pins {
+  lassign [lrange [$iterm getAvgXY] 1 2] x y
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [[$iterm getInst] getName]/clk_core] \
+    -location [list [expr {$x / $dbu + 10}] [expr {$y / $dbu}]] \
+    -buffer_name clk_core_lane_pin_$index -net_name clk_core_lane_pin_net_$index
+  [$iterm getNet] setSigType CLOCK
+  incr index
+}
+global_connect
+detailed_placement

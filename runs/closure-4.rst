@@ -371,3 +371,33 @@ In clock-edge-1 both levels still passed sign-off (``SIGNOFF PASS dpc_top``,
 setup +0.14292 ns and hold +0.069917 ns at the top, the lane's layout and
 figures candidate-1's). Flat timing failed as above, so the run was stopped
 before its release bars.
+
+The same edge at every lane clock pin (run pin-buffer-1)
+--------------------------------------------------------
+
+The top's tree script now puts an ``sg13g2_buf_16`` beside each lane's clock
+pin after the trunk is built (``flow/cts_top.tcl``), so that each lane's 942 um
+from the pin to its first tree buffer is driven the same way, and the views
+keep the ideal clock edge with the derate shifts of commit 0db89ac. The lane's
+views and the whole top were built again over a copy of candidate-1's build
+folder on 12 threads (the lane's layout kept), followed by ``make
+flat-timing``:
+
+.. code-block:: text
+
+   mode   corner  setup_wns  setup_tns   hold_wns   hold_tns
+   func   slow      0.2586     0.0000     0.0608     0.0000
+   func   fast      2.7051     0.0000     0.0642     0.0000
+   shift  slow      6.5681     0.0000     0.0609     0.0000
+   shift  fast      7.9792     0.0000     0.0642     0.0000
+
+   func   slow  setup     0.2586  u_lane0/u_patch_cutter.word_pick[11]$_DFF_PN0_ -> u_lane0/pd_data[12]$_DFF_PN0_
+   func   slow  hold      0.0608  u_lane0/stat_line[1]$_DFFE_PN0P_ -> u_estimator.line_q[1]$_DFF_PN0_
+
+Flat setup is now the lane's own worst path (+0.259 ns) and flat hold holds
+0.05 ns at both corners, so both flat margins are met. The top's touch-up
+ended at +0.139 ns of setup and +0.066 ns of hold with no pin within 5% of a
+limit (worst share 0.943), and its final stage read the same with no
+electrical miss. Sign-off, the other own checks, ``make model-compare`` and
+the release bars were not run on this layout, and it was not built from an
+empty folder, so it is not a release.

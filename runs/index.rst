@@ -60,6 +60,7 @@ candidate-1         dpc_top   final  +0.210    0          +0.070    0        0  
 corr-1              dpc_lane  cts    +0.058    0          +0.046    n/a      n/a   1,347,218        closure-4.rst
 corr-1              dpc_lane  route  +0.083    0          -0.028    n/a      0     1,348,895        closure-4.rst
 corr-1              dpc_lane  touch  +0.223    0          +0.058    n/a      n/a   n/a              closure-4.rst
+pin-buffer-1        dpc_top   final  +0.139    0          +0.066    n/a      0     7,706,266        closure-4.rst
 =================== ========= ====== ========= ========== ========= ======== ===== ================ ==========================
 
 The pictures in ``img/`` are generated: ``dpc_top_place.png`` by ``make

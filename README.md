@@ -58,15 +58,19 @@ the four lane pins' clock edges, though, the views' output arcs launched later
 than lane 1's sharper edge: a top built on them over a copy of candidate-1's
 build (run clock-edge-1) read flat setup +0.258 ns but flat hold -0.059 ns at
 lane 1's outputs, so the views went back to the ideal clock edge (commit
-602f783) and keep only the derate shifts. The fix at the cause, the same clock
-edge at all four lane pins, is not built yet, and release 1.1 needs it and one
-more `make signoff` from an empty build folder.
+602f783) and keep only the derate shifts. The fix at the cause is the same
+clock edge at all four lane pins: the top's tree now puts a buf_16 beside each
+lane clock pin. With it, the top built again over a copy of candidate-1's build
+(run pin-buffer-1, runs/closure-4.rst) read flat setup +0.259 ns and flat hold
++0.061 ns, both above the margins, but sign-off and the other checks were not
+run on it. Release 1.1 needs one more `make signoff` from an empty build
+folder on the current flow.
 
 Open items, and items that sign-off did not judge:
 
 | item | state | reason |
 |---|---|---|
-| flat timing setup margin | +0.092 ns against 0.1 ns (candidate-1) | the lane views' ideal clock edge leaves out up to 0.118 ns of the lane's insertion at slow on the top's edge; views on the slowest pin edge instead failed flat hold at lane 1, whose edge is sharper (run clock-edge-1, runs/closure-4.rst). Needs the same edge at all four lane clock pins |
+| flat timing setup margin | +0.092 ns against 0.1 ns (candidate-1); +0.259 ns in run pin-buffer-1, not from an empty folder and not signed off | the lane views' ideal clock edge leaves out up to 0.118 ns of the lane's insertion at slow on the top's edge, which differed between the lanes (0.17 to 0.30 ns); views on the slowest pin edge failed flat hold at lane 1 (run clock-edge-1). A buf_16 beside each lane clock pin gives the lanes the same edge (runs/closure-4.rst) |
 | lane model against flat timing | candidate-1: flat worse than the model by up to 0.188 ns (setup, slow) and 0.276 ns (hold, fast) | two causes traced. `write_timing_model` leaves the lane's derates out of the input constraints; the views now add them (commit 0db89ac), which on candidate-1's layout leaves flat worse by at most 0.109 ns at slow setup (two `pd_valid` outputs, the clock edge above) and 0.042 ns at fast hold outside the read-back outputs (run views-2). At `cfg_rdata` flat hold stays up to 0.313 ns worse, because the view's output arcs carry only the late delay of the read-back cone; hold there is judged by flat timing, which passes. The derate shifts have not been through a build yet |
 | pre-route correlation | the lane's route stage reads -1.306 ns extracted after -0.020 ns on its global-route estimate (candidate-1) | the platform's layer RC gives Metal5 0.086 fF/um against 0.187 extracted, and no layer the slow corner's 12%. A layer RC fitted from the extracted lane took the route stage to +0.083 ns extracted and the ECO to +0.104 ns, with the touch-up ending at +0.223/+0.058 ns (trial corr-1, runs/closure-4.rst); it is not in the flow yet |
 | lane clock insertion | 3.04 ns mean at slow | set by 19 buf_16 and gate stages in series behind the line gate; a trunk along the strip channel is estimated at about 1.8 ns but not built (runs/closure-4.rst) |
