@@ -11,7 +11,7 @@ include flow/checks_timing.mk flow/checks_sim.mk
 SIGNOFF := signoff
 OUT := $(BUILD)/signoff
 
-.PHONY: all bench mutants coverage early signoff check-withdrawn-all pictures \
+.PHONY: all bench mutants coverage early signoff check-withdrawn-all pictures final-pictures \
         ci ci-bench ci-mutants ci-coverage ci-four-state ci-lane-place ci-floorplan ci-withdrawn ci-early
 
 all: place
@@ -76,3 +76,8 @@ pictures:
 	  PICTURE_DB=$(BUILD)/dpc_top/3_place.odb PICTURE_RESOLUTION=1.8 PICTURE_FILE=$(BUILD)/pictures/dpc_top_place.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 	convert $(BUILD)/pictures/dpc_top_place.png -resize 1000x -colors 64 runs/img/dpc_top_place.png
+
+# Final layout pictures in runs/img, from the images that flow/final.tcl saves
+final-pictures:
+	convert $(BUILD)/dpc_lane/6_final.png -resize 1000x -colors 64 runs/img/dpc_lane_final.png
+	convert $(BUILD)/dpc_top/6_final.png -resize 1000x -colors 64 runs/img/dpc_top_final.png

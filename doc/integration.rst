@@ -9,11 +9,13 @@ lane ``dpc_lane`` (``u_lane0`` to ``u_lane3``, lane 0 at the north), its own
 logic in a column along the east edge, and two SRAMs. The chip sees only the
 ports of ``dpc_top``, which are listed in :ref:`interface`. These notes give
 what a chip flow needs to place, clock, power and time the block. Each figure
-names its run: release-4 is the signed-off layout of both levels and release
-1.0 (release-5 rebuilt it unchanged from an empty build folder), candidate-1
-is the first ``make signoff`` of the flow that holds the closure margins
-(commit e4af018), and figures of release-2 (``make signoff`` at bff01ef) are
-kept where no later run was measured the same way.
+names its run: v1.1 is release 1.1, the signed-off layout of both levels
+(``make signoff`` from an empty build folder at commit 946279f, whose lane is
+the same as candidate-1's), candidate-1 is the first ``make signoff`` of the
+flow that holds the closure margins (commit e4af018), release-4 is the layout
+of release 1.0 (release-5 rebuilt it unchanged from an empty build folder), and
+figures of release-2 (``make signoff`` at bff01ef) are kept where no later run
+was measured the same way.
 
 Placing the lanes
 =================
@@ -68,8 +70,9 @@ clocks at the ports comes out of the 0.26 ns setup and 0.05 ns hold
 uncertainty of the top's constraints. The lanes run on clk_core alone.
 
 The lane's own tree, from its ``clk_core`` pin to its registers, is part of its
-views. Its insertion delay in the views of candidate-1, routed and extracted,
-without derate or uncertainty and on an ideal edge at the pin, is:
+views. Its insertion delay in the views of v1.1 (and of candidate-1, whose lane
+is the same), routed and extracted, without derate or uncertainty and on an
+ideal edge at the pin, is:
 
 ================  =========  =========  ==========
 Corner            min (ns)   max (ns)   mean (ns)
@@ -95,7 +98,10 @@ the top delivers at the pin matters: on the top's edge (0.17 to 0.30 ns at
 slow on the four pins in candidate-1) the lane's insertion at slow is up to
 0.118 ns longer than on the ideal edge of the views above. The top's tree
 therefore drives each lane clock pin from a buf_16 beside it, and a chip flow
-that reuses the views should do the same.
+that reuses the views should do the same. In v1.1 the four pins' edges are
+0.090 to 0.097 ns at slow and 0.036 to 0.043 ns at fast, and the lanes' mean
+insertion in flat timing, counted from the top's clock port, is 4.486 to
+4.584 ns at slow (candidate-1: 4.449 to 4.600 ns).
 
 The top's clock tree script gives the four lane clock pins a net of their own
 (``clk_core_lanes``), driven by a root buffer next to the clk_core port, so
@@ -197,16 +203,16 @@ grid must feed the block at least that densely.
 =======  ======  =====================  ================  =========
 Level    Net     Worst static drop      Limit             Run
 =======  ======  =====================  ================  =========
-lane     VDD     1.39 mV (0.116%)       1.5%              release-4
-lane     VSS     1.11 mV (0.092%)       1.5%              release-4
-top      VDD     1.33 mV (0.111%)       1.5%              release-4
-top      VSS     1.43 mV (0.119%)       1.5%              release-4
+lane     VDD     1.39 mV (0.116%)       1.5%              v1.1
+lane     VSS     1.11 mV (0.092%)       1.5%              v1.1
+top      VDD     1.35 mV (0.112%)       1.5%              v1.1
+top      VSS     0.866 mV (0.072%)      1.5%              v1.1
 =======  ======  =====================  ================  =========
 
 The top's figures are estimates, because the top's analysis draws each lane's
 current through its TopMetal1 pins as a whole, from the lane's abstract and not
-from its cells. The sign-off reports 228.01 mW for the top with its lanes and 54.25 mW
-for one lane.
+from its cells. The sign-off of v1.1 reports 226.55 mW for the top with its
+lanes and 53.89 mW for one lane.
 
 Resets
 ======
@@ -306,16 +312,20 @@ count the top's port budgets from the register that the sessions on the model
 choose, as flat timing does. The lanes' clock pins are left out. On
 the 1,664 pins, flat less model:
 
-=======  =======  ===================================  ===================================  ===========
-Corner   Check    Flat worse by up to (ns)             Flat better by up to (ns)            Run
-=======  =======  ===================================  ===================================  ===========
-slow     setup    0.575 (``u_lane1/shift_x[1]``)       0.253 (``u_lane2/pd_slot[2]``)       release-5
-fast     hold     0.268 (``u_lane0/cfg_rdata[1]``)     0.135 (``u_lane2/shift_valid``)      release-5
-slow     setup    0.188 (``u_lane1/rst_core_n``)       0.273 (``u_lane1/pd_slot[2]``)       candidate-1
-fast     setup    0.097 (``u_lane3/pd_valid``)         0.141 (``u_lane3/slot_id[1]``)       candidate-1
-slow     hold     0.911 (``u_lane0/cfg_rdata[1]``)     0.212 (``u_lane2/slot_id[0]``)       candidate-1
-fast     hold     0.276 (``u_lane0/cfg_rdata[1]``)     0.098 (``u_lane0/pd_valid``)         candidate-1
-=======  =======  ===================================  ===================================  ===========
+======  =====  ================================  =========================================  ===========
+Corner  Check  Flat worse by up to (ns)          Flat better by up to (ns)                  Run
+======  =====  ================================  =========================================  ===========
+slow    setup  0.575 (``u_lane1/shift_x[1]``)    0.253 (``u_lane2/pd_slot[2]``)             release-5
+fast    hold   0.268 (``u_lane0/cfg_rdata[1]``)  0.135 (``u_lane2/shift_valid``)            release-5
+slow    setup  0.188 (``u_lane1/rst_core_n``)    0.273 (``u_lane1/pd_slot[2]``)             candidate-1
+fast    setup  0.097 (``u_lane3/pd_valid``)      0.141 (``u_lane3/slot_id[1]``)             candidate-1
+slow    hold   0.911 (``u_lane0/cfg_rdata[1]``)  0.212 (``u_lane2/slot_id[0]``)             candidate-1
+fast    hold   0.276 (``u_lane0/cfg_rdata[1]``)  0.098 (``u_lane0/pd_valid``)               candidate-1
+slow    setup  0.015 (``u_lane3/pd_valid``)      0.516 (``u_lane0/slot_id[1]``)             v1.1
+fast    setup  0.036 (``u_lane3/pd_valid``)      0.261 (``u_lane3/seam_prev_in_data[21]``)  v1.1
+slow    hold   1.077 (``u_lane0/cfg_rdata[1]``)  0.625 (``u_lane2/slot_nak``)               v1.1
+fast    hold   0.346 (``u_lane0/cfg_rdata[1]``)  0.269 (``u_lane2/slot_nak``)               v1.1
+======  =====  ================================  =========================================  ===========
 
 The lane's Liberty view gives each input's setup and hold constraint as one
 number, made on one input edge and without derates. Inside the lane an input
@@ -343,28 +353,38 @@ edge and output driver. ``write_timing_model`` has no early arcs, so hold at
 these outputs is judged by flat timing, which passes (0.940 ns at fast in
 release-5).
 
-Two further errors remain in candidate-1, where 445 pins read more than
+Two further errors remained in candidate-1, where 445 pins read more than
 0.1 ns worse flat at slow. The view was made on an ideal clock edge, so its
-clock-to-output arcs leave out the 0.118 ns that the top's edge adds to the
-lane's insertion at slow; flat setup from lane outputs to top registers
-(+0.092 ns at ``u_lane3/pd_slot[2]``) is that much worse than the top's own
+clock-to-output arcs left out the 0.118 ns that the top's edge then added to
+the lane's insertion at slow; flat setup from lane outputs to top registers
+(+0.092 ns at ``u_lane3/pd_slot[2]``) was that much worse than the top's own
 timing. Views made on the slowest of the four pins' edges instead fixed that
 path (flat setup +0.258 ns) but broke flat hold at lane 1's outputs (-0.059 ns
 at slow), whose edge is sharper, because the output arcs carry only the late
 delay (run clock-edge-1). So the views keep the ideal clock edge, and the top
-now gives all four lanes the same edge from a buf_16 beside each pin (run
-pin-buffer-1: flat setup +0.259 ns, flat hold +0.061 ns). And ``write_timing_model``
-leaves the lane's 5% derates out of the input constraints (the same view came
-out with and without ``set_timing_derate``), while flat timing applies them to
-the lane's data path and capture clock, which cost inputs up to 0.47 ns at
-slow. The views now shift each input's setup and hold values by what the
-lane's derates take from its worst path. Written so from candidate-1's lane
-and timed against candidate-1's top (run views-2, runs/closure-4.rst), flat
-was worse than the model by at most 0.109 ns at slow setup, on two
-``pd_valid`` outputs (the clock edge), and by at most 0.042 ns at fast hold
-outside the read-back outputs (0.313 ns at ``cfg_rdata[1]``). That change has
-not been through a build yet. No path that crosses a lane pin fails in
-candidate-1 either way.
+gives all four lanes the same sharp edge from a buf_16 beside each pin (Clocks,
+above). And ``write_timing_model`` leaves the lane's 5% derates out of the
+input constraints (the same view came out with and without
+``set_timing_derate``), while flat timing applies them to the lane's data path
+and capture clock, which cost inputs up to 0.47 ns at slow. The views
+therefore shift each input's setup and hold values by what the lane's derates
+take from its worst path.
+
+With both, in v1.1, no pin reads more than 0.1 ns worse flat at slow setup
+(0.015 ns at most). At fast hold, twelve pins read more than 0.05 ns worse
+flat: lane 0's eight read-back outputs above (0.222 to 0.346 ns), and four
+outputs by 0.050 to 0.055 ns, ``evt_deadline_drop`` of lanes 1, 2 and 0 and
+``u_lane2/diff_data[16]``. The ``u_lane1/evt_deadline_drop`` case was traced
+(runs/v1.1.rst): the clock agrees within 0.016 ns, and the difference is the
+output stage. The view's arc is a table of delay against a load lumped at the
+pin, which the top's net fills with 0.085 pF, while flat timing sees the
+lane's ``sg13g2_buf_1`` output driver drive 0.079 pF of wire inside the lane
+and the top's wire as one RC network, whose effective load at the buffer is
+0.065 pF. So on a weak output driver with long wire on both sides of the pin
+the model's early arrival is late, which is optimistic for hold. That is the
+cause as read from the path reports; it was not tested by changing the
+drivers. Flat timing judges these pins and passes (hold +0.30 ns and more
+there), and no path that crosses a lane pin fails in v1.1 either way.
 
 Standard-cell Liberty revision
 ==============================
@@ -378,6 +398,10 @@ liberty-revision`` times both final netlists on each, func mode:
 ========  ========  ==========  ==========  ===========
 Level     Revision  Setup WNS   Hold WNS    Run
 ========  ========  ==========  ==========  ===========
+dpc_lane  0.1.3     +0.258 ns   +0.064 ns   v1.1
+dpc_lane  0.1.4     +0.029 ns   +0.025 ns   v1.1
+dpc_top   0.1.3     +0.140 ns   +0.066 ns   v1.1
+dpc_top   0.1.4     -0.053 ns   +0.036 ns   v1.1
 dpc_lane  0.1.3     +0.258 ns   +0.064 ns   candidate-1
 dpc_lane  0.1.4     +0.029 ns   +0.025 ns   candidate-1
 dpc_top   0.1.3     +0.210 ns   +0.070 ns   candidate-1
@@ -387,8 +411,10 @@ dpc_top   0.1.4     -0.121 ns   -0.008 ns   release-5
 ========  ========  ==========  ==========  ===========
 
 The top is timed on lane views made on 0.1.3, so its 0.1.4 figures move only
-the top's own cells. A chip flow that signs off on 0.1.4 keeps both levels
-positive with candidate-1's layout, but not at the closure margins.
+the top's own cells. On 0.1.4, v1.1's lane meets setup and hold, though not
+the closure margins, and v1.1's top misses setup at one endpoint
+(``u_regs.counter[31]``, -0.053 ns), where candidate-1's top read +0.065 ns. A
+chip flow that signs off on 0.1.4 needs a repair of the top first.
 
 Hand-off views
 ==============

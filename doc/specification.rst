@@ -444,7 +444,8 @@ ECO stage on estimated wiring and the touch-up rounds on the extracted wiring
 repair to them. Up to release-5 the touch-up repaired only what was below zero,
 and that run ended at +0.041 ns of setup and +0.023 ns of hold in the lane; run
 candidate-1 ended at +0.258 and +0.064 ns in the lane and +0.210 and +0.070 ns
-at the top.
+at the top, and run v1.1 (release 1.1) at +0.258 and +0.064 ns in the lane,
++0.139 and +0.066 ns at the top and +0.259 and +0.061 ns in flat timing.
 
 Electrical margins
 ------------------
@@ -574,8 +575,9 @@ four lanes whose edges differ, because the view's output arcs carry only the
 late delay: made on the slowest edge, they launched later than lane 1's, and
 flat hold failed there (run clock-edge-1). The top therefore puts a
 ``sg13g2_buf_16`` beside each lane clock pin, so that all four lanes see the
-same edge, and the views keep the ideal clock edge (run pin-buffer-1: flat
-setup +0.259 ns, flat hold +0.061 ns).
+same edge, and the views keep the ideal clock edge (runs pin-buffer-1 and
+v1.1: flat setup +0.259 ns, flat hold +0.061 ns; in v1.1 the four pins' edges
+are 0.090 to 0.097 ns at slow).
 
 .. _spec-resets:
 

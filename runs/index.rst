@@ -61,11 +61,14 @@ corr-1              dpc_lane  cts    +0.058    0          +0.046    n/a      n/a
 corr-1              dpc_lane  route  +0.083    0          -0.028    n/a      0     1,348,895        closure-4.rst
 corr-1              dpc_lane  touch  +0.223    0          +0.058    n/a      n/a   n/a              closure-4.rst
 pin-buffer-1        dpc_top   final  +0.139    0          +0.066    n/a      0     7,706,266        closure-4.rst
+v1.1                dpc_lane  final  +0.258    0          +0.064    0        0     1,354,899        v1.1.rst
+v1.1                dpc_top   cts    +0.251    0          +0.048    n/a      n/a   7,693,032        v1.1.rst
+v1.1                dpc_top   final  +0.139    0          +0.066    0        0     7,706,266        v1.1.rst
 =================== ========= ====== ========= ========== ========= ======== ===== ================ ==========================
 
 The pictures in ``img/`` are generated: ``dpc_top_place.png`` by ``make
 pictures`` from run place-1's top database, ``dpc_lane_place.png`` and
 ``dpc_lane_route.png`` and ``dpc_top_route.png`` from the images that ``flow/place.tcl`` and
 ``flow/final.tcl`` save beside each database, and ``dpc_lane_final.png`` and
-``dpc_top_final.png`` from run release-4's final images, each reduced to 1000
-pixels wide in 64 colours with ImageMagick.
+``dpc_top_final.png`` by ``make final-pictures`` from run v1.1's final images,
+each reduced to 1000 pixels wide in 64 colours with ImageMagick.

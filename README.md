@@ -12,7 +12,7 @@ SRAMs and the AXI4-Lite registers. The design is built for IHP SG13G2 with 18
 SRAMs: every 32-line buffer of a lane sits on two RM_IHPSG13_1P_512x64 banks
 (even and odd lines) since the single 1024x64 macro was withdrawn.
 
-![Routed top with its four lanes (release-4, rebuilt unchanged by release-5)](runs/img/dpc_top_final.png)
+![Routed top with its four lanes (run v1.1, release 1.1)](runs/img/dpc_top_final.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, the rebank
@@ -20,93 +20,81 @@ note in `doc/rebank.rst` and the review table in `doc/design_review.rst`.
 
 ## Status
 
-Release 1.0 is signed off at both levels, and every own check passes. It is
-the layout of run release-4 (runs/release-4.rst). Run release-5 (`make
-signoff` from an empty build folder in a fresh checkout at commit 3e85741, with
-no stop, runs/release-5.rst) rebuilt it from nothing: its netlists and
-parasitics are release-4's byte for byte, and its GDS files differ only in
-their creation dates. It gave `SIGNOFF PASS dpc_lane` (29 passed) and `SIGNOFF
-PASS dpc_top` (30 passed) and passed the release bars (`signoff run
---release`). Release 1.0 stays buildable from commit 3e85741, and the targets
-table below and `runs/signoff.csv` are still release 1.0's.
+Release 1.1 is signed off at both levels with the specification's closure and
+electrical margins, and every own check passes. It is the layout of run v1.1
+(runs/v1.1.rst): `make signoff` from an empty build folder in a fresh checkout
+at commit 946279f, with no stop, in 2 h 24 min on 10 threads and `-j 4`, then
+`make handoff` (21 views). It gave `SIGNOFF PASS dpc_lane` (29 passed) and
+`SIGNOFF PASS dpc_top` (30 passed) and passed the release bars (`signoff run
+--release`: 30 and 31 passed, record 17 of 17 each), and `runs/signoff.csv`
+holds its figures. The targets table below is release 1.1's.
 
-Release 1.1, which adds the specification's closure and electrical margins and
-lane views made on a bounded input edge, is not out yet. Run
-candidate-1 (`make signoff` from an empty build folder in a fresh checkout at
-commit e4af018, no stop, runs/candidate-1.rst) is signed off at both levels
-and holds the closure margins in sign-off, but flat timing misses the setup
-margin by 8 ps:
+Release 1.0 is the layout of run release-4 (runs/release-4.rst). Run
+release-5 (`make signoff` from an empty build folder at commit 3e85741,
+runs/release-5.rst) rebuilt it byte for byte in its netlists and parasitics,
+with GDS files that differ only in their creation dates, so release 1.0 stays
+buildable from commit 3e85741.
 
-| figure | target | release-5 | candidate-1 |
+| figure | target | release 1.0 (release-5) | release 1.1 (v1.1) |
 |---|---|---|---|
-| lane setup, hold (sign-off) | +0.100, +0.050 ns | +0.041, +0.023 ns | +0.258, +0.064 ns |
-| top setup, hold (sign-off) | +0.100, +0.050 ns | +0.096, +0.023 ns | +0.210, +0.070 ns |
-| flat timing setup at slow, hold at fast (own check) | +0.100, +0.050 ns | +0.041, +0.023 ns | **+0.092**, +0.064 ns |
-| worst pin share of its slew or capacitance limit, lane and top | at most 0.95 | lane 0.989 (top not measured) | 0.942, 0.938 |
-| lane inputs over the 0.5 ns input edge (top, slow) | none | 175 of 644 | none |
-| lane model against flat, setup at slow, flat worse by up to | 0.1 ns | 0.575 ns | 0.188 ns |
-| lane model against flat, hold at fast, flat worse by up to | 0.05 ns | 0.268 ns | 0.276 ns (read-back outputs, traced) |
+| lane setup at slow, hold at fast (sign-off, func and shift) | +0.100, +0.050 ns | +0.041, +0.023 ns | +0.258, +0.064 ns |
+| top setup at slow, hold at fast (sign-off, func and shift) | +0.100, +0.050 ns | +0.096, +0.023 ns | +0.139, +0.066 ns |
+| flat timing setup at slow, hold at slow and fast (own check, func and shift) | +0.100, +0.050 ns | +0.041, +0.023 ns | +0.259, +0.061 ns (slow) and +0.064 ns (fast) |
+| worst pin share of its slew or capacitance limit at slow, flow's extraction, lane and top | at most 0.95 | lane 0.989 (top not measured) | 0.942, 0.943 |
+| lane inputs over the 0.5 ns input edge (top, slow) | none | 175 of 644 | none (worst 0.453 ns in sign-off) |
+| lane model against flat, setup at slow, flat worse by up to | 0.1 ns | 0.575 ns | 0.015 ns |
+| lane model against flat, hold at fast, flat worse by up to | 0.05 ns | 0.268 ns | 0.346 ns at the read-back outputs, 0.055 ns at four others (both traced, open items) |
 | verdicts, release bars, own checks | all pass | pass | pass (`signoff.sh: 16 passed, 0 failed`) |
 
-The flat miss is on a path from a lane 3 register out through `pd_slot[2]` to a
-top register, and its cause is traced: the lane's views were made on an ideal
-clock edge, which leaves out 0.118 ns of the lane's insertion at slow. Since
-then the views are made on the clock edge that the top delivers (commit
-21d60c2), and each input's setup and hold values carry the lane's own derates,
-which `write_timing_model` leaves out (commit 0db89ac). Made on the slowest of
-the four lane pins' clock edges, though, the views' output arcs launched later
-than lane 1's sharper edge: a top built on them over a copy of candidate-1's
-build (run clock-edge-1) read flat setup +0.258 ns but flat hold -0.059 ns at
-lane 1's outputs, so the views went back to the ideal clock edge (commit
-602f783) and keep only the derate shifts. The fix at the cause is the same
-clock edge at all four lane pins: the top's tree now puts a buf_16 beside each
-lane clock pin. With it, the top built again over a copy of candidate-1's build
-(run pin-buffer-1, runs/closure-4.rst) read flat setup +0.259 ns and flat hold
-+0.061 ns, both above the margins, but sign-off and the other checks were not
-run on it. Release 1.1 needs one more `make signoff` from an empty build
-folder on the current flow.
+The margins came from the touch-up rounds, which repair to them and keep every
+pin 5% inside its limits (candidate-1, runs/candidate-1.rst), from lane views
+made on a bounded input edge that carry the lane's derates, and from a buf_16
+beside each lane clock pin, which gives the four lanes the same clock edge
+(runs/closure-4.rst). Without that buffer, flat setup was +0.092 ns in
+candidate-1, on a path out of lane 3.
 
 Open items, and items that sign-off did not judge:
 
 | item | state | reason |
 |---|---|---|
-| flat timing setup margin | +0.092 ns against 0.1 ns (candidate-1); +0.259 ns in run pin-buffer-1, not from an empty folder and not signed off | the lane views' ideal clock edge leaves out up to 0.118 ns of the lane's insertion at slow on the top's edge, which differed between the lanes (0.17 to 0.30 ns); views on the slowest pin edge failed flat hold at lane 1 (run clock-edge-1). A buf_16 beside each lane clock pin gives the lanes the same edge (runs/closure-4.rst) |
-| lane model against flat timing | candidate-1: flat worse than the model by up to 0.188 ns (setup, slow) and 0.276 ns (hold, fast) | two causes traced. `write_timing_model` leaves the lane's derates out of the input constraints; the views now add them (commit 0db89ac), which on candidate-1's layout leaves flat worse by at most 0.109 ns at slow setup (two `pd_valid` outputs, the clock edge above) and 0.042 ns at fast hold outside the read-back outputs (run views-2). At `cfg_rdata` flat hold stays up to 0.313 ns worse, because the view's output arcs carry only the late delay of the read-back cone; hold there is judged by flat timing, which passes. The derate shifts have not been through a build yet |
-| pre-route correlation | the lane's route stage reads -1.306 ns extracted after -0.020 ns on its global-route estimate (candidate-1) | the platform's layer RC gives Metal5 0.086 fF/um against 0.187 extracted, and no layer the slow corner's 12%. A layer RC fitted from the extracted lane took the route stage to +0.083 ns extracted and the ECO to +0.104 ns, with the touch-up ending at +0.223/+0.058 ns (trial corr-1, runs/closure-4.rst); it is not in the flow yet |
-| lane clock insertion | 3.04 ns mean at slow | set by 19 buf_16 and gate stages in series behind the line gate; a trunk along the strip channel is estimated at about 1.8 ns but not built (runs/closure-4.rst) |
-| standard-cell Liberty revision | the flow and sign-off time with the platform's revision 0.1.3 | on the kit's revision 0.1.4 (input capacitance ranges up to about 12% over nominal) candidate-1 reads lane +0.029 ns and top +0.065 ns of setup, below the closure margins (`make liberty-revision`) |
+| lane model, hold at the read-back outputs | v1.1: flat worse than the model by up to 0.346 ns at fast (`u_lane0/cfg_rdata[7:0]`, 0.222 to 0.346 ns) | the read-back runs from registers through the table multiplexer to `cfg_rdata` without a register, and the view's arc from `clk_core` holds only the latest delay of that cone (`write_timing_model` writes no early arcs; traced in runs/closure-4.rst). Hold there is judged by flat timing, which passes |
+| lane model, hold at four outputs | v1.1: flat worse by 0.050 to 0.055 ns at fast (`evt_deadline_drop` of lanes 1, 2 and 0, `u_lane2/diff_data[16]`) | traced on `u_lane1/evt_deadline_drop` (runs/v1.1.rst): the view's arc takes the top's net as a load lumped at the pin, while flat timing sees the lane's `sg13g2_buf_1` output driver drive the lane's and the top's wire as one RC network, with a lower effective load. Cause read from the reports, not tested; flat timing passes there |
+| pre-route correlation | the lane's route stage reads -1.306 ns extracted after -0.020 ns on its global-route estimate (candidate-1, and v1.1, whose lane is the same) | the platform's layer RC gives Metal5 0.086 fF/um against 0.187 extracted, and no layer the slow corner's 12%. A layer RC fitted from the extracted lane took the route stage to +0.083 ns extracted and the ECO to +0.104 ns, with the touch-up ending at +0.223/+0.058 ns (trial corr-1, runs/closure-4.rst); it is not in the flow |
+| lane clock insertion | 3.04 ns mean at slow on the views' ideal edge | set by 19 buf_16 and gate stages in series behind the line gate; a trunk along the strip channel is estimated at about 1.8 ns but not built (runs/closure-4.rst) |
+| standard-cell Liberty revision | the flow and sign-off time with the platform's revision 0.1.3 | on the kit's revision 0.1.4 (input capacitance ranges up to about 12% over nominal) v1.1 reads lane +0.029 ns and top -0.053 ns of setup, one top endpoint failing (`make liberty-revision`, runs/v1.1.rst) |
+| lane mutant survivors | mutants 23, 29, 99, 103 and 108 of the lane's draw survive (runs/mutants-3.rst) | none changes a port under the bench's inputs, and none is proved equivalent by a tool, so each stays listed; the percentages above pass |
 | top DRC extra rules | not run | the top's sign-off runs the kit's main rule set only, because the extra rules take over an hour on a die this size; every lane cell is checked against them in the lane's own run |
 | lane IR drop | ideal feed | the lane's sign-off feeds each supply over all its TopMetal1 pin shapes, since the chip's bump plan is not known |
 
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`) and the commit it
-was made on. Release-5 (commit 3e85741) gave the same sign-off figures at both
-levels and the same own-check results as every release-4 row below, on the same
-layout.
+was made on. Run v1.1 at commit 946279f is release 1.1.
 
 | target (the specification's) | limit | measured | run | commit |
 |---|---|---|---|---|
-| clk_core period, lane (routed, extracted, 5% OCV) | setup and hold 0 or better | setup +0.041 ns (`u_patch_cutter`), hold +0.023 ns | release-4 | c0ba8e3 |
-| clock-gate enables, lane | setup and hold 0 or better | 98 gates, setup at least +0.102 ns (slow), hold at least +0.178 ns (fast) | release-4 | c0ba8e3 |
-| slew, capacitance, fanout, parasitics, both levels | within limits, every net whole | pass (lane worst 294.9 fF of 300; top worst SRAM address slew 0.589 of 0.595 ns) | release-4 | c0ba8e3, 6e2d76c |
-| clk_core and clk_cfg periods, top (lanes by their Liberty) | setup and hold 0 or better | setup +0.096 ns, hold +0.023 ns | release-4 | 6e2d76c |
-| flat timing, top with four lanes (own check) | setup and hold 0 or better | setup +0.041 ns at slow, hold +0.023 ns at fast, both inside lane 0, in func and shift | release-5 | 3e85741 |
-| lane outline (die-area goal) | 1,793,731 um2 at most | 1,793,730 um2 (3,121.92 x 574.56 um) | release-4 | c0ba8e3 |
-| top outline (die-area goal) | 8,829,233 um2 at most | 8,829,233 um2 (3,639.36 x 2,426.04 um) | release-4 | 6e2d76c |
-| lane port-register skew, clock-pin slew | 0.5 ns, 150 ps | 0.288 ns, 114.4 ps | release-4 | c0ba8e3 |
-| top port-register skew | 0.5 ns (clk_cfg 0.52 ns) | clk_core 0.277 ns, clk_cfg 0.088 ns | release-4 | 6e2d76c |
-| throughput | at least 920 Mpixel/s | 920.07 Mpixel/s (`FIGURE diff_mpixel_s`) | release-4 (test=workload) | c0ba8e3 |
-| patch pair record | at most 65 beats | 65 (`FIGURE patch_pair_beats`) | release-4 (test=workload) | c0ba8e3 |
+| clk_core period, lane (routed, extracted, 5% OCV), with the closure margins | setup +0.100 ns at slow, hold +0.050 ns at fast | setup +0.258 ns (`u_patch_cutter` to `pd_data[12]`), hold +0.064 ns, func and shift | v1.1 | 946279f |
+| clock-gate enables, lane | setup and hold 0 or better | 98 gates, setup at least +0.569 ns (slow), hold at least +0.178 ns (fast) (`make gate-enables` on v1.1's build) | v1.1 | 946279f |
+| slew, capacitance, fanout, parasitics, both levels | within limits, every net whole; the flow keeps 5% | pass; the flow's last extraction leaves every pin within 0.942 (lane) and 0.943 (top) of its limit; sign-off's worst lane slew 0.504 of 0.595 ns (SRAM address), top 0.453 of 0.5 ns (a lane input) | v1.1 | 946279f |
+| clk_core and clk_cfg periods, top (lanes by their Liberty), with the closure margins | setup +0.100 ns at slow, hold +0.050 ns at fast | setup +0.139 ns, hold +0.066 ns, func and shift | v1.1 | 946279f |
+| flat timing, top with four lanes (own check), with the closure margins | setup +0.100 ns, hold +0.050 ns | setup +0.259 ns at slow (inside lane 0), hold +0.061 ns at slow and +0.064 ns at fast, in func and shift | v1.1 | 946279f |
+| lane input edges | every lane data input within 0.5 ns | top's worst lane input 0.453 ns at slow (sign-off) | v1.1 | 946279f |
+| lane model against flat timing | flat within 0.1 ns setup (slow), 0.05 ns hold (fast), or traced | setup 0.015 ns; hold 0.346 ns at `cfg_rdata` and 0.055 ns at four outputs, both traced (open items) | v1.1 | 946279f |
+| lane outline (die-area goal) | 1,793,731 um2 at most | 1,793,730 um2 (3,121.92 x 574.56 um) | v1.1 | 946279f |
+| top outline (die-area goal) | 8,829,233 um2 at most | 8,829,233 um2 (3,639.36 x 2,426.04 um) | v1.1 | 946279f |
+| lane port-register skew, clock-pin slew | 0.5 ns, 150 ps | 0.294 ns, 113.9 ps | v1.1 | 946279f |
+| top port-register skew | 0.5 ns (clk_cfg 0.52 ns) | 0.320 ns, the worst clock | v1.1 | 946279f |
+| throughput | at least 920 Mpixel/s | 920.07 Mpixel/s (`FIGURE diff_mpixel_s`) | v1.1 (release bench) | 946279f |
+| patch pair record | at most 65 beats | 65 (`FIGURE patch_pair_beats`) | v1.1 (release bench) | 946279f |
 | pixel to difference latency | 16 L + 12 cycles, fixed | exact in every beat at L = 128, 200, 333, through drains and back-to-back swaths | release-4 (test=latency, lane bench) | c0ba8e3 |
 | n to n+2 shift | line n sets line n+2 | checked at +7.9 and -7.9 px, L = 128 and 256 | release-1 (test=estimator) | f27095c |
-| lane size | about 17,000 cells (ceiling 34,000 planned) | 39,061 cells from synthesis (HTAPS = 2) | release-4 | c0ba8e3 |
-| SRAMs | 18, no 1024x64 | 16 x 512x64 in the lanes, 512x64 and 256x32 in the top; the withdrawn-macro search passes and catches its planted netlist | release-4 | 4ff170f |
-| mutants | 85% of 30, 70% of 20 in control | lane 28 of 30 (93%), 17 of 20 in control (85%) with the lane bench; 27 and 16 by the top's bench alone, which binds at a release (runs/mutants-3.rst) | release-4 | c0ba8e3 |
-| coverage | 90% lines and branches | lane 100% lines (1,180), 99.77% branches (435 of 436) | release-4 | c0ba8e3 |
-| static IR drop, power | 1.5% a level | lane 0.116% (1.39 mV), 53.86 mW; top 0.119% (1.43 mV), 226.5 mW; the lane with the ideal feed above | release-4 | c0ba8e3, 6e2d76c |
-| DRC, LVS, antennas, routing | clean | both levels clean (lane 862 KLayout rules, top 590, main rules only) | release-4 | c0ba8e3, 6e2d76c |
-| scan shift, four-state run (own checks) | every chain, no unknown control output | scan shift through the top passes (20 chains with the lanes'); four-state passes (6,834 cycles) | release-4 | 4ff170f |
+| lane size | about 17,000 cells (ceiling 34,000 planned) | 39,061 cells from synthesis (HTAPS = 2) | v1.1 | 946279f |
+| SRAMs | 18, no 1024x64 | 16 x 512x64 in the lanes, 512x64 and 256x32 in the top; the withdrawn-macro search passes and catches its planted netlist | v1.1 | 946279f |
+| mutants | 85% of 30, 70% of 20 in control | release run: lane 90% (27 of 30) and 80% in control (16 of 20) by the top's bench, which binds at a release, top 96.7% and 85%; with the lane bench as well, the lane's were 28 of 30 and 17 of 20 (runs/mutants-3.rst) | v1.1; release-4 | 946279f; c0ba8e3 |
+| coverage | 90% lines and branches | lane 100% lines, 99.77% branches; top 100% lines, 99.29% branches | v1.1 | 946279f |
+| static IR drop, power | 1.5% a level | lane 0.116% (1.39 mV), 53.89 mW; top 0.112% (1.35 mV), 226.55 mW; the lane with the ideal feed above | v1.1 | 946279f |
+| DRC, LVS, antennas, routing | clean | both levels clean (lane 862 KLayout rules in its own run, 590 in the release bars; top 590, main rules only) | v1.1 | 946279f |
+| scan shift, four-state run (own checks) | every chain, no unknown control output | scan shift through the top passes (20 chains with the lanes', 1,685 cycles); four-state passes (6,834 cycles) | v1.1 | 946279f |
 
 ## Tools
 
@@ -132,6 +120,7 @@ SG13G2 PDK under `$PDK_ROOT` with OpenROAD-flow-scripts' platform files under
 | `make gate-enables` | setup and hold slack of every clock-gate enable of the routed lane, slow and fast |
 | `make model-compare` | slack at every lane pin, flat against the lane's Liberty model, func at slow and fast |
 | `make liberty-revision` | worst slack of both final netlists on the kit's standard-cell Liberty 0.1.4 against the platform's 0.1.3 |
+| `make final-pictures` | the final layout pictures of the last `make signoff` run, 1000 pixels wide, into `runs/img` |
 | `make ci` | everything that CI runs |
 
 Every stage depends on a stamp of its inputs' content (scripts, constraints,
@@ -144,9 +133,9 @@ The test command is `.ci/run`, which runs `make ci` step by step and closes with
 a line `ci: N passed, N failed`. It covers the bench, mutants, coverage, the
 four-state run, the lane's placement and floorplan checks, the top's placement
 and the withdrawn-macro search, but not the back end. The back end took the
-lane to its views in 63 minutes on 10 threads in candidate-1, and the top to
-its GDS in 35 minutes, its touch-up rounds included; the whole `make signoff`
-took 2 h 44 min. A
+lane to its views in 64 minutes on 10 threads in v1.1, and the top to its GDS
+in 29 minutes, its touch-up rounds included; the whole `make signoff` took
+2 h 24 min. A
 release is `make signoff` in a fresh checkout, whose build folder starts empty, then `make handoff`.
 
 ## Own checks
