@@ -340,7 +340,8 @@ an ideal edge for hold. Each data input of the views carries
 every lane input to that edge. An integrator who reuses the views must keep
 the same bound, or time the top flat. In release-5, 175 of the 644 lane inputs
 other than clocks were over 0.5 ns at slow, and the library's 2.507 ns was the
-only bound.
+only bound. In v1.1 none is: the worst is ``u_lane1/cfg_data[12]`` at
+0.453 ns (sign-off's electrical check at slow).
 
 The hold error at the read-back outputs (``cfg_rdata``) is traced (run
 closure-4). The read-back runs from registers inside the lane through the
