@@ -89,13 +89,23 @@ foreach inst [[[$floorplan getChip] getBlock] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+
+# Spare cells are placed ahead of global placement and count as cells.
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set cell_area [expr {$cell_area + $spare_area}]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]
 set target [expr {$level eq "dpc_lane" ? 0.52 : 0.0}]
 if {$level eq "dpc_lane" && abs($utilization - $target) > 0.01} {
   fail [format "starting utilization %.3f, target %.2f" $utilization $target]
 } else {
-  pass [format "starting utilization %.3f of the core less macros" $utilization]
+  pass [format "starting utilization %.3f of the core less macros, %.0f um2 of spares in it" $utilization $spare_area]
 }
 
 # Keep-outs: a hard blockage around every macro, and no cell inside it

@@ -120,6 +120,13 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
+# Spares stay where they were placed
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 proc centroid {iterms} {
   set x 0
   set y 0
@@ -410,6 +417,13 @@ dict for {inst amount} $need {
 close $balance
 global_connect
 detailed_placement
+
+# Spare clock gates and flops are kept from repair, now that the tree is built
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
 
 # Constraints again, now against the built tree
 # The SDC puts the port delays on the mean clock arrival that it finds when it

@@ -82,7 +82,7 @@ $(LEVELS:%=$(BUILD)/%/2_2_pdn.stamp): $(BUILD)/%/2_2_pdn.stamp: $(BUILD)/%/2_1_f
 $(LEVELS:%=$(BUILD)/%/2_2_pdn.odb): $(BUILD)/%/2_2_pdn.odb: $(BUILD)/%/2_2_pdn.stamp | $(BUILD)/%/2_1_floorplan.odb
 	$(stage_env) $(OPENROAD) flow/pdn.tcl > $(@D)/logs/2_2_pdn.log 2>&1 || (tail -20 $(@D)/logs/2_2_pdn.log; exit 1)
 
-$(LEVELS:%=$(BUILD)/%/3_place.stamp): $(BUILD)/%/3_place.stamp: $(BUILD)/%/2_2_pdn.stamp flow/place.tcl flow/scan_stitch.tcl flow/seam_diodes.tcl constraints/$$*_func.sdc \
+$(LEVELS:%=$(BUILD)/%/3_place.stamp): $(BUILD)/%/3_place.stamp: $(BUILD)/%/2_2_pdn.stamp flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/seam_diodes.tcl constraints/$$*_func.sdc \
     $(stage_scripts) FORCE
 	$(stamp)
 

@@ -19,6 +19,9 @@ foreach {cell pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
   repair_tie_fanout -separation 5.0 $library/$cell/$pin
 }
 
+# Spare cells
+source flow/spares.tcl
+
 # Global placement
 global_placement -timing_driven -density 0.62
 
