@@ -155,7 +155,9 @@ cases, which answer SLVERR:
 EXOKAY and DECERR are never given, so bit 0 of ``s_axi_bresp`` and
 ``s_axi_rresp`` is always 0.
 
-A write to ID, SHIFT or STATUS changes nothing and answers OKAY. A write with
+A write to ID or SHIFT changes nothing and answers OKAY. A write to STATUS
+answers OKAY too and changes nothing unless wstrb[2] is set, which clears the
+queue high-water mark (release 1.2). A write with
 wstrb other than 4'hF merges the bytes whose strobe is set into the register,
 for every register:
 
@@ -226,6 +228,22 @@ entry or resource.
        a bare descriptor with reason 2 once the queue has room. While its four
        table entries wait, new detections in that lane are dropped and counted
        in ``WINDOW_DROPS``.
+   * - Queue high-water mark cleared in the cycle the count rises (release 1.2)
+     - The mark restarts from the count of the clear's commit cycle, so the
+       rise is kept.
+   * - Queue high-water mark cleared while the queue is full (release 1.2)
+     - The mark reads 128 after the clear, because the count of the commit
+       cycle is 128.
+   * - A read of STATUS in the cycle of a clear (release 1.2)
+     - The register block commits one request at a time, and a write and a read
+       taken in the same cycle are served write first, so the read returns the
+       mark after the clear.
+   * - A clear taken before a core reset (release 1.2)
+     - The write answers SLVERR as every transfer taken before a core reset
+       does. The mark is 0 after the reset and counts from there.
+   * - rst_cfg_n alone (release 1.2)
+     - The mark is not cleared and goes on following the count, as the pixel
+       path goes on.
    * - A sof off the line timer
      - Ignored and counted in ``TIMING_ERRORS`` by every lane that sees it.
    * - Statistics for a line of a swath that has ended
@@ -241,6 +259,16 @@ the output has already read into its prefetch still counts until its record's
 first beat is presented, and only the record being sent is not counted. The
 same count limits the lanes, so at most 128 descriptors wait and the field never
 exceeds 128. Both fields change one clk_core cycle after the event.
+
+From release 1.2, ``STATUS[23:16]`` holds the queue high-water mark: the largest
+value that ``STATUS[15:8]`` has taken in any clk_core cycle since the core reset
+or the last clear, so a single cycle at a peak counts. A read returns the mark
+as of its commit cycle, so it is never below the ``STATUS[15:8]`` of the same
+read. The core reset sets it to 0, and a write to STATUS with wstrb[2] set
+clears it, after which it restarts from the count of the write's commit cycle.
+For example, with 5 descriptors waiting, a burst that brings the count to 40
+for one cycle and a drain to 0 leave the mark at 40 until it is cleared, and a
+clear then gives 0.
 
 Resets at the ports
 ===================

@@ -496,6 +496,79 @@ tail of each chain reaches its ``scan_out`` bit through an AND gate with scan_en
 ``scan_out`` stays 0 outside shift as in the RTL, and the placed netlist equals
 the RTL with scan_en at 0.
 
+.. _spec-spares:
+
+Spare cells
+-----------
+
+Both levels carry spare cells from placement on, so that a late functional
+change can be made in the metal and via layers alone. They are placed by
+``flow/spares.tcl`` ahead of global placement, in two kinds:
+
+* gate clusters on a grid over the standard-cell rows, with two-input gates in
+  about the proportions of the synthesized netlists (NAND and NOR first),
+  inverters, multiplexers, the buffer sizes that the flow uses, a hold delay
+  cell, antenna diodes and tie cells;
+* in every clock domain of the level, banks of 8 scan flops with reset behind
+  one spare clock gate of the kind synthesis infers, so that a new register of
+  8 bits or more gets its own gate, as the gating rule asks, without a new
+  branch on the tree.
+
+=======================  ==========================================  ==========================================
+Item                     dpc_lane                                    dpc_top
+=======================  ==========================================  ==========================================
+Grid pitch               300 um (10 x 2 cells of 312 x 284 um)       240 um (cells of 243 x 239 um)
+Clusters                 20                                          26 (17 on the grid, 9 added for reach)
+One cluster              2 nand2, 2 nor2, and2, or2, xor2, xnor2,    4 nand2, 4 nor2, 2 each of and2, or2,
+                         mux2, 2 inv_1, buf_1, buf_4,                xor2, xnor2 and mux2, 3 inv_1, inv_4,
+                         dlygate4sd3_1, 2 antennanp, 3 tielo         buf_1, 2, 4, 8 and 16, 2 dlygate4sd3_1,
+                                                                     2 antennanp, 7 tielo
+Banks                    2 on clk_core                               2 on clk_core, 2 on clk_cfg
+One bank                 slgcp_1 and 8 sdfrbpq_1, 2 tielo            as in the lane
+Cells                    402                                         1,032
+Area                     4,627 um2, 0.75% of the cell area           12,875 um2, 5.2% of the cell area
+Reach bound              300 um                                      260 um
+=======================  ==========================================  ==========================================
+
+The cell areas are those at placement, port buffers and ties included. Reach is
+the Manhattan distance from a point of the rows to the middle of its nearest
+cluster, sampled every 10 um along every fifth row, and the script stops if any
+point is out of reach or the area is over its bound (1.0% in the lane, 5.5% at
+the top). A cluster goes into each grid cell with at least a fifth of its area in
+rows, at the centroid of those rows, and then the script adds narrower clusters
+where a point is still out of reach. At the top these nine sit in the 16 um strip
+of rows west of the lanes, which holds the pixel ports' buffers. Row pieces under
+10 um (beside the SRAMs' keep-outs) are not counted. The banks go to evenly spaced
+ranks of the clusters along the longer side of their spread, the clocks taking
+turns in alphabetical order, so the top has banks in its column at about 600,
+1,080, 1,560 and 2,030 um (clk_cfg, clk_core, clk_cfg, clk_core).
+
+The lane's budget follows from its fixed outline. The scan netlist starts at
+0.520 of the core less the SRAMs, and the floorplan check holds the starting
+utilization, spares included, within 0.01 of 0.52. That leaves 0.53 x 1,169,719
+- 608,189 = 11,762 um2, or 1.9% of the cell area. The lane takes 0.75%, which
+starts it at 0.524, and its global route at the route stage converged with no
+overflow after five extra iterations (release 1.1's needed four), with a demand
+1.2% above release 1.1's. The top's column is about a quarter full, so its spares
+are bounded only by their own cost.
+
+Every spare input is tied low, by a tie cell of its cluster with 8 loads at most,
+and every output is left open, antenna diodes included. A bank's gate takes its
+clock from the domain's clock port before the tree is built and its test enable
+from scan_en, with GATE tied low. Its flops have D tied low and RESET_B on the
+reset that most of the domain's flops use (``rst_core_n | scan_mode`` in the lane,
+``rst_estimator_n`` and ``rst_cfg_sync_n`` at the top), and they are stitched into
+the chains with the other flops, so a change that uses them leaves the chain
+lengths as they are. The tree builder gives each bank's gated clock its own tree
+and balances it like any other gate's.
+
+Every stage keeps the spares as placed. They are FIRM from placement on, so
+neither the placer, the legalizer nor a repair moves them (the tree script sets
+them FIRM again after the tree, which releases the gates that it held). Gates,
+ties and the tie nets are dont_touch from placement on, and the bank gates and
+flops from the moment the tree is built, because the tree builder stops on a
+dont_touch sink. The flow's tie repair passes over dont_touch ties.
+
 .. _spec-lane-budgets:
 
 Lane interface budgets
@@ -1364,7 +1437,9 @@ Address        Name             Access      Reset         Fields
 0x010          LOOP_GAIN        RW          0             [7:0] gain x, [15:8] gain y
 0x014          SHIFT            RO          0             [9:0] x, [25:16] y, last shift sent
 0x018          STATUS           RO          0             [7:0] busy staging slots,
-                                                          [15:8] queued descriptors (0 to 128)
+                                                          [15:8] queued descriptors (0 to 128),
+                                                          [23:16] queue high-water mark
+                                                          (release 1.2), wstrb[2] clears
 0x020          LINES            RO, W clr   0             output lines of lane 0
 0x024          DETECTIONS       RO, W clr   0             detections, four lanes
 0x028          WINDOW_DROPS     RO, W clr   0             ``evt_window_drop``, four lanes

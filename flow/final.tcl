@@ -1,6 +1,10 @@
 # Parasitics, netlist, DEF and picture of the routed level
 source flow/setup.tcl
-read_stage $level_dir/5_3_touchup.odb
+set source $level_dir/5_3_touchup.odb
+if {[info exists ::env(FINAL_SOURCE)]} {
+  set source $::env(FINAL_SOURCE)
+}
+read_stage $source
 set block [ord::get_db_block]
 set reports $level_dir/reports
 
