@@ -53,3 +53,33 @@ foreach iterm $lane_pins {
 }
 global_connect
 detailed_placement
+
+# Scan inputs on spare flops
+# A chain can start on a spare flop, whose scan input then hangs on its scan_in
+# port. The post-route ECO buffers every port that still meets logic, but
+# insert_buffer refuses a dont_touch load, which the spare flops become once the
+# tree is built, so those ports get their buffer here.
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set pins {}
+  set spare 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
+    lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[string match spare_* [$inst getName]]} {
+      set spare 1
+    }
+  }
+  if {!$spare} continue
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set name [regsub -all {[\[\]]} [$bterm getName] _]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location \
+    -buffer_name port_buffer_$name -net_name port_net_$name
+  puts "port buffer on [$bterm getName], whose chain starts on a spare flop"
+}
+global_connect
+detailed_placement

@@ -46,8 +46,11 @@ $(ECO_TOP)/5_eco.odb: $(ECO_TOP)/5_eco.stamp | $(BUILD)/dpc_top/6_final.gds $(EC
 $(ECO_TOP)/6_final.stamp: $(ECO_TOP)/5_eco.stamp flow/final.tcl flow/extract.tcl flow/stream.py $(stage_scripts) FORCE
 	$(stamp)
 
+# The final stage reads a level's 5_3_touchup.odb, so the changed database
+# stands in under that name.
 $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.stamp | $(ECO_TOP)/5_eco.odb
-	$(eco_env) FINAL_SOURCE=$(ECO_TOP)/5_eco.odb QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl \
+	ln -sfn 5_eco.odb $(@D)/5_3_touchup.odb
+	$(eco_env) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl \
 	  > $(@D)/logs/6_final.log 2>&1 || (tail -20 $(@D)/logs/6_final.log; exit 1)
 	klayout -zz -r flow/stream.py -rd layout_def=$(@D)/6_final.def -rd top=dpc_top -rd platform=$(PLATFORM_DIR) -rd output=$@ \
 	  -rd lane_gds=$(BUILD)/dpc_lane/6_final.gds > $(@D)/logs/6_stream.log 2>&1 || (tail -20 $(@D)/logs/6_stream.log; exit 1)

@@ -1,10 +1,6 @@
 # Parasitics, netlist, DEF and picture of the routed level
 source flow/setup.tcl
-set source $level_dir/5_3_touchup.odb
-if {[info exists ::env(FINAL_SOURCE)]} {
-  set source $::env(FINAL_SOURCE)
-}
-read_stage $source
+read_stage $level_dir/5_3_touchup.odb
 set block [ord::get_db_block]
 set reports $level_dir/reports
 
