@@ -7,7 +7,7 @@ ECO_DIR := $(BUILD)/eco
 ECO_TOP := $(BUILD)/dpc_top_eco
 ECO_SOURCES := rtl/*.sv tb/*.sv model/*.sv design.json flow/dpc_top.f flow/dpc_lane.f
 
-.PHONY: eco-copy eco-synth eco
+.PHONY: eco-copy eco-synth eco eco-bench eco-bench-base-rtl
 
 eco-copy: $(ECO_DIR)/design.json
 eco-synth: $(ECO_TOP)/1_synth.v
@@ -19,6 +19,18 @@ $(ECO_DIR)/copy.stamp: eco/$(ECO_NAME).patch flow/eco_copy.sh $(wildcard $(ECO_S
 
 $(ECO_DIR)/design.json: $(ECO_DIR)/copy.stamp
 	flow/eco_copy.sh eco/$(ECO_NAME).patch $(ECO_DIR)
+
+# The patched bench on the patched copy, and on the base RTL, where it must fail
+eco-bench: $(ECO_DIR)/design.json
+	$(SIGNOFF) run signoff/dpc_top_eco.toml --only lock,design,bench -j $(NUM_THREADS) --out $(OUT)/eco_bench
+
+eco-bench-base-rtl:
+	flow/eco_copy.sh eco/$(ECO_NAME).patch $(BUILD)/eco_base_rtl --base-rtl
+	if $(SIGNOFF) run signoff/dpc_top_eco.toml -D sources=$(BUILD)/eco_base_rtl --only bench -j $(NUM_THREADS) \
+	     --out $(OUT)/eco_bench_base_rtl > $(BUILD)/eco_bench_base_rtl.log 2>&1; then \
+	  echo "eco-bench-base-rtl: the patched bench passed on the base RTL"; exit 1; fi
+	grep "fail run/test=" $(BUILD)/eco_bench_base_rtl.log
+	echo "eco-bench-base-rtl: the patched bench fails on the base RTL as it should"
 
 # Synthesis of the patched RTL, which the sign-off's equivalence check compares
 # with the changed layout

@@ -2,8 +2,9 @@
 # Patched copy of the sources for a metal-only change: make eco-copy
 set -euo pipefail
 
-patch_file=${1:?usage: eco_copy.sh PATCH DIR}
-dir=${2:?usage: eco_copy.sh PATCH DIR}
+patch_file=${1:?usage: eco_copy.sh PATCH DIR [--base-rtl]}
+dir=${2:?usage: eco_copy.sh PATCH DIR [--base-rtl]}
+base_rtl=${3:-}
 src=$dir/src
 
 rm -rf "$src"
@@ -11,6 +12,12 @@ mkdir -p "$src/flow"
 cp -r rtl tb model design.json "$src/"
 cp flow/dpc_top.f flow/dpc_lane.f "$src/flow/"
 patch -p1 --forward --no-backup-if-mismatch -r - -d "$src" < "$patch_file"
+
+# The patched bench on the base RTL, which must fail where the change shows
+if [[ $base_rtl == --base-rtl ]]; then
+  rm -rf "$src/rtl"
+  cp -r rtl "$src/"
+fi
 
 # Lists that name the copy's files from the project's root
 python3 - "$src" "$dir" <<'PYTHON'

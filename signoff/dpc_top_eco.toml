@@ -1,7 +1,11 @@
 # Top after the metal-only change of release 1.2 (queue high-water mark): the
 # patched copy of the sources and the changed layout, with the base top's limits
 include = ["signoff/dpc_top.limits.toml", "signoff/dpc_top.common.toml"]
-design = "build/eco/design.json"
+design = "$sources/design.json"
+
+# The patched copy; `-D sources=build/eco_base_rtl` runs its bench on the base RTL
+[vars]
+sources = "build/eco"
 
 [files]
 synth = "build/dpc_top_eco/1_synth.v"
