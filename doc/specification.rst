@@ -524,7 +524,7 @@ One cluster              2 nand2, 2 nor2, and2, or2, xor2, xnor2,    4 nand2, 4 
                          dlygate4sd3_1, 2 antennanp, 3 tielo         buf_1, 2, 4, 8 and 16, 2 dlygate4sd3_1,
                                                                      2 antennanp, 7 tielo
 Banks                    2 on clk_core                               2 on clk_core, 2 on clk_cfg
-One bank                 slgcp_1 and 8 sdfrbpq_1, 2 tielo            as in the lane
+One bank                 slgcp_1 and 8 sdfrbpq_1, tiehi, tielo       as in the lane
 Cells                    402                                         1,032
 Area                     4,627 um2, 0.75% of the cell area           12,875 um2, 5.2% of the cell area
 Reach bound              300 um                                      260 um
@@ -555,7 +555,10 @@ are bounded only by their own cost.
 Every spare input is tied low, by a tie cell of its cluster with 8 loads at most,
 and every output is left open, antenna diodes included. A bank's gate takes its
 clock from the domain's clock port before the tree is built and its test enable
-from scan_en, with GATE tied low. Its flops have D tied low and RESET_B on the
+from scan_en. Its GATE is tied high, because with GATE held at 0 the timing tool
+stops the clock at the gate in shift mode as well, so the chain through the
+spares was left unconstrained (run v1.2-base-1). The bank's flops therefore take
+every clock edge and hold 0. Its flops have D tied low and RESET_B on the
 reset that most of the domain's flops use (``rst_core_n | scan_mode`` in the lane,
 ``rst_estimator_n`` and ``rst_cfg_sync_n`` at the top), and they are stitched into
 the chains with the other flops, so a change that uses them leaves the chain
@@ -567,7 +570,9 @@ neither the placer, the legalizer nor a repair moves them (the tree script sets
 them FIRM again after the tree, which releases the gates that it held). Gates,
 ties and the tie nets are dont_touch from placement on, and the bank gates and
 flops from the moment the tree is built, because the tree builder stops on a
-dont_touch sink. The flow's tie repair passes over dont_touch ties.
+dont_touch sink. The flow's tie repair passes over dont_touch ties. The spares
+are joined to the supplies before they become dont_touch, because global_connect
+passes over dont_touch cells (run v1.2-base-1 found 384 lane spares unconnected).
 
 .. _spec-lane-budgets:
 

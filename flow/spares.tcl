@@ -1,7 +1,10 @@
 # Spare cells
 # Gate clusters stand on a grid over the standard-cell rows, and each clock domain
 # gets banks of scan flops behind a spare clock gate. Every input is tied low
-# and every output left open. The cells are placed here, before global
+# and every output left open, except the bank gates' enables, which are tied
+# high: with the enable held at 0 the timing tool stops the clock at the gate in
+# shift mode too, and the chain through the spares was left unconstrained
+# (run v1.2-base-1). The cells are placed here, before global
 # placement, and held there (FIRM) through every later stage, and the repairs
 # leave them alone (dont_touch; the flops and gates once the tree is built).
 set block [ord::get_db_block]
@@ -412,7 +415,8 @@ proc add_cluster {index target width bank} {
     for {set flop 0} {$flop < $::bank_flops} {incr flop} {
       lappend masters $::flop_master
     }
-    for {set tie 0} {$tie < [tie_count [expr {$::bank_flops + 1}]]} {incr tie} {
+    lappend masters sg13g2_tiehi
+    for {set tie 0} {$tie < [tie_count $::bank_flops]} {incr tie} {
       lappend masters $::tie_master
     }
     set width [expr {max($width, 2 * [[master $::flop_master] getWidth] + [[master $::gate_master] getWidth])}]
@@ -429,7 +433,9 @@ proc add_cluster {index target width bank} {
   set clock_gate ""
   foreach inst $insts {
     set name [[$inst getMaster] getName]
-    if {$name eq $::tie_master} {
+    if {$name eq "sg13g2_tiehi"} {
+      set bank_ties [linsert $bank_ties 0 $inst]
+    } elseif {$name eq $::tie_master} {
       if {[llength $ties] < $::cluster_ties} {
         lappend ties $inst
       } else {
@@ -460,7 +466,12 @@ proc add_cluster {index target width bank} {
   [$clock_gate findITerm SCE] connect $::scan_en_net
   set gated [odb::dbNet_create $::block ${bank}_clock]
   [$clock_gate findITerm GCLK] connect $gated
-  set loads [list [$clock_gate findITerm GATE]]
+  set enable_tie [lindex $bank_ties 0]
+  set enable_net [odb::dbNet_create $::block ${bank}_enable]
+  [$enable_tie findITerm L_HI] connect $enable_net
+  [$clock_gate findITerm GATE] connect $enable_net
+  set bank_ties [lrange $bank_ties 1 end]
+  set loads {}
   set flop_index 0
   foreach flop $flops {
     [$flop findITerm CLK] connect $gated
@@ -470,7 +481,7 @@ proc add_cluster {index target width bank} {
     incr flop_index
   }
   tie_loads $bank $bank_ties $loads
-  lappend ::spares {*}$bank_ties
+  lappend ::spares $enable_tie {*}$bank_ties
   lappend ::held_later $clock_gate {*}$flops
   puts [format "spares: %s at cluster %s, %.1f %.1f um" $bank $prefix [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
 }
@@ -529,6 +540,9 @@ while {1} {
   incr extra_clusters
 }
 lassign [farthest_point] reach point
+
+# Supplies first, because global_connect passes over dont_touch cells
+global_connect
 
 # Kept from repair from now on. The clock gates and flops follow once the tree
 # is built, because the tree builder stops on a dont_touch sink.
