@@ -45,23 +45,23 @@ $(ECO_TOP)/1_synth.v: $(ECO_TOP)/1_synth.stamp | $(ECO_DIR)/design.json $(PLATFO
 
 # The change mapped onto spares and routed, then the final outputs
 eco_env = LEVEL=dpc_top LEVEL_DIR=$(ECO_TOP) LANE_DIR=$(BUILD)/dpc_lane PLATFORM_TCL=$(PLATFORM_TCL) \
-  BASE_DIR=$(BUILD)/dpc_top ECO_NAME=$(ECO_NAME)
+  ECO_BASE=$(BUILD)/dpc_top ECO_CHANGE=$(ECO_NAME) NUM_THREADS=$(NUM_THREADS)
 
 $(ECO_TOP)/5_eco.stamp: $(BUILD)/dpc_top/6_final.stamp $(ECO_TOP)/1_synth.stamp eco/$(ECO_NAME).v eco/$(ECO_NAME).nets \
-    $(wildcard flow/eco_spare*) flow/extract.tcl $(stage_scripts) FORCE
+    $(wildcard flow/eco_spare*) flow/extract.tcl flow/split_nets.py $(stage_scripts) FORCE
 	$(stamp)
 
-$(ECO_TOP)/5_eco.odb: $(ECO_TOP)/5_eco.stamp | $(BUILD)/dpc_top/6_final.gds $(ECO_TOP)/1_synth.v
-	$(eco_env) $(OPENROAD) flow/eco_spare.tcl > $(@D)/logs/5_eco.log 2>&1 || (tail -20 $(@D)/logs/5_eco.log; exit 1)
-	cat $(@D)/reports/5_eco_summary.txt
+$(ECO_TOP)/6_eco.odb: $(ECO_TOP)/5_eco.stamp | $(BUILD)/dpc_top/6_final.gds $(ECO_TOP)/1_synth.v
+	$(eco_env) flow/eco_spare.sh > $(@D)/logs/6_eco.log 2>&1 || (tail -20 $(@D)/logs/6_eco.log; exit 1)
+	cat $(@D)/logs/6_eco.log
 
 $(ECO_TOP)/6_final.stamp: $(ECO_TOP)/5_eco.stamp flow/final.tcl flow/extract.tcl flow/stream.py $(stage_scripts) FORCE
 	$(stamp)
 
 # The final stage reads a level's 5_3_touchup.odb, so the changed database
 # stands in under that name.
-$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.stamp | $(ECO_TOP)/5_eco.odb
-	ln -sfn 5_eco.odb $(@D)/5_3_touchup.odb
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.stamp | $(ECO_TOP)/6_eco.odb
+	ln -sfn 6_eco.odb $(@D)/5_3_touchup.odb
 	$(eco_env) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl \
 	  > $(@D)/logs/6_final.log 2>&1 || (tail -20 $(@D)/logs/6_final.log; exit 1)
 	klayout -zz -r flow/stream.py -rd layout_def=$(@D)/6_final.def -rd top=dpc_top -rd platform=$(PLATFORM_DIR) -rd output=$@ \
