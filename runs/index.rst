@@ -64,6 +64,13 @@ pin-buffer-1        dpc_top   final  +0.139    0          +0.066    n/a      0  
 v1.1                dpc_lane  final  +0.258    0          +0.064    0        0     1,354,899        v1.1.rst
 v1.1                dpc_top   cts    +0.251    0          +0.048    n/a      n/a   7,693,032        v1.1.rst
 v1.1                dpc_top   final  +0.139    0          +0.066    0        0     7,706,266        v1.1.rst
+v1.2-base-1         dpc_lane  place  +0.320    0          -0.218    74       n/a   1,261,374        spares-1.rst
+v1.2-base-1         dpc_lane  cts    +0.010    0          +0.043    n/a      n/a   1,354,465        spares-1.rst
+v1.2-base-1         dpc_lane  route  -0.265    -0.265     -0.048    0        0     1,357,978        spares-1.rst
+v1.2-base-1         dpc_lane  final  +0.218    0          +0.069    0        0     1,364,483        spares-1.rst
+eco-dev-1           dpc_top   place  +0.510    0          -1.224    160      n/a   7,655,261        spares-1.rst
+eco-dev-1           dpc_top   final  +0.206    0          +0.070    0        0     7,718,831        spares-1.rst
+eco-dev-1           dpc_top   eco    +0.105    0          -1.207    n/a      0     n/a              spares-1.rst
 =================== ========= ====== ========= ========== ========= ======== ===== ================ ==========================
 
 The pictures in ``img/`` are generated: ``dpc_top_place.png`` by ``make
