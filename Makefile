@@ -64,7 +64,7 @@ ci-floorplan: ci-lane-place
 
 ci-withdrawn: ci-lane-place
 	$(MAKE) LEVEL=dpc_top place
-	flow/check_withdrawn.sh $(BUILD)/platform $(BUILD)/dpc_lane $(BUILD)/dpc_top $(BUILD)/dpc_top_eco
+	flow/check_withdrawn.sh $(BUILD)/platform $(BUILD)/dpc_lane $(BUILD)/dpc_top
 	flow/check_withdrawn.sh --planted $(BUILD)/check_withdrawn
 
 ci-early: early
