@@ -24,18 +24,22 @@ $(LEVELS:%=$(BUILD)/%/5_route.odb): $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.s
 	$(stage_env) $(OPENROAD) flow/route.tcl > $(@D)/logs/5_route.log 2>&1 || (tail -20 $(@D)/logs/5_route.log; exit 1)
 	cat $(@D)/reports/5_route_summary.txt
 
-$(LEVELS:%=$(BUILD)/%/5_2_eco.stamp): $(BUILD)/%/5_2_eco.stamp: $(BUILD)/%/5_route.stamp flow/eco.tcl flow/eco_procs.tcl flow/antenna_repair.tcl flow/extract.tcl flow/split_nets.py constraints/$$*_func.sdc \
+# The top's repair stages run inside flow/top_stage.tcl, which opens the spare
+# flops to hold repair.
+stage_script = $(if $(filter dpc_top,$*),STAGE_SCRIPT=$(1) $(OPENROAD) flow/top_stage.tcl,$(OPENROAD) $(1))
+
+$(LEVELS:%=$(BUILD)/%/5_2_eco.stamp): $(BUILD)/%/5_2_eco.stamp: $(BUILD)/%/5_route.stamp $$(if $$(filter dpc_top,$$*),flow/top_stage.tcl) flow/eco.tcl flow/eco_procs.tcl flow/antenna_repair.tcl flow/extract.tcl flow/split_nets.py constraints/$$*_func.sdc \
     $(stage_scripts) FORCE
 	$(stamp)
 
 $(LEVELS:%=$(BUILD)/%/5_2_eco.odb): $(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_2_eco.stamp | $(BUILD)/%/5_route.odb
-	$(stage_env) $(OPENROAD) flow/eco.tcl > $(@D)/logs/5_2_eco.log 2>&1 || (tail -20 $(@D)/logs/5_2_eco.log; exit 1)
+	$(stage_env) $(call stage_script,flow/eco.tcl) > $(@D)/logs/5_2_eco.log 2>&1 || (tail -20 $(@D)/logs/5_2_eco.log; exit 1)
 	cat $(@D)/reports/5_2_eco_summary.txt
 
 # Touch-up rounds on the extracted wiring, each in a session of its own, until
 # a round finds nothing to repair or the rounds run out
 TOUCHUP_ROUNDS ?= 4
-$(LEVELS:%=$(BUILD)/%/5_3_touchup.stamp): $(BUILD)/%/5_3_touchup.stamp: $(BUILD)/%/5_2_eco.stamp flow/touchup.tcl flow/eco_procs.tcl flow/antenna_repair.tcl flow/extract.tcl flow/split_nets.py flow/pin_limits.py \
+$(LEVELS:%=$(BUILD)/%/5_3_touchup.stamp): $(BUILD)/%/5_3_touchup.stamp: $(BUILD)/%/5_2_eco.stamp $$(if $$(filter dpc_top,$$*),flow/top_stage.tcl) flow/touchup.tcl flow/eco_procs.tcl flow/antenna_repair.tcl flow/extract.tcl flow/split_nets.py flow/pin_limits.py \
     constraints/$$*_func.sdc $(stage_scripts) FORCE
 	$(stamp)
 
@@ -44,7 +48,7 @@ $(LEVELS:%=$(BUILD)/%/5_3_touchup.odb): $(BUILD)/%/5_3_touchup.odb: $(BUILD)/%/5
 	cp $(@D)/5_2_eco.odb $(@D)/5_3_touchup_0.odb
 	for corner in slow typ fast; do cp $(@D)/5_2_eco_$$corner.spef $(@D)/5_3_touchup_0_$$corner.spef; done
 	for round in $$(seq 1 $(TOUCHUP_ROUNDS)); do \
-	  $(stage_env) TOUCHUP_ROUND=$$round $(OPENROAD) flow/touchup.tcl > $(@D)/logs/5_3_touchup_$$round.log 2>&1 \
+	  $(stage_env) TOUCHUP_ROUND=$$round $(call stage_script,flow/touchup.tcl) > $(@D)/logs/5_3_touchup_$$round.log 2>&1 \
 	    || { tail -20 $(@D)/logs/5_3_touchup_$$round.log; exit 1; }; \
 	  cat $(@D)/reports/5_3_touchup_$$round.txt; \
 	  last=$$round; \
