@@ -86,12 +86,14 @@ eco-checks: eco-view eco-four-state
 	$(MAKE) --no-print-directory BUILD=$(ECO_VIEW) TIMING_CHECKS=$(ECO_CHECKS) SIM_CHECKS=$(ECO_CHECKS) NUM_THREADS=$(NUM_THREADS) \
 	  flat-timing flat-timing-planted level-report level-report-planted scan-shift scan-shift-planted
 
+# The four-state script reads its file list relative to the list, so it takes
+# the patched copy's own design.json.
 eco-four-state: $(ECO_DIR)/design.json
-	tests/four_state/four_state.py --design $(ECO_DIR)/design.json --out $(ECO_CHECKS)/four_state
+	tests/four_state/four_state.py --design $(ECO_DIR)/src/design.json --out $(ECO_CHECKS)/four_state
 	mkdir -p $(ECO_CHECKS)
 	for plant in noreset force; do \
 	  log=$(ECO_CHECKS)/four_state_planted_$$plant.log; \
-	  if tests/four_state/four_state.py --design $(ECO_DIR)/design.json \
+	  if tests/four_state/four_state.py --design $(ECO_DIR)/src/design.json \
 	       --out $(ECO_CHECKS)/four_state_planted_$$plant --plant $$plant > $$log 2>&1; then \
 	    echo "four-state: the planted $$plant fault passed, so the check is broken"; exit 1; \
 	  fi; \
