@@ -29,7 +29,8 @@ proc taken {inst} {
 
 set clusters [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp {^(spare_c\d+)_} [$inst getName] -> cluster]} continue
+  # The tree's delay cells in front of a bank gate carry the gate's name too.
+  if {![regexp {^(spare_c\d+)_[a-z0-9]+(_\d+)?_\d+$} [$inst getName] -> cluster]} continue
   dict lappend clusters $cluster $inst
 }
 set banks [dict create]

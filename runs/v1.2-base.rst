@@ -31,6 +31,8 @@ flat timing, func and shift (own check)       +0.259 / +0.061     +0.214 / -0.01
                                               (hold slow)         (hold slow)
 flat timing hold at fast                      +0.064              +0.061              +0.050
 scan shift, level report, withdrawn search    pass                pass                pass
+model-compare, setup slow, flat worse by      0.015               none (-0.053)       0.1
+model-compare, hold fast, flat worse by       0.346 (cfg_rdata)   0.328 (cfg_rdata)   0.05 or traced
 ============================================  ==================  ==================  ===============
 
 The spares cost the lane 578 placed cells (402 spares, the rest from repair
@@ -85,5 +87,5 @@ which takes dont_touch off the spare flops for each hold repair and checks
 afterwards that every spare flop kept its cell (commit faecb3d). The lane's
 stages are unchanged.
 
-Not run on this build: the release bars, ``make model-compare``, ``make
-liberty-revision`` and ``make handoff``.
+Not run on this build: the release bars, ``make liberty-revision``, ``make
+handoff`` and the four-state run (the RTL is that of v1.1).

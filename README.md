@@ -29,6 +29,19 @@ at commit 946279f, with no stop, in 2 h 24 min on 10 threads and `-j 4`, then
 --release`: 30 and 31 passed, record 17 of 17 each), and `runs/signoff.csv`
 holds its figures. The targets table below is release 1.1's.
 
+Release 1.2 is in progress and not signed off, so release 1.1 stands. It adds
+spare cells to both levels (specification, Spare cells) and then makes one
+change, the queue high-water mark in `STATUS[23:16]`, as a metal-only ECO on
+the spares of the routed top (`make eco`, with its RTL, bench and model edits as
+`eco/high_water.patch` applied to a copy). The spare-cell base of run
+v1.2-base (runs/v1.2-base.rst) gave `SIGNOFF PASS dpc_lane` (29 passed), but
+the top's sign-off failed one typical-corner clock-pin slew by 0.61 ps, and
+flat timing read -0.016 ns of hold at slow on one path from lane 0 to the top.
+The first metal-only attempt on that base (run eco-1, runs/eco-1.rst) is
+recorded with its figures. Neither is repaired yet, and both stand in
+`signoff/pending`. The commits of the releases: release 1.1 at 946279f and
+release 1.0 at 3e85741.
+
 Release 1.0 is the layout of run release-4 (runs/release-4.rst). Run
 release-5 (`make signoff` from an empty build folder at commit 3e85741,
 runs/release-5.rst) rebuilt it byte for byte in its netlists and parasitics,
@@ -120,6 +133,10 @@ SG13G2 PDK under `$PDK_ROOT` with OpenROAD-flow-scripts' platform files under
 | `make gate-enables` | setup and hold slack of every clock-gate enable of the routed lane, slow and fast |
 | `make model-compare` | slack at every lane pin, flat against the lane's Liberty model, func at slow and fast |
 | `make liberty-revision` | worst slack of both final netlists on the kit's standard-cell Liberty 0.1.4 against the platform's 0.1.3 |
+| `make eco` | the metal-only change on the routed top: the patched copy of the sources (`eco-copy`), the patched RTL's synthesis (`eco-synth`), the change mapped onto spares and routed, then its final outputs, in `build/dpc_top_eco/` |
+| `make eco-bench`, `make eco-bench-base-rtl` | the patched bench on the patched copy, and on the base RTL, where it must fail |
+| `make eco-checks` | the own checks and their planted faults on the changed top with its lanes, and the four-state run of the patched copy |
+| `make spare-map` | each spare cluster's place, cells, spares taken and bank, for the routed lane, base top and changed top |
 | `make final-pictures` | the final layout pictures of the last `make signoff` run, 1000 pixels wide, into `runs/img` |
 | `make ci` | everything that CI runs |
 
@@ -169,7 +186,9 @@ RTL changes since the freeze, each with its reason:
 | bff01ef | `dpc_reset_sync`: with several copies, the copies are release flops behind a single second stage | release-1's crossing check: the synchronizer's first stage fed eight second-stage copies, where a first stage may feed one flop |
 | bff01ef | `dpc_top_regs`: an assertion that cfg_addr holds on the edge before every commit, with its shadow register (no load, dropped by synthesis) | release-1's lane setup miss on the read-back, now a two-cycle path in the lane SDC, which needs a bench assertion |
 
-Neither changes the lane, whose RTL is still that of c384919.
+| eco/high_water.patch (applied to a copy by `make eco-copy`; `rtl/` is unchanged) | `dpc_top_regs`: `STATUS[23:16]` queue high-water mark, cleared by a STATUS write with wstrb[2] (release 1.2) | run high-water-bench-1 (runs/eco-1.rst): the patched bench fails on the base RTL in `test=high_water` and `test=patch` (`make eco-bench-base-rtl`) |
+
+None changes the lane, whose RTL is still that of c384919.
 
 ## Layout of the repository
 
