@@ -236,3 +236,71 @@ with the numbers against the specification, and each held for the plan.
      - ``test=review``, checks "review windows clamped at the first rows and
        words remainders" and "review windows clamped at the last rows and
        words remainders"
+
+Release 1.2 review
+==================
+
+The release 1.2 job, spare cells and a metal-only change, was read for failures
+at limits, resets, mode changes and the sign-off's own checks before any of it
+was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 32 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - The frozen table's ``layers`` names the layers whose wires must not
+       change. Listing the layers that the change routes on would fail every
+       rerouted net.
+     - ``layers`` lists TopMetal1, TopMetal2, TopVia1 and TopVia2, which carry
+       the grid, and leaves out Metal1 to Metal5 and their vias, on which the
+       change routes. Filler cells are base layers.
+     - Run eco-1: the frozen check of ``signoff/dpc_top_eco.toml``, 11 of 11
+       items passed
+   * - E2
+     - serious
+     - Synthesis gates every enable of 8 registers or more, so the 8-bit mark
+       needs a clock gate, and a gate wired in by metal would change the tree's
+       drivers, which ``clock_tree`` forbids.
+     - Banks of 8 spare flops behind a spare gate on the tree in each clock
+       domain, two a domain at each level, with the test enable on scan_en and
+       the enable tied high (run v1.2-base-1 showed why not low). The tree
+       script balances the banks like every other gate.
+     - Run eco-1: frozen ``clock_tree`` passed and equivalence with the patched
+       RTL (its inferred gate) passed. Run v1.2-base: both lane banks delayed
+       1.69 and 1.75 ns by the tree script
+   * - E3
+     - serious
+     - Two whole syntheses of RTLs that differ in one module differ in names and
+       structure throughout, far beyond any spare budget.
+     - The change is stated as logic between nets of the base's final netlist
+       (``eco/high_water.v`` and ``.nets``) and synthesized alone onto the
+       spare types. ``files.synth`` is the patched RTL's whole synthesis.
+     - Run eco-1: 77 cells mapped onto 101 spares
+       (``reports/eco_high_water_spares.txt``), and the sign-off's equiv passed.
+       Its rtl check had not finished when the record was written
+   * - E4
+     - serious
+     - The lane's outline is locked and the floorplan check holds the starting
+       utilization within 0.01 of 0.52, so a customary 2% budget fails and may
+       overflow global route.
+     - The lane takes 0.75% of its cell area, against 1.9% that the check
+       allows from a start of 0.520 (specification, Spare cells).
+     - Runs v1.2-base-1 and v1.2-base: floorplan check at 0.524, and the route
+       stage's global route with no overflow
+   * - E5
+     - serious
+     - The flow's antenna repair falls back to new diodes, which a metal-only
+       change cannot add, and the change's nets run hundreds of microns in the
+       top's column.
+     - Two spare diodes in every cluster. The change's antenna repair uses
+       jumpers first and then connects free spare diodes, and stops on any
+       violation left.
+     - Run eco-1: six nets over the rule after the first route, cleared by
+       jumpers and seven spare diodes; the sign-off's antenna check passed

@@ -479,16 +479,20 @@ Chains are stitched by location after global placement. The flops are grouped by
 the clock port their clock traces back to, each clock gets at least one chain,
 and each chain is a slice of the block by x, run as a serpentine in 40 um bands.
 A chain whose tail would be the first stage of a synchronizer swaps it with the
-nearest earlier flop. The lengths in run release-1 are:
+nearest earlier flop. The lengths in run release-1, and with the spare flops
+of release 1.2 in run v1.2-base, are:
 
-=====================  ==========  ========  ============================
-Chain (``scan_in``)    Level       Clock     Flops
-=====================  ==========  ========  ============================
-0 to 3                 dpc_lane    clk_core  1,429, 1,429, 1,429, 1,427 (5,714)
-4k to 4k+3             dpc_top     clk_core  through lane k
-16                     dpc_top     clk_cfg   144
-17, 18, 19             dpc_top     clk_core  820, 820, 820
-=====================  ==========  ========  ============================
+=====================  ==========  ========  ====================================  ====================================
+Chain (``scan_in``)    Level       Clock     Flops (release-1)                     Flops (v1.2-base)
+=====================  ==========  ========  ====================================  ====================================
+0 to 3                 dpc_lane    clk_core  1,429, 1,429, 1,429, 1,427 (5,714)    1,433, 1,433, 1,433, 1,431 (5,730)
+4k to 4k+3             dpc_top     clk_core  through lane k                        through lane k
+16                     dpc_top     clk_cfg   144                                   160
+17, 18, 19             dpc_top     clk_core  820, 820, 820                         826, 826, 825
+=====================  ==========  ========  ====================================  ====================================
+
+Chain 16 starts on a spare flop in run v1.2-base, so the top's tree script puts
+a port buffer on ``scan_in[16]`` (see Spare cells below).
 
 The RTL ties every ``scan_out`` bit of its own chains to 0. After stitching, the
 tail of each chain reaches its ``scan_out`` bit through an AND gate with scan_en
@@ -549,7 +553,7 @@ utilization, spares included, within 0.01 of 0.52. That leaves 0.53 x 1,169,719
 - 608,189 = 11,762 um2, or 1.9% of the cell area. The lane takes 0.75%, which
 starts it at 0.524, and its global route at the route stage converged with no
 overflow after five extra iterations (release 1.1's needed four), with a demand
-1.2% above release 1.1's. The top's column is about a quarter full, so its spares
+1.2% to 1.3% above release 1.1's (runs v1.2-base-1 and v1.2-base). The top's column is about a quarter full, so its spares
 are bounded only by their own cost.
 
 Every spare input is tied low, by a tie cell of its cluster with 8 loads at most,

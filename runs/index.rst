@@ -71,6 +71,15 @@ v1.2-base-1         dpc_lane  final  +0.218    0          +0.069    0        0  
 eco-dev-1           dpc_top   place  +0.510    0          -1.224    160      n/a   7,655,261        spares-1.rst
 eco-dev-1           dpc_top   final  +0.206    0          +0.070    0        0     7,718,831        spares-1.rst
 eco-dev-1           dpc_top   eco    +0.105    0          -1.207    n/a      0     n/a              spares-1.rst
+v1.2-base           dpc_lane  place  +0.388    0          -0.211    64       n/a   1,262,245        v1.2-base.rst
+v1.2-base           dpc_lane  cts    +0.065    0          +0.035    n/a      n/a   1,357,120        v1.2-base.rst
+v1.2-base           dpc_lane  route  -0.944    -2.957     -0.069    0        0     1,361,071        v1.2-base.rst
+v1.2-base           dpc_lane  final  +0.214    0          +0.067    0        0     1,365,950        v1.2-base.rst
+v1.2-base           dpc_top   place  +0.546    0          -1.328    160      n/a   7,655,338        v1.2-base.rst
+v1.2-base           dpc_top   cts    +0.261    0          +0.044    n/a      n/a   7,704,652        v1.2-base.rst
+v1.2-base           dpc_top   route  +0.093    0          -0.067    0        0     7,715,734        v1.2-base.rst
+v1.2-base           dpc_top   final  +0.126    0          +0.061    0        0     7,722,224        v1.2-base.rst
+eco-1               dpc_top   eco    -0.098    -0.098     +0.060    n/a      0     7,722,224        eco-1.rst
 =================== ========= ====== ========= ========== ========= ======== ===== ================ ==========================
 
 The pictures in ``img/`` are generated: ``dpc_top_place.png`` by ``make
