@@ -77,6 +77,11 @@ Open items, and items that sign-off did not judge:
 | standard-cell Liberty revision | the flow and sign-off time with the platform's revision 0.1.3 | on the kit's revision 0.1.4 (input capacitance ranges up to about 12% over nominal) v1.1 reads lane +0.029 ns and top -0.053 ns of setup, one top endpoint failing (`make liberty-revision`, runs/v1.1.rst) |
 | lane mutant survivors | mutants 23, 29, 99, 103 and 108 of the lane's draw survive (runs/mutants-3.rst) | none changes a port under the bench's inputs, and none is proved equivalent by a tool, so each stays listed; the percentages above pass |
 | top DRC extra rules | not run | the top's sign-off runs the kit's main rule set only, because the extra rules take over an hour on a die this size; every lane cell is checked against them in the lane's own run |
+| release 1.2 base, top clock-pin slew | v1.2-base: 150.61 ps against 150 ps at typical on one pin (`u_core_reset_sync.g_copies.copy[4]`) | the flow times slow and fast only; not repaired yet (pending row) |
+| release 1.2 base, flat timing | v1.2-base: hold at slow -0.016 ns (`u_lane0/stat_xe[12]` to `u_estimator.xe_q[12]`), +0.061 ns at fast | not traced or repaired yet (pending row) |
+| release 1.2 change, setup | eco-1: -0.098 ns on the base path `u_regs.hold_write` to `u_regs.counter[286]` (flat timing -0.098 ns there too, and -0.009 ns of hold at slow) | the change loads `u_regs.hold_write` with spare gates up to 300 um away; the next attempt puts a spare buffer at the driver of every base net that the change taps (pending row) |
+| release 1.2 change, other nets | eco-1: the router rewired 34 nets that the change did not touch | allowed by the frozen table, which holds only the top metals' wires, but not what the job asks; holding other wires needs a route of the changed nets alone |
+| release 1.2 change, a mutant | the mark's flop without its reset survives 14 hand-made mutants of the new logic | the gate is open during reset and loads the queue count, which is 0 then, so no port shows it |
 | lane IR drop | ideal feed | the lane's sign-off feeds each supply over all its TopMetal1 pin shapes, since the chip's bump plan is not known |
 
 ## Targets and results
