@@ -26,7 +26,12 @@ lane clock-gate enables, setup slow, hold     +0.569, +0.178      +0.431, +0.232
 fast (ns, ``make gate-enables``)
 lane worst pin share (flow's extraction)      0.942               0.939               0.95
 top setup, hold (flow's final report, ns)     +0.139, +0.066      +0.126, +0.061      +0.100, +0.050
-top verdict                                   PASS (30)           FAIL, ``clocks``    PASS
+top verdict                                   PASS (30)           FAIL (28 passed),   PASS
+                                                                  ``clocks``,
+                                                                  ``record``
+top cells placed, cell area (um2)             17,887, 331,754     19,134, 347,712     
+top power (mW), static drop                   226.55, 0.112%      227.67, 0.091%      1.5%
+top clock latency, port skew (ns)             4.501, 0.320        4.578, 0.317        skew 0.5
 flat timing, func and shift (own check)       +0.259 / +0.061     +0.214 / -0.016     +0.100 / +0.050
                                               (hold slow)         (hold slow)
 flat timing hold at fast                      +0.064              +0.061              +0.050
@@ -58,7 +63,16 @@ The top's sign-off failed one check by 0.61 ps:
            fail slew/func/typ_1p20V_25C: 150.61 ps (at most 150), u_core_reset_sync.g_copies.copy[4]$_DFF_PN0_/CLK; 1 of 2637 pins over
 
 The clock-pin slew limit is 150 ps. The flow times the slow and fast corners
-only, so it never saw this pin at typical. Not repaired yet.
+only, so it never saw this pin at typical. Not repaired yet. The top's record
+check failed too, as it must after a change of this size, because its cell area
+is 4.8% above release 1.1's recorded figure:
+
+.. code-block:: text
+
+   FAIL  record       16 of 17 items passed, 0 s
+           fail cell_area_um2: 3.4771e+05, recorded as 3.3175e+05 (within 6.64e+03)
+
+The figures are recorded again by the release run.
 
 Flat timing failed hold at the slow corner on one path from lane 0 to the top:
 
