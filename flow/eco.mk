@@ -54,6 +54,8 @@ $(ECO_TOP)/5_eco.stamp: $(BUILD)/dpc_top/6_final.stamp $(ECO_TOP)/1_synth.stamp 
 $(ECO_TOP)/6_eco.odb: $(ECO_TOP)/5_eco.stamp | $(BUILD)/dpc_top/6_final.gds $(ECO_TOP)/1_synth.v
 	$(eco_env) flow/eco_spare.sh > $(@D)/logs/6_eco.log 2>&1 || (tail -20 $(@D)/logs/6_eco.log; exit 1)
 	cat $(@D)/logs/6_eco.log
+	# A metal-only change keeps the scan chains, so their report carries over.
+	cp $(BUILD)/dpc_top/reports/scan_chains.txt $(@D)/reports/scan_chains.txt
 
 $(ECO_TOP)/6_final.stamp: $(ECO_TOP)/5_eco.stamp flow/final.tcl flow/extract.tcl flow/stream.py $(stage_scripts) FORCE
 	$(stamp)
