@@ -45,8 +45,19 @@ The sign-off's frozen check passed every item against the base's routed top:
    PASS  frozen       11 of 11 items passed, 105 s
    PASS  equiv        6 of 6 items passed, 155 s
 
-Equivalence with the patched RTL's synthesis passed with no setting, the
-spare flops standing in for ``u_regs.queue_high_water``.
+Its figures: ``cells_added`` 0, ``cells_removed`` 0, ``cells_resized`` 0,
+``cells_moved`` 0 and ``nets_rerouted`` 192 (the sign-off's count, which takes
+in the tie nets that lost loads and the nets that the router moved). Equivalence
+with the patched RTL's synthesis and the rtl check passed with no setting, the
+spare flops standing in for ``u_regs.queue_high_water``, and so did structure,
+crossings, LVS, DRC, antennas, the grid, IR drop, the electrical checks, the
+bench on RTL and netlist, coverage and mutants (96.7%, and 85% in control, drawn
+on the patched copy).
+
+The verdict was ``SIGNOFF FAIL dpc_top_eco`` with 28 passed and three checks
+failed: ``slack`` (below), ``clocks`` (the base's typical-corner clock-pin slew,
+runs/v1.2-base.rst) and ``record``, which has no row for ``dpc_top_eco`` until a
+run records one.
 
 Setup failed on a path of the base:
 
