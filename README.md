@@ -35,11 +35,14 @@ change, the queue high-water mark in `STATUS[23:16]`, as a metal-only ECO on
 the spares of the routed top (`make eco`, with its RTL, bench and model edits as
 `eco/high_water.patch` applied to a copy). The spare-cell base of run
 v1.2-base (runs/v1.2-base.rst) gave `SIGNOFF PASS dpc_lane` (29 passed), but
-the top's sign-off failed one typical-corner clock-pin slew by 0.61 ps, and
-flat timing read -0.016 ns of hold at slow on one path from lane 0 to the top.
-The first metal-only attempt on that base (run eco-1, runs/eco-1.rst) is
-recorded with its figures. Neither is repaired yet, and both stand in
-`signoff/pending`. The commits of the releases: release 1.1 at 946279f and
+the top's sign-off failed one typical-corner clock-pin slew by 0.61 ps (and its
+record check, since the spares move its cell area by 4.8%), and flat timing
+read -0.016 ns of hold at slow on one path from lane 0 to the top. The first
+metal-only attempt on that base (run eco-1, runs/eco-1.rst) passed the
+sign-off's frozen check (no cell added, removed, resized or moved) and its
+equivalence with the patched RTL, but missed setup by 0.098 ns on a base path
+that the change's new load slowed. None of these is repaired yet, and each
+stands in `signoff/pending`. The commits of the releases: release 1.1 at 946279f and
 release 1.0 at 3e85741.
 
 Release 1.0 is the layout of run release-4 (runs/release-4.rst). Run
