@@ -83,3 +83,26 @@ change's own paths, setup, hold (ns)          n/a         +0.019,     +0.100,
 cells added, removed, resized, moved          n/a         0 (frozen)  0
 worst pin share, flow's extraction            0.916       0.923       0.95
 ============================================  ==========  ==========  ==========
+
+Own checks on the changed top with its lanes
+--------------------------------------------
+
+``make eco-checks`` stops at its first failing check, so after flat timing the
+rest were run one by one on the same folder of links (``-k``):
+
+=========================================  ==============================================
+check                                      eco-1
+=========================================  ==============================================
+flat timing, func and shift                FAIL: setup at slow -0.098 ns (the base path
+                                           above), hold at slow -0.009 ns
+flat timing, planted faults                each fails as it should
+level report and its planted fault         pass, and the planted SPEF fails
+scan shift                                 pass, 20 chains through the top and 4 in the
+                                           lane, the spare flops of the change included
+four-state run of the patched copy         pass, 6,834 cycles, and both planted faults fail
+=========================================  ==============================================
+
+The scan-shift check first stopped on a missing chain report in the changed
+top's folder. A metal-only change keeps the chains, so the ECO stage now copies
+the base's report (commit after abf9c7f), and the check was run again with the
+report copied by hand.
