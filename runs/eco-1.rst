@@ -104,5 +104,5 @@ four-state run of the patched copy         pass, 6,834 cycles, and both planted 
 
 The scan-shift check first stopped on a missing chain report in the changed
 top's folder. A metal-only change keeps the chains, so the ECO stage now copies
-the base's report (commit after abf9c7f), and the check was run again with the
+the base's report (commit d9ca40d), and the check was run again with the
 report copied by hand.
