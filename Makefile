@@ -6,7 +6,7 @@ include flow/flow.mk flow/handoff.mk
 ifneq ($(NO_BACKEND),1)
 -include flow/backend.mk
 endif
-include flow/checks_timing.mk flow/checks_sim.mk flow/eco.mk
+include flow/checks_timing.mk flow/checks_sim.mk
 
 SIGNOFF := signoff
 OUT := $(BUILD)/signoff
@@ -40,7 +40,7 @@ signoff:
 	flow/signoff.sh
 
 check-withdrawn-all:
-	flow/check_withdrawn.sh $(BUILD)/platform $(BUILD)/dpc_lane $(BUILD)/dpc_top $(BUILD)/dpc_top_eco
+	flow/check_withdrawn.sh $(BUILD)/platform $(BUILD)/dpc_lane $(BUILD)/dpc_top
 
 # Landing checks, one target a step of .ci/run
 ci: ci-bench ci-mutants ci-coverage ci-four-state ci-lane-place ci-floorplan ci-withdrawn ci-early

@@ -85,7 +85,8 @@
    "+test=resets",
    "+test=init",
    "+test=cutter",
-   "+test=review"
+   "+test=review",
+   "+test=high_water"
   ]
  },
  "spec": "doc/specification.rst",

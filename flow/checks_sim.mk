@@ -39,3 +39,14 @@ four-state-planted:
 	  fi; \
 	  grep "control output unknown" $$log || { tail -5 $$log; exit 1; }; \
 	done
+
+# Each spare cluster's place, cells and bank, on the routed levels
+.PHONY: spare-map
+spare-map:
+	mkdir -p $(BUILD)/checks
+	for level in dpc_lane dpc_top; do \
+	  MAP_DB=$(BUILD)/$$level/6_final.odb MAP_REPORT=$(BUILD)/checks/spare_map_$$level.tsv \
+	    openroad -no_init -exit flow/spare_map.tcl > $(BUILD)/checks/spare_map_$$level.log 2>&1 \
+	    || { tail -5 $(BUILD)/checks/spare_map_$$level.log; exit 1; }; \
+	  cat $(BUILD)/checks/spare_map_$$level.tsv; \
+	done

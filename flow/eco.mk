@@ -103,12 +103,3 @@ eco-four-state: $(ECO_DIR)/design.json
 	done
 
 # Spare maps of the routed lane, the base top and the changed top
-.PHONY: spare-map
-spare-map:
-	mkdir -p $(BUILD)/checks
-	for level in dpc_lane dpc_top dpc_top_eco; do \
-	  MAP_DB=$(BUILD)/$$level/6_final.odb MAP_REPORT=$(BUILD)/checks/spare_map_$$level.tsv \
-	    openroad -no_init -exit flow/spare_map.tcl > $(BUILD)/checks/spare_map_$$level.log 2>&1 \
-	    || { tail -5 $(BUILD)/checks/spare_map_$$level.log; exit 1; }; \
-	  cat $(BUILD)/checks/spare_map_$$level.tsv; \
-	done

@@ -57,24 +57,19 @@ collect() {
 step lane-build make --no-print-directory LEVEL=dpc_lane NUM_THREADS="$threads" views
 background lane-signoff signoff run signoff/dpc_lane.toml -j "$jobs" --record
 step top-build make --no-print-directory LEVEL=dpc_top NUM_THREADS="$threads" final
+collect lane-signoff
 background top-signoff signoff run signoff/dpc_top.toml -j "$jobs" --record
 
-# The metal-only change on the base top, then its sign-off
-step eco-build make --no-print-directory NUM_THREADS="$threads" eco
-collect lane-signoff
-background top-eco-signoff signoff run signoff/dpc_top_eco.toml -j "$jobs" --record
-
-# Own checks, each with its planted fault, on the changed top with its lanes
-# (the withdrawn-macro search on every level), beside the sign-offs
-for target in check-withdrawn-all check-withdrawn-planted eco-checks; do
+# Own checks, each with its planted fault, beside the top's sign-off
+for target in check-withdrawn-all check-withdrawn-planted level-report level-report-planted \
+              flat-timing flat-timing-planted scan-shift scan-shift-planted four-state four-state-planted; do
   step "$target" make --no-print-directory NUM_THREADS="$threads" "$target"
 done
 collect top-signoff
-collect top-eco-signoff
 
-# Release bars, on the lane and the changed top if signed off
-for level in lane top_eco; do
-  if [[ $(tail -1 "$out/${level//_/-}-signoff.log") == "SIGNOFF PASS"* ]]; then
+# Release bars, on each level whose sign-off passed
+for level in lane top; do
+  if [[ $(tail -1 "$out/$level-signoff.log") == "SIGNOFF PASS"* ]]; then
     step "$level-release" signoff run signoff/dpc_$level.toml -j "$jobs" --release --out "$out/dpc_${level}_release"
   else
     echo "=== $level-release not run: dpc_$level is not signed off"

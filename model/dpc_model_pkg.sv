@@ -1,4 +1,4 @@
-// Reference model of the difference, alignment and patch paths
+// Reference model of the difference, alignment and patch paths, and of STATUS reads
 package dpc_model_pkg;
 
   import dpc_pkg::*;
@@ -370,5 +370,62 @@ package dpc_model_pkg;
       end
     end
   endfunction
+
+  // STATUS as a read returns it. The high-water mark holds the largest queue count since the
+  // last clear or core reset, and a read counts the queue of its own commit cycle as well.
+  // Under traffic whose short peaks the bench cannot see, the mark is known only from below.
+  class dpc_status;
+    int high_water;
+    bit exact;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      high_water = 0;
+      exact = 1;
+    endfunction
+
+    // A clear restarts the mark from the count of its commit cycle
+    function void clear(int queued);
+      high_water = queued;
+      exact = 1;
+    endfunction
+
+    // A count that the queue is known to have reached
+    function void reached(int queued);
+      if (queued > high_water)
+        high_water = queued;
+    endfunction
+
+    function void traffic();
+      exact = 0;
+    endfunction
+
+    function bit [31:0] word(int busy, int queued);
+      int mark = queued > high_water ? queued : high_water;
+      return {8'd0, 8'(mark), 8'(queued), 8'(busy)};
+    endfunction
+
+    // Empty when a read agrees with the prediction, which the read then raises
+    function string compare(bit [31:0] seen);
+      int queued = int'(seen[15:8]);
+      int mark = int'(seen[23:16]);
+      int want = int'(word(0, queued) >> 16);
+      string bound = exact ? "" : "at least ";
+      string reason = "";
+      if (seen[31:24] != 0)
+        reason = "bits 31:24 set";
+      else if (queued > 128)
+        reason = "more than 128 descriptors queued";
+      else if (mark < queued)
+        reason = "high-water mark below the queued count";
+      else if (exact ? mark != want : mark < want)
+        reason = $sformatf("high-water mark %0d, expected %s%0d", mark, bound, want);
+      reached(mark);
+      return reason;
+    endfunction
+  endclass
 
 endpackage

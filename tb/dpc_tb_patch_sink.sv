@@ -10,8 +10,10 @@ module dpc_tb_patch_sink (
   output logic        patch_ready
 );
 
-  // 0 always ready, 1 never, 2 random at ready_percent, 3 long stretches high with short stalls
+  // 0 always ready, 1 never, 2 random at ready_percent, 3 long stretches high with short stalls,
+  // 4 ready only in the cycle that edge pulse_at samples
   int ready_mode = 0;
+  longint pulse_at = -1;
   int ready_percent = 50;
   int stretch = 0;
 
@@ -69,6 +71,7 @@ module dpc_tb_patch_sink (
       0: patch_ready <= 1'b1;
       1: patch_ready <= 1'b0;
       2: patch_ready <= $urandom_range(0, 99) < ready_percent;
+      4: patch_ready <= cycle + 1 == pulse_at;
       default: begin
         if (stretch == 0) begin
           patch_ready <= !patch_ready;
