@@ -86,7 +86,8 @@ A line can only start on the lane's line timer, with the rules of
 first cycle of a line slot. One in any other cycle is ignored and counted in
 ``TIMING_ERRORS``. A sol that comes while no swath runs is treated the same
 way. Each lane reports its own event, so a misplaced sol on both ports adds 4
-to the counter.
+to the counter. A sol or sof counts only in a cycle with valid high. With valid
+low it is ignored and not counted in ``TIMING_ERRORS``.
 
 Difference output
 =================
@@ -100,7 +101,8 @@ and all four lanes are in step.
 The difference for a test beat leaves exactly 16 x L + 12 cycles after the beat
 was on ``px_test0_`` or ``px_test1_``. ``diff_valid`` is high for the 128 beats
 of every output line 0 to N-1 of every swath, with ``diff_sol`` on beat 0 and
-``diff_sof`` on beat 0 of line 0. The stream has no ready and does not stall.
+``diff_sof`` on beat 0 of line 0. ``diff_sol`` and ``diff_sof`` are low in every
+other cycle. The stream has no ready and does not stall.
 
 Patch output
 ============

@@ -867,6 +867,7 @@ no swath runs, with the timer idle or in the drain, is ignored and raises
 after it as the line's beats, and it does not check valid inside the line.
 
 The swath tag is a 2-bit counter that is incremented at every accepted sof.
+The counter is 0 after a core reset, so the first swath carries tag 1.
 Each row written carries its tag, and each output line, statistics beat and
 patch descriptor carries the tag of its swath. A row index outside 0 to N-1 of
 the output line's swath reads the edge row instead (the index is clamped to 0
@@ -890,8 +891,8 @@ and a source that sends a new swath with a period of 128 from cycle 200. The sof
 at cycle 200 is on the old timing, so it is accepted, but the timer keeps its
 200-cycle slots. The new sol at cycle 328 is not at a slot start (400), so it is
 ignored and counted, and the slot at 400 has no sol, which ends the one-line
-swath. The source must wait for the drain (until cycle 17 x 200 = 3,400) before
-it starts a swath with another period. A sof that is 2 cycles off the old
+swath. The source must wait until the timer stops at cycle 18 x 200 = 3,600,
+after which a sof starts it afresh with another period. A sof that is 2 cycles off the old
 timing is likewise ignored and counted, because it would put its writes in
 phase 2, where interpolation reads occupy both reference banks.
 
@@ -1271,7 +1272,8 @@ and rem_y moves with it. For example, at t = 0, i = +7 and N = 17, rr0 =
 clamp(7, 0, 1) = 1, which is known only at slot 17, one slot after the
 detection. In every other case N is known when the window opens, because r0 and
 rr0 are clamped by N only when the swath ended before the rows they name were
-written.
+written. A record sent before its swath ends carries rem_y from the rr0 known
+then.
 
 Reads, slots and deadlines
 --------------------------
@@ -1321,6 +1323,13 @@ After the holding read a window must therefore move 4 words every 128 cycles,
 and the arbiter guarantees at least 4 words every 81 cycles even with four lanes
 waiting behind back-to-back records (see below).
 
+A lane reads its windows one after the other, so at i = -8 a window that waits
+behind an earlier window of its lane can miss its deadline even with
+``patch_ready`` high and free slots. It is then sent bare with reason 2. For
+example, at L = 128 and i = -8, two defects in each of the four lanes on one
+line, at columns 10 and 66, give five patches and three bare records with
+reason 2.
+
 Staging and output
 ------------------
 
@@ -1354,7 +1363,8 @@ Records
    with ``patch_ready`` high is 64 consecutive read cycles, so the record leaves
    as 65 beats on consecutive cycles (the descriptor, 32 test words, 32
    reference words, with ``patch_last`` on beat 65). A bare descriptor is a
-   1-beat record and uses no staging read. Between two patch records the lanes
+   1-beat record and uses no staging read. Queued bare records leave one every
+   8 clk_core cycles with ``patch_ready`` high. Between two patch records the lanes
    keep the port for 16 cycles after the last read of the previous record
    whenever a lane has a beat waiting. With no lane waiting the next record
    starts at once.
