@@ -121,9 +121,6 @@ module dpc_lane (
   logic [4:0]  write_word;
   logic [63:0] test_word;
   logic [63:0] ref_word;
-  logic        wr_active;
-  logic [4:0]  wr_line;
-  logic [4:0]  wr_word;
 
   dpc_lane_input u_input (
     .clk           (clk),
@@ -141,16 +138,12 @@ module dpc_lane (
     .test_sof      (test_sof),
     .line_accept   (line_accept),
     .accept_line   (accept_line),
-    .slot_line     (slot_line),
     .next_phase    (next_phase),
     .write_now     (write_now),
     .write_line    (write_line),
     .write_word    (write_word),
     .test_word     (test_word),
     .ref_word      (ref_word),
-    .wr_active     (wr_active),
-    .wr_line       (wr_line),
-    .wr_word       (wr_word),
     .evt_stream    (evt_stream)
   );
 
@@ -218,6 +211,7 @@ module dpc_lane (
   logic [1:0]        stats_line;
   logic              stats_first;
   logic [11:0]       ctx_row;
+  logic              ctx_far;
   logic [1:0]        ctx_tag;
   logic [9:0]        ctx_sx;
   logic [9:0]        ctx_sy;
@@ -299,6 +293,7 @@ module dpc_lane (
     .stats_line        (stats_line),
     .stats_first       (stats_first),
     .ctx_row           (ctx_row),
+    .ctx_far           (ctx_far),
     .ctx_tag           (ctx_tag),
     .ctx_sx            (ctx_sx),
     .ctx_sy            (ctx_sy),
@@ -559,6 +554,7 @@ module dpc_lane (
     .det_flags         (det_flags),
     .det_beat          (det_beat),
     .ctx_row           (ctx_row),
+    .ctx_far           (ctx_far),
     .ctx_tag           (ctx_tag),
     .ctx_sx            (ctx_sx),
     .ctx_sy            (ctx_sy),
@@ -566,9 +562,10 @@ module dpc_lane (
     .ctx_last_valid    (ctx_last_valid),
     .ctx_last_row      (ctx_last_row),
     .line_done         (line_done),
-    .wr_line           (wr_line),
-    .wr_active         (wr_active),
-    .wr_word           (wr_word),
+    .slot_line         (slot_line),
+    .write_now         (write_now),
+    .write_line        (write_line),
+    .write_word        (write_word),
     .phase             (phase),
     .ref_p3_free       (ref_p3_free),
     .pt_even_en        (pt_even_en),

@@ -65,6 +65,7 @@ module dpc_lane_control (
   output logic              stats_first,
   // Patch cutter context
   output logic [11:0]       ctx_row,
+  output logic              ctx_far,
   output logic [1:0]        ctx_tag,
   output logic [9:0]        ctx_sx,
   output logic [9:0]        ctx_sy,
@@ -84,6 +85,7 @@ module dpc_lane_control (
 
   // Output line record, replayed from the slot history
   logic [11:0] out_row;
+  logic        out_far;
   logic [3:0]  out_depth;
   logic [1:0]  out_tag;
   logic        out_first;
@@ -91,11 +93,14 @@ module dpc_lane_control (
   logic [3:0]  out_rows_after;
 
   logic [11:0] event_row;
+  logic        event_far;
   logic [3:0]  event_depth;
   logic [1:0]  event_tag;
   logic [3:0]  rows_after;
 
+  // out_row wraps on long swaths, so rows from 31 on are also marked far for the window clamps
   assign event_row = due_first ? 12'd0 : out_row + 12'd1;
+  assign event_far = !due_first && (out_far || out_row[4:0] == 5'd30);
   assign event_depth = due_first ? 4'd0 : (out_depth == 4'd15 ? 4'd15 : out_depth + 4'd1);
   assign event_tag = due_first ? out_tag + 2'd1 : out_tag;
 
@@ -113,6 +118,7 @@ module dpc_lane_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_row <= '0;
+      out_far <= 1'b0;
       out_depth <= '0;
       out_tag <= '0;
       out_first <= 1'b0;
@@ -120,6 +126,7 @@ module dpc_lane_control (
       out_rows_after <= '0;
     end else if (line_event) begin
       out_row <= event_row;
+      out_far <= event_far;
       out_depth <= event_depth;
       out_tag <= event_tag;
       out_first <= due_first;
@@ -383,6 +390,7 @@ module dpc_lane_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctx_row <= '0;
+      ctx_far <= 1'b0;
       ctx_tag <= '0;
       ctx_sx <= '0;
       ctx_sy <= '0;
@@ -396,6 +404,7 @@ module dpc_lane_control (
     end else begin
       if (beat_active && beat == 7'd3) begin
         ctx_row <= out_row;
+        ctx_far <= out_far;
         ctx_tag <= out_tag;
         ctx_sx <= line_x;
         ctx_sy <= line_y;

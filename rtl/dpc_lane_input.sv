@@ -15,16 +15,12 @@ module dpc_lane_input (
   output logic        test_sof,
   input  logic        line_accept,
   input  logic [4:0]  accept_line,
-  input  logic [4:0]  slot_line,
   input  logic [1:0]  next_phase,
   output logic        write_now,
   output logic [4:0]  write_line,
   output logic [4:0]  write_word,
   output logic [63:0] test_word,
   output logic [63:0] ref_word,
-  output logic        wr_active,
-  output logic [4:0]  wr_line,
-  output logic [4:0]  wr_word,
   output logic        evt_stream
 );
 
@@ -123,23 +119,6 @@ module dpc_lane_input (
       ref_word <= {ref_data, ref_stage};
     end else if (write_now) begin
       word_pending <= 1'b0;
-    end
-  end
-
-  // Next write, for the patch cutter's deadline check
-  always_comb begin
-    if (word_pending) begin
-      wr_active = 1'b1;
-      wr_line = word_line;
-      wr_word = word_index;
-    end else if (take) begin
-      wr_active = 1'b1;
-      wr_line = beat_line;
-      wr_word = beat[6:2];
-    end else begin
-      wr_active = 1'b0;
-      wr_line = slot_line;
-      wr_word = '0;
     end
   end
 

@@ -2,7 +2,7 @@
 // new window asks the arbiter for a staging slot. Its 64 words are then read in the phase-3
 // slots, oldest rows first, and sent on pd_ ahead of its descriptor, with the first two
 // reference rows taken into a holding register right after the grant. A window with no slot,
-// or with an unread word overwritten, goes out as a bare descriptor.
+// or with a word overwritten before it was read, goes out as a bare descriptor.
 module dpc_lane_patch_cutter (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,6 +13,7 @@ module dpc_lane_patch_cutter (
   input  logic [1:0]  det_flags,
   input  logic [6:0]  det_beat,
   input  logic [11:0] ctx_row,
+  input  logic        ctx_far,
   input  logic [1:0]  ctx_tag,
   input  logic [9:0]  ctx_sx,
   input  logic [9:0]  ctx_sy,
@@ -21,9 +22,10 @@ module dpc_lane_patch_cutter (
   input  logic [11:0] ctx_last_row,
   input  logic        line_done,
 
-  input  logic [4:0]  wr_line,
-  input  logic        wr_active,
-  input  logic [4:0]  wr_word,
+  input  logic [4:0]  slot_line,
+  input  logic        write_now,
+  input  logic [4:0]  write_line,
+  input  logic [4:0]  write_word,
   input  logic [1:0]  phase,
   input  logic        ref_p3_free,
 
@@ -70,43 +72,45 @@ module dpc_lane_patch_cutter (
   // Detection register
   // Both pixels of a beat always land in the same window, so a beat counts as one
   // detection at its first flagged column.
-  logic        hit_valid;
-  logic [7:0]  hit_x;
-  logic [11:0] hit_row;
-  logic [1:0]  hit_tag;
-  logic [9:0]  hit_sx;
-  logic [9:0]  hit_sy;
-  logic [4:0]  hit_base;
-  logic        hit_last_valid;
-  logic [11:0] hit_last_row;
-  logic [11:0] hit_row_limit;
-  logic [11:0] hit_test_row;
-  logic [12:0] hit_shifted_row;
+  logic              hit_valid;
+  logic [7:0]        hit_x;
+  logic [11:0]       hit_row;
+  logic [1:0]        hit_tag;
+  logic [9:0]        hit_sx;
+  logic [9:0]        hit_sy;
+  logic [4:0]        hit_line;
+  logic              hit_last_valid;
+  logic [3:0]        hit_later;
+  logic [3:0]        hit_test_back;
+  logic signed [5:0] hit_ref_back;
 
-  // First test row of a window opened on this line, and that row moved by the integer
-  // vertical shift, taken from the context ahead of the detection register. The context
-  // holds through all detections of its line. Each candidate row is shifted before the
-  // choice to keep the adder off the compare.
-  logic [11:0]        line_row_limit;
-  logic [11:0]        line_test_row;
-  logic signed [12:0] line_shift;
-  logic signed [12:0] line_shifted_row;
+  // Window rows of this line, as distances back from t, taken from the context ahead of the
+  // detection register. The context holds through all detections of its line.
+  // ctx_row wraps on long swaths, so the clamps only use t below 31 (line_top) and the rows
+  // after t (line_later). Both window starts lie within 23 rows of t.
+  logic [4:0]        line_top;
+  logic [3:0]        line_later;
+  logic [3:0]        line_test_limit;
+  logic [3:0]        line_test_back;
+  logic signed [5:0] line_shifted_back;
+  logic [4:0]        line_ref_limit;
+  logic signed [5:0] line_ref_back;
 
-  assign line_row_limit = !ctx_last_valid ? 12'hfff
-                        : ctx_last_row >= 12'd15 ? ctx_last_row - 12'd15
-                        : 12'd0;
-  assign line_shift = 13'($signed(ctx_sy[9:6]));
+  assign line_top        = ctx_far ? 5'd31 : ctx_row[4:0];
+  assign line_later      = ctx_last_row[3:0] - ctx_row[3:0];
+  assign line_test_limit = ctx_last_valid && !line_later[3] ? 4'd15 - line_later : 4'd7;
+  assign line_test_back  = line_top < {1'b0, line_test_limit} ? line_top[3:0] : line_test_limit;
+
+  assign line_shifted_back = $signed({2'b0, line_test_back}) - 6'($signed(ctx_sy[9:6]));
+  assign line_ref_limit    = line_top < {1'b0, 4'd15 - line_later} ? line_top : {1'b0, 4'd15 - line_later};
 
   always_comb begin
-    if (ctx_row < 12'd7) begin
-      line_test_row    = 12'd0;
-      line_shifted_row = line_shift;
-    end else if (ctx_row - 12'd7 > line_row_limit) begin
-      line_test_row    = line_row_limit;
-      line_shifted_row = $signed({1'b0, line_row_limit}) + line_shift;
+    if (7'(line_shifted_back) > $signed({2'b0, line_top})) begin
+      line_ref_back = 6'(line_top);
+    end else if (ctx_last_valid && 7'(line_shifted_back) < $signed({2'b0, line_ref_limit})) begin
+      line_ref_back = 6'(line_ref_limit);
     end else begin
-      line_test_row    = ctx_row - 12'd7;
-      line_shifted_row = $signed({1'b0, ctx_row}) + (line_shift - 13'sd7);
+      line_ref_back = line_shifted_back;
     end
   end
 
@@ -118,12 +122,11 @@ module dpc_lane_patch_cutter (
       hit_tag        <= 2'd0;
       hit_sx         <= 10'd0;
       hit_sy         <= 10'd0;
-      hit_base       <= 5'd0;
+      hit_line       <= 5'd0;
       hit_last_valid <= 1'b0;
-      hit_last_row   <= 12'd0;
-      hit_row_limit  <= 12'd0;
-      hit_test_row   <= 12'd0;
-      hit_shifted_row <= 13'd0;
+      hit_later      <= 4'd0;
+      hit_test_back  <= 4'd0;
+      hit_ref_back   <= 6'sd0;
     end else begin
       hit_valid <= det_valid && det_flags != 2'd0;
       if (det_valid && det_flags != 2'd0) begin
@@ -132,12 +135,11 @@ module dpc_lane_patch_cutter (
         hit_tag        <= ctx_tag;
         hit_sx         <= ctx_sx;
         hit_sy         <= ctx_sy;
-        hit_base       <= ctx_base;
+        hit_line       <= ctx_base + ctx_row[4:0];
         hit_last_valid <= ctx_last_valid;
-        hit_last_row   <= ctx_last_row;
-        hit_row_limit  <= line_row_limit;
-        hit_test_row   <= line_test_row;
-        hit_shifted_row <= line_shifted_row;
+        hit_later      <= line_later;
+        hit_test_back  <= line_test_back;
+        hit_ref_back   <= line_ref_back;
       end
     end
   end
@@ -249,12 +251,11 @@ module dpc_lane_patch_cutter (
     .row            (hit_row),
     .sx             (hit_sx),
     .sy             (hit_sy),
-    .base           (hit_base),
+    .line           (hit_line),
     .last_valid     (hit_last_valid),
-    .last_row       (hit_last_row),
-    .row_limit      (hit_row_limit),
-    .test_row       (hit_test_row),
-    .shifted_row    (hit_shifted_row),
+    .later          (hit_later),
+    .test_back      (hit_test_back),
+    .ref_back       (hit_ref_back),
     .end_row        (new_end_row),
     .test_word      (new_test_word),
     .test_line      (new_test_line),
@@ -801,8 +802,9 @@ module dpc_lane_patch_cutter (
   end
 
   // Overwrite check
-  // The write described in the phase-3 cycle happens in the next cycle. Words are overwritten
-  // in row order, so only the first two unread items of each buffer can be hit first.
+  // Every buffer write is taken from the input stage's strobe, which leads the SRAM write by
+  // one cycle, so write_seen marks the cycle of the write itself. A read is on time when it
+  // comes in an earlier phase-3 cycle, and by then it has moved the read pointer.
   logic       write_seen;
   logic [4:0] write_line_seen;
   logic [4:0] write_word_seen;
@@ -814,58 +816,103 @@ module dpc_lane_patch_cutter (
       write_line_seen <= 5'd0;
       write_word_seen <= 5'd0;
     end else begin
-      write_seen <= phase == 2'd3 && wr_active;
-      if (phase == 2'd3) begin
-        write_line_seen <= wr_line;
-        write_word_seen <= wr_word;
+      write_seen <= write_now;
+      if (write_now) begin
+        write_line_seen <= write_line;
+        write_word_seen <= write_word;
       end
     end
   end
 
-  for (genvar e = 0; e < 4; e++) begin : g_check
-    logic [5:0] test_items [2];
-    logic [5:0] ref_items [2];
-    logic [1:0] test_hit;
-    logic [1:0] ref_hit;
+  // The write is mapped back to the last item of the window that it hits. A hit on the last
+  // row's line stands for every repeated row past N-1, so it counts as row 15.
+  function automatic logic unread_hit(input logic [4:0] first_line, input logic [3:0] last_step,
+                                      input logic [4:0] first_word, input logic [5:0] next);
+    logic [4:0] step;
+    logic [4:0] word;
+    logic [3:0] row;
+    step = write_line_seen - first_line;
+    word = write_word_seen - first_word;
+    row  = step[3:0] == last_step ? 4'd15 : step[3:0];
+    return !step[4] && step[3:0] <= last_step && word[4:1] == 4'd0
+        && {1'b0, row[3:1], word[0], row[0]} >= next;
+  endfunction
 
-    assign test_items[0] = test_next[e];
-    assign test_items[1] = test_next[e] + 6'd1;
-    assign ref_items[0]  = ref_next[e];
-    assign ref_items[1]  = ref_next[e] + 6'd1;
-
-    for (genvar c = 0; c < 2; c++) begin : g_candidate
-      logic [4:0] test_item_line;
-      logic [4:0] test_item_word;
-      logic [4:0] ref_item_line;
-      logic [4:0] ref_item_word;
-
-      dpc_lane_patch_item u_test (
-        .item       (test_items[c][4:0]),
-        .first_line (test_line[e]),
-        .last_step  (test_last_step[e]),
-        .first_word (test_word[e]),
-        .line       (test_item_line),
-        .word       (test_item_word)
-      );
-
-      dpc_lane_patch_item u_ref (
-        .item       (ref_items[c][4:0]),
-        .first_line (ref_line[e]),
-        .last_step  (ref_last_step[e]),
-        .first_word (ref_word[e]),
-        .line       (ref_item_line),
-        .word       (ref_item_word)
-      );
-
-      assign test_hit[c] = test_items[c] < ALL_ITEMS
-                        && test_item_line == write_line_seen && test_item_word == write_word_seen;
-      assign ref_hit[c]  = ref_items[c] < ALL_ITEMS
-                        && ref_item_line == write_line_seen && ref_item_word == write_word_seen;
+  // While a window waits for rows that are not written yet, the writes to its reference lines
+  // are those rows arriving, and none of its older rows can be overwritten that soon.
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      overwritten[e] = write_seen && used[e] && !finished[e] && !refused[e]
+                    && (unread_hit(test_line[e], test_last_step[e], test_word[e], test_next[e])
+                        || (ahead[e] == 3'd0
+                            && unread_hit(ref_line[e], ref_last_step[e], ref_word[e], ref_next[e])));
     end
-
-    assign overwritten[e] = write_seen && used[e] && !finished[e] && !refused[e]
-                         && (test_hit != 2'd0 || ref_hit != 2'd0);
   end
+
+  // Rows overwritten before the opening
+  // written[a] is set once the slot a slots before the current one has begun writing its line,
+  // and last_word is the word written last. A window opens 9 to 40 slots after the slot of its
+  // first row (rr0 is at least t - 23, and the window opens by the slot after t's output slot).
+  // So its first line lies 0 to 8 slots back only when the slots that wrote the window's oldest
+  // rows have come round again, and the lines of those rows are the ones from there to the
+  // current slot. Only the newest written line can be partly written.
+  localparam int OLD_SLOTS = 9;
+
+  logic [4:0]           current_line;
+  logic [OLD_SLOTS-1:0] written;
+  logic [4:0]           last_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_line <= 5'd0;
+      written      <= '0;
+      last_word    <= 5'd0;
+    end else begin
+      current_line <= slot_line;
+      if (slot_line != current_line) begin
+        written <= {written[OLD_SLOTS-2:0], 1'b0};
+      end else if (write_now && write_word == 5'd0) begin
+        written[0] <= 1'b1;
+      end
+      if (write_now) begin
+        last_word <= write_word;
+      end
+    end
+  end
+
+  // Newest and second newest written slot, 15 for none
+  logic [3:0] newest;
+  logic [3:0] second;
+
+  always_comb begin
+    newest = 4'd15;
+    second = 4'd15;
+    for (int a = OLD_SLOTS - 1; a >= 0; a--) begin
+      if (written[a]) begin
+        second = newest;
+        newest = 4'(a);
+      end
+    end
+  end
+
+  // Slots back from the current one to the window's first test and reference lines
+  logic [4:0] line_gap;
+  logic [4:0] test_age;
+  logic [4:0] ref_age;
+  logic       test_early;
+  logic       ref_early;
+  logic       opened_missed;
+
+  assign line_gap = current_line - hit_line;
+  assign test_age = line_gap + {1'b0, hit_test_back};
+  assign ref_age  = line_gap + hit_ref_back[4:0];
+
+  assign test_early = test_age < 5'(OLD_SLOTS)
+                   && ({1'b0, second} <= test_age || ({1'b0, newest} <= test_age && new_test_word <= last_word));
+  assign ref_early  = ref_age < 5'(OLD_SLOTS)
+                   && ({1'b0, second} <= ref_age || ({1'b0, newest} <= ref_age && new_ref_word <= last_word));
+
+  assign opened_missed = test_early || ref_early;
 
   // Window state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -896,7 +943,7 @@ module dpc_lane_patch_cutter (
           answered[e]  <= 1'b0;
           granted[e]   <= 1'b0;
           refused[e]   <= 1'b0;
-          missed[e]    <= 1'b0;
+          missed[e]    <= opened_missed;
           finished[e]  <= 1'b0;
           test_next[e] <= 6'd0;
           ref_next[e]  <= 6'd0;

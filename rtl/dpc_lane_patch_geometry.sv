@@ -4,12 +4,11 @@ module dpc_lane_patch_geometry (
   input  logic [11:0] row,
   input  logic [9:0]  sx,
   input  logic [9:0]  sy,
-  input  logic [4:0]  base,
+  input  logic [4:0]  line,
   input  logic        last_valid,
-  input  logic [11:0] last_row,
-  input  logic [11:0] row_limit,
-  input  logic [11:0] test_row,
-  input  logic signed [12:0] shifted_row,
+  input  logic [3:0]  later,
+  input  logic [3:0]  test_back,
+  input  logic signed [5:0] ref_back,
 
   output logic [11:0] end_row,
   output logic [4:0]  test_word,
@@ -22,18 +21,10 @@ module dpc_lane_patch_geometry (
   output logic [27:0] word1_fields
 );
 
-  // Reference rows, offset by the integer vertical shift
-  logic [11:0] ref_row;
-
-  always_comb begin
-    if (shifted_row < 0) begin
-      ref_row = 12'd0;
-    end else if (shifted_row[11:0] > row_limit) begin
-      ref_row = row_limit;
-    end else begin
-      ref_row = shifted_row[11:0];
-    end
-  end
+  // Rows, as distances back from t (r0 = t - test_back, rr0 = t - ref_back), and t's buffer line
+  assign test_line = line - {1'b0, test_back};
+  assign ref_line  = line - ref_back[4:0];
+  assign end_row   = row - 12'(test_back) + 12'd15;
 
   // Words, the reference offset by the shift rounded to whole words
   logic signed [5:0] word_start;
@@ -47,32 +38,25 @@ module dpc_lane_patch_geometry (
   assign ref_word     = shifted_word < 0 ? 5'd0 : shifted_word > 7'sd30 ? 5'd30 : shifted_word[4:0];
 
   // Rows past N-1 repeat the last row
-  logic [11:0] test_span;
-  logic [11:0] ref_span;
+  logic [4:0]        test_span;
+  logic signed [6:0] ref_span;
 
-  assign test_span      = last_row - test_row;
-  assign ref_span       = last_row - ref_row;
-  assign test_last_step = last_valid && test_span < 12'd15 ? test_span[3:0] : 4'd15;
-  assign ref_last_step  = last_valid && ref_span < 12'd15 ? ref_span[3:0] : 4'd15;
+  assign test_span      = {1'b0, later} + {1'b0, test_back};
+  assign ref_span       = $signed({3'd0, later}) + 7'(ref_back);
+  assign test_last_step = last_valid && test_span < 5'd15 ? test_span[3:0] : 4'd15;
+  assign ref_last_step  = last_valid && ref_span < 7'sd15 ? ref_span[3:0] : 4'd15;
+
   // Near the swath top a positive shift can want reference rows that are not written yet
   // (rr0 > t, at most 7 rows on). This only happens while N is unknown.
-  logic [2:0] ahead;
-
-  assign ahead          = ref_row[2:0] - row[2:0];
-  assign ref_ahead      = !last_valid && ref_row > row ? ahead : 3'd0;
-  assign test_line      = base + test_row[4:0];
-  assign ref_line       = base + ref_row[4:0];
-  assign end_row        = test_row + 12'd15;
+  assign ref_ahead = !last_valid && ref_back < 0 ? 3'(-ref_back) : 3'd0;
 
   // Remaining offsets, 1/64 pixel
   logic [11:0] rem_y;
   logic [11:0] rem_x;
-  logic [3:0]  row_offset;
 
-  assign rem_y      = {test_row[5:0] - ref_row[5:0], 6'd0} + 12'($signed(sy));
-  assign rem_x      = {3'(test_word - ref_word), 9'd0} + 12'($signed(sx));
-  assign row_offset = row[3:0] - test_row[3:0];
+  assign rem_y = {6'(ref_back) - {2'd0, test_back}, 6'd0} + 12'($signed(sy));
+  assign rem_x = {3'(test_word - ref_word), 9'd0} + 12'($signed(sx));
 
-  assign word1_fields = {rem_y, rem_x, row_offset};
+  assign word1_fields = {rem_y, rem_x, test_back};
 
 endmodule
