@@ -1237,7 +1237,8 @@ and test words w0 and w0+1:
    rr0 = clamp(r0 + i, 0, max(N - 16, 0))
    wr0 = clamp(w0 + jw, 0, 30)
 
-Each row index is clamped to 0 to N-1 when it is read. The reference window is
+The clamps hold for a swath of any length, while the descriptor carries t mod
+2048. Each row index is clamped to 0 to N-1 when it is read. The reference window is
 rows rr0 to rr0+15 and words wr0 and wr0+1, where (sx, sy) is the shift used for
 line t and jw is the horizontal shift rounded to whole words (-1, 0 or +1).
 
@@ -1300,13 +1301,15 @@ doing, and sends them first. Two landing banks of 4 words (test and reference,
 even and odd) take the bulk reads, and a read is only planned into an empty
 bank. The cutter thus buffers 12 words plus its ``pd_`` output register.
 
-Each row of a window not yet sent is checked against its overwrite
-deadline. A read of (line, word) is on time if it happens before the phase-0
-write of that buffer line and word. The cutter compares, in each phase-0 cycle,
-the first two unread items of each buffer of each window with the write of
-that cycle. Words are overwritten in (row, word) order and read at most one item
-out of that order, so the first unread word to be overwritten is always one of
-those two. A window that misses stops reading, sends the words it has already
+Each word of a window not yet read is checked against its overwrite deadline.
+A read of (line, word) is on time if it comes in a phase-3 cycle before the
+phase-0 write of that buffer line and word. The cutter compares every buffer
+write with every unread item of each window. At the opening it also checks,
+from a record of which of the last 9 slots have written their line, whether the
+window's oldest rows have already been written over. That happens when r0 is
+clamped to N-16 with i < 0 and the next swath follows at once, for example.
+While a window waits for reference rows that are not written yet, the writes of
+those rows are their first writes and do not count. A window that misses stops reading, sends the words it has already
 read, and then sends a bare descriptor with reason 2 and ``pd_free`` = 1
 (``evt_deadline_drop``). A missed window that is then refused a slot is sent
 with reason 1. A window with a slot is never sent as a patch with a row taken
