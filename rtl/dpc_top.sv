@@ -65,8 +65,31 @@ module dpc_top (
   logic rst_cfg_sync_n;
   logic rst_core_in_cfg_n;
   logic rst_cfg_in_core_n;
+  logic core_gate;
+  logic rst_core_gated_n;
+  logic core_seen_cfg;
   logic core_released_cfg;
   logic cfg_released_core;
+
+  dpc_reset_sync u_core_reset_in_cfg (
+    .clk       (clk_cfg),
+    .rst_in_n  (rst_core_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_core_in_cfg_n)
+  );
+
+  // Core gate. The clk_core side and the request registers enter their reset on the clk_cfg
+  // edge at which the gate falls, the same edge at which the AXI readies drop, so no
+  // handshake is taken while the core is in reset. The cfg reset must not reset the core,
+  // so the gate has no reset of its own.
+  dpc_sync2 u_core_gate (
+    .clk      (clk_cfg),
+    .rst_n    (1'b1),
+    .data_in  (rst_core_in_cfg_n),
+    .data_out (core_gate)
+  );
+
+  assign rst_core_gated_n = core_gate | scan_mode;
 
   // One release copy for each lane, the estimator, the arbiter, the registers and the
   // rest, so that no single flop drives every clk_core reset pin of the top
@@ -74,7 +97,7 @@ module dpc_top (
     .COPIES (8)
   ) u_core_reset_sync (
     .clk       (clk_core),
-    .rst_in_n  (rst_core_n),
+    .rst_in_n  (rst_core_gated_n),
     .scan_mode (scan_mode),
     .rst_out_n ({rst_regs_n, rst_arbiter_n, rst_estimator_n, rst_core_sync_n, rst_lane_n})
   );
@@ -86,13 +109,6 @@ module dpc_top (
     .rst_out_n (rst_cfg_sync_n)
   );
 
-  dpc_reset_sync u_core_reset_in_cfg (
-    .clk       (clk_cfg),
-    .rst_in_n  (rst_core_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (rst_core_in_cfg_n)
-  );
-
   dpc_reset_sync u_cfg_reset_in_core (
     .clk       (clk_core),
     .rst_in_n  (rst_cfg_n),
@@ -101,13 +117,17 @@ module dpc_top (
   );
 
   // The control logic on each side reads the other side's reset through two more flops, so
-  // that it changes only on its own clock and stays low at least four edges after release
+  // that it changes only on its own clock and stays low at least four edges after release.
+  // The front end's view falls with the gate, from the one synchronizer, and rises two
+  // edges after it, once the core has left its reset.
   dpc_sync2 u_core_seen_in_cfg (
     .clk      (clk_cfg),
     .rst_n    (rst_cfg_sync_n),
-    .data_in  (rst_core_in_cfg_n),
-    .data_out (core_released_cfg)
+    .data_in  (core_gate),
+    .data_out (core_seen_cfg)
   );
+
+  assign core_released_cfg = core_gate & core_seen_cfg;
 
   dpc_sync2 u_cfg_seen_in_core (
     .clk      (clk_core),
@@ -566,7 +586,7 @@ module dpc_top (
   dpc_top_axi u_axi (
     .clk           (clk_cfg),
     .rst_n         (rst_cfg_sync_n),
-    .rst_core_n    (rst_core_in_cfg_n),
+    .rst_core_n    (rst_core_gated_n),
     .core_released (core_released_cfg),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),

@@ -2,7 +2,9 @@
 // their own register, and one transfer at a time is passed to clk_core through the request
 // registers with a four-phase valid handshake. A response is returned three cycles after it
 // is taken, so that a core reset that might have disturbed it is seen first and turns it
-// into SLVERR.
+// into SLVERR. A core reset reaches the core on the clk_cfg edge at which core_released
+// falls, so the readies, the take enables and the holding registers change only at clk_cfg
+// edges, and whatever was taken up to that edge is answered with SLVERR.
 module dpc_top_axi (
   input  logic        clk,
   input  logic        rst_n,
@@ -49,13 +51,14 @@ module dpc_top_axi (
   logic [25:0] w_data;
   logic [3:0]  w_strb;
 
-  // The core's own reset drops the readies at once, before the synchronized view has caught up
-  logic accepting;
+  // Set on a full register while core_released is low
+  logic write_marked;
+  logic read_marked;
 
-  assign accepting = core_released & rst_core_n;
-  assign s_axi_awready = ~aw_full & accepting;
-  assign s_axi_wready = ~w_full & accepting;
-  assign s_axi_arready = ~ar_full & accepting;
+  // Readies
+  assign s_axi_awready = ~aw_full & core_released;
+  assign s_axi_wready = ~w_full & core_released;
+  assign s_axi_arready = ~ar_full & core_released;
 
   logic aw_take;
   logic w_take;
@@ -84,8 +87,8 @@ module dpc_top_axi (
   assign read_go = ar_full & ~s_axi_rvalid;
   assign start = ~busy & ~rsp_valid & (write_go | read_go);
   assign start_write = write_go;
-  assign launch = start & core_released;
-  assign refuse = start & ~core_released;
+  assign refuse = start & (~core_released | (start_write ? write_marked : read_marked));
+  assign launch = start & ~refuse;
 
   // Response from clk_core
   logic capture;
@@ -137,6 +140,28 @@ module dpc_top_axi (
       ar_addr <= s_axi_araddr[11:2];
     end else if (start & ~start_write) begin
       ar_full <= 1'b0;
+    end
+  end
+
+  // Reset marks. A held transfer can start only after the previous response, when
+  // core_released may be high again, so the mark keeps it from reaching the fresh core.
+  // A write counts as taken only with both AW and W held.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_marked <= 1'b0;
+      read_marked  <= 1'b0;
+    end else begin
+      if (start & start_write) begin
+        write_marked <= 1'b0;
+      end else if (aw_full & w_full & ~core_released) begin
+        write_marked <= 1'b1;
+      end
+
+      if (start & ~start_write) begin
+        read_marked <= 1'b0;
+      end else if (ar_full & ~core_released) begin
+        read_marked <= 1'b1;
+      end
     end
   end
 
@@ -209,8 +234,9 @@ module dpc_top_axi (
     end
   end
 
-  // Request registers. They are read by clk_core, so only the core reset clears them at once.
-  // The front end's own reset clears req_valid at the next clk_cfg edge instead.
+  // Request registers. They are read by clk_core, so only the core reset clears them at once,
+  // and that reset falls at a clk_cfg edge, together with the core's. The front end's own
+  // reset clears req_valid at the next clk_cfg edge instead.
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       req_valid <= 1'b0;

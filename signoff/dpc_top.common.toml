@@ -59,8 +59,8 @@ output_ns = [0.0, 10.0]
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_core_reset_in_cfg.stage1", "u_core_reset_in_cfg.stage2"]
-reason = "the core reset is released by a two-flop synchronizer on clk_core, and a second one gives the AXI target its view of it on clk_cfg"
+to = ["u_core_reset_in_cfg.stage1", "u_core_reset_in_cfg.stage2"]
+reason = "the core reset pin reaches only its two-flop synchronizer on clk_cfg, and the core gate and u_core_reset_sync take its output through clocked flops, so the clk_core side enters and leaves its reset at clk_cfg edges"
 
 [[crossing]]
 scheme = "reset"
