@@ -152,7 +152,13 @@ cases, which answer SLVERR:
 * an address that is not in the register map (0x01C, 0x048 to 0x0FC and 0x180
   to 0xFFC). A read returns 0 and a write changes nothing.
 * a transfer whose address and data (or read address) were taken before a core
-  reset, and not yet answered. A read returns 0.
+  reset, and not yet answered. A read returns 0. A core reset asserted less
+  than two clk_cfg periods before BVALID or RVALID rises is too late to be seen
+  and leaves the core's answer. For a transfer taken alone at clk_cfg edge a,
+  with its response at clk_core edge 2a+12 (the same edge is clk_core edge 2a),
+  a pin that falls before clk_core edge 2a+8 or earlier gives SLVERR, and one
+  that falls before edges 2a+9 to 2a+12 gives OKAY, since the transfer was
+  committed at 2a+5 (a read returns the value at its commit).
 
 EXOKAY and DECERR are never given, so bit 0 of ``s_axi_bresp`` and
 ``s_axi_rresp`` is always 0.
@@ -279,16 +285,24 @@ What each reset does alone is given in :ref:`spec-resets`, with the minimum
 length of each, which is one clk_cfg period with both clocks running. Seen at
 the ports:
 
-* while ``rst_core_n`` is asserted, AWREADY, WREADY and ARREADY are low from the
-  assertion on, ``diff_valid`` and ``patch_valid`` are low, and pixel input is
-  ignored. After the release the registers hold their reset values and the
-  threshold tables hold 255.
+* a core reset reaches the clk_core side at the 2nd clk_cfg edge after
+  ``rst_core_n`` falls (the 3rd if the pin falls in the setup window of the
+  first synchronizer stage). AWREADY, WREADY and ARREADY are low from that edge
+  on, so a transfer taken at or before it is answered as above. From that edge
+  ``diff_valid`` and ``patch_valid`` are low and pixel input is ignored. Pixel
+  input is taken from the 11th or 12th clk_core edge after ``rst_core_n`` rises;
+  earlier beats are ignored. After the release the registers hold their reset
+  values and the threshold tables hold 255.
 * while ``rst_cfg_n`` is asserted, the three readies, BVALID and RVALID are low,
   and the pixel path, the estimator and the patch output go on with the
   configuration they have.
-* after either reset, or both, the readies rise at the 4th clk_cfg edge after
-  the pin is released. An access presented in the first cycle after the
-  release waits for them and completes with OKAY.
+* the readies rise at the 6th clk_cfg edge after ``rst_core_n`` is released,
+  and at the 4th after ``rst_cfg_n`` alone is released. An access presented in
+  the first cycle after the release waits for them and completes with OKAY.
+  After a core reset shorter than three clk_cfg periods the readies can still
+  be high in that cycle, because they drop only at the 2nd or 3rd clk_cfg edge
+  after the assertion. An access taken there is answered with SLVERR, as any
+  transfer taken up to that edge.
 
 Flops behind a clock gate take their reset values only from the asynchronous
 reset. A two-state simulator must therefore see each reset pin fall after time

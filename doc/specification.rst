@@ -666,22 +666,37 @@ are 0.090 to 0.097 ns at slow).
 Resets
 ======
 
-``rst_core_n`` and ``rst_cfg_n`` are asynchronous and active low. Each pin goes
-to a ``dpc_reset_sync`` in each clock domain, and each domain also keeps a
-delayed view of the other domain's reset through a ``dpc_sync2``:
+``rst_core_n`` and ``rst_cfg_n`` are asynchronous and active low. The cfg reset
+goes to a ``dpc_reset_sync`` in each clock domain. The core reset goes to one
+``dpc_reset_sync`` on clk_cfg only, and a ``dpc_sync2`` behind it, the core
+gate, passes it on to the clk_core side and to the AXI front end. Each domain
+also keeps a delayed view of the other domain's reset through a ``dpc_sync2``:
 
-======================  ========  ==========  ==========================================
-Instance                Clock     Input       Used for
-======================  ========  ==========  ==========================================
-u_core_reset_sync       clk_core  rst_core_n  every clk_core flop, through eight release
-                                              copies behind its second stage
-u_cfg_reset_sync        clk_cfg   rst_cfg_n   every flop of the AXI front end
-u_core_reset_in_cfg     clk_cfg   rst_core_n  request registers, the three AXI readies
-u_cfg_reset_in_core     clk_core  rst_cfg_n   response registers
-u_core_seen_in_cfg      clk_cfg   (sync2)     front-end control, SLVERR for a lost
-                                              transfer
-u_cfg_seen_in_core      clk_core  (sync2)     core-side control, no take and no commit
-======================  ========  ==========  ==========================================
+======================  ========  ==============  ==========================================
+Instance                Clock     Input           Used for
+======================  ========  ==============  ==========================================
+u_core_reset_in_cfg     clk_cfg   rst_core_n      the core gate
+u_core_gate             clk_cfg   (sync2)         u_core_reset_sync and the request
+                                                  registers; not cleared by the cfg reset
+u_core_reset_sync       clk_core  u_core_gate     every clk_core flop, through eight release
+                                                  copies behind its second stage
+u_cfg_reset_sync        clk_cfg   rst_cfg_n       every flop of the AXI front end
+u_cfg_reset_in_core     clk_core  rst_cfg_n       response registers
+u_core_seen_in_cfg      clk_cfg   (sync2)         with the gate, front-end control and the
+                                                  three AXI readies
+u_cfg_seen_in_core      clk_core  (sync2)         core-side control, no take and no commit
+======================  ========  ==============  ==========================================
+
+The core gate falls at the 2nd clk_cfg edge after the pin falls (the 3rd when
+the first stage resolves late). At that edge the three AXI readies drop and
+the clk_core side enters its reset, so no handshake is taken while the logic
+behind the port is in reset, and the readies, take enables and holding
+registers change only at clk_cfg edges. The front end's view is the gate ANDed
+with u_core_seen_in_cfg, which samples the gate. It falls with the gate, from
+the one synchronizer, and rises two clk_cfg edges after it, once the core has
+left its reset. The gate has no reset of its own, so a cfg reset never resets
+the core, and at power-up the core enters its reset once the gate has sampled
+the pin.
 
 u_core_reset_sync has one first stage, one second stage and eight release
 copies behind them. Each lane, the estimator, the arbiter and the registers get
@@ -692,8 +707,8 @@ and four lanes, and its buffer tree failed recovery at the slow corner. The
 synchronizer's first stage feeds its second stage and nothing else. Each copy
 is a flop cleared asynchronously by the second stage (ORed with scan_mode) and
 set on the next clk_core edge, so a core reset still reaches every flop at once
-and all eight copies release on the same clk_core edge, the third after the pin
-is released. A metastable first stage has the same cycle to settle as in a
+and all eight copies release on the same clk_core edge, the third after the
+gate rises. A metastable first stage has the same cycle to settle as in a
 plain two-flop synchronizer. Synthesis keeps the copies apart through a keep
 attribute. An earlier layout (run release-1) gave each reset tree a second
 stage of its own, all sampling the first stage, which the sign-off's crossing
@@ -701,24 +716,36 @@ check rejects because a synchronizer's first stage must feed one flop.
 
 The lanes use their copy as an asynchronous assert with a synchronous release,
 and OR in scan_mode so that shifting never resets a chain. A crossing register
-is cleared asynchronously only by the reset of the domain that reads it, so its
-reader is itself in reset at that moment, and by its own domain's reset only at
-its own clock edge. Each side also ignores the other while the other's reset is
-seen asserted. An asynchronous reset of one side therefore cannot tear a
-transfer in flight.
+is cleared at once only by the reset of the domain that reads it, so its reader
+is itself in reset at that moment, and by its own domain's reset only at its own
+clock edge. The request registers are cleared by the core gate, at the clk_cfg
+edge at which the core enters its reset, and the response registers by the cfg
+reset as it is asserted. Each side also ignores the other while the other's
+reset is seen asserted, so a reset of one side leaves no half-taken transfer on
+the other.
 
-A core reset alone clears all clk_core flops at once: the lane pipelines,
+A core reset alone clears all clk_core flops at once, at the gate's edge: the lane pipelines,
 buffer counters, line timers and swath tags, the threshold tables (to 255),
 the lanes' copies of ``LINE_PERIOD`` (128) and ``INIT_SHIFT`` (0), the estimator
 and ``SHIFT``, the arbiter, the registers and the counters. The difference and
-patch outputs go low. In the AXI front end the three readies drop at once and
-stay low until the 4th clk_cfg edge after the pin is released. A transfer whose
-address and data (or read address) were taken but not yet answered completes
-with SLVERR and read data 0. A response already presented on B or R is not
-changed, and a write of which only AW or only W was taken waits and completes
-normally after the reset. Nothing launched before or during the reset reaches
-the core after it. Software must write the configuration again after a core
-reset.
+patch outputs go low at that edge. The three readies drop at the same edge and
+rise again at the 6th clk_cfg edge after the pin is released, and pixel input is
+taken again from the 11th or 12th clk_core edge after the release.
+
+A transfer whose address and data (or read address) were taken up to the gate's
+edge, and not yet answered, completes with SLVERR and read data 0. A transfer
+held behind another one when the front end sees the reset is marked, and it is
+refused when it starts, even if the front end's view is high again by then. No
+synchronous front end can reflect a reset that falls just before the response
+edge, so a core reset asserted less than two clk_cfg periods before BVALID or
+RVALID rises leaves the core's answer. For a transfer taken alone at clk_cfg edge
+a, the response rises at clk_core edge 2a+12. A pin that falls before clk_core
+edge 2a+8 or earlier gives SLVERR, and one that falls before edges 2a+9 to 2a+12
+gives OKAY, because the transfer was committed at edge 2a+5 (a read returns the
+value at its commit). A response already presented on B or R is not changed,
+and a write of which only AW or only W was taken waits and completes normally
+after the reset. Nothing launched before or during the reset reaches the core
+after it. Software must write the configuration again after a core reset.
 
 A cfg reset alone empties the AXI front end at once. BVALID and RVALID drop, so
 a response that has not been taken is lost, and the master is expected to be
@@ -739,12 +766,13 @@ u_cfg_reset_in_core and two in u_cfg_seen_in_core), that is at P + 4 periods for
 a pulse of length P. The core must not take a request before the flag is clean,
 so P + 4 > 5 periods, and P must exceed one clk_core period plus the setup and
 hold of the sampling flop. The core reset needs no more than a clean clear of
-the synchronizers, because every clk_core flop clears asynchronously and
-u_core_reset_sync stays low until the third clk_core edge after the release,
-which always gives the response flag one clean edge. One clk_cfg period covers
-both cases with a full clk_core period of margin, and it also covers both
-synchronizers at clk_cfg, which see the stretched reset for at least two
-clk_cfg edges.
+u_core_reset_in_cfg, which holds it until the 2nd clk_cfg edge after the
+release, so the core gate samples it low at least twice. Every clk_core flop
+then clears asynchronously, and u_core_reset_sync stays low until the third
+clk_core edge after the gate rises, which always gives the response flag one
+clean edge. One clk_cfg period covers both cases with a full clk_core period of
+margin, and it also covers the synchronizers at clk_cfg, which see the
+stretched reset for at least two clk_cfg edges.
 
 Register crossing
 -----------------
@@ -772,7 +800,10 @@ cfg a+6    BVALID or RVALID high with OKAY or SLVERR
 =========  ===================================================================
 
 The two cycles between a+3 and a+6 watch for a core reset, so that a response
-disturbed by one is answered with SLVERR. The core commits a request only when
+disturbed by one is answered with SLVERR. The front end sees a core reset at
+the core gate's edge, the 2nd clk_cfg edge after the pin falls, so the answer
+is SLVERR when the pin falls before clk_core edge 2a+8 or earlier, and the
+core's own OKAY when it falls before edges 2a+9 to 2a+12. The core commits a request only when
 its clean view of the cfg reset was high one and two clk_core edges after the
 take, which blocks the commit of any payload that a cfg reset could have
 disturbed.
