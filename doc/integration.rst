@@ -217,12 +217,15 @@ lanes and 53.89 mW for one lane.
 Resets
 ======
 
-``rst_core_n`` and ``rst_cfg_n`` are asynchronous and active low, and each is
-released inside the top through a two-flop synchronizer on its own clock. Each
-must be held for at least one clk_cfg period (17.39 ns) with both clocks
-running, and the two may be asserted and released in any order, as derived in
-the specification's Resets section. The AXI readies rise at the 4th clk_cfg
-edge after the last reset pin is released. After a core reset software must
+``rst_core_n`` and ``rst_cfg_n`` are asynchronous and active low. The cfg reset
+is released inside the top through a two-flop synchronizer on each clock. The
+core reset passes a synchronizer and a second pair of flops (the core gate) on
+clk_cfg, and reaches the clk_core side at the 2nd clk_cfg edge after the pin
+falls, the edge at which the AXI readies drop. Each reset must be held for at
+least one clk_cfg period (17.39 ns) with both clocks running, and the two may
+be asserted and released in any order, as derived in the specification's
+Resets section. The AXI readies rise at the 6th clk_cfg edge after
+``rst_core_n`` is released and at the 4th after ``rst_cfg_n`` alone. After a core reset software must
 write the configuration again, and a cfg reset alone keeps it.
 
 A lane's ``rst_core_n`` pin takes its own release copy of the top's
@@ -231,6 +234,8 @@ clk_core, with 3.0 ns of the period outside the lane. The lane ORs scan_mode
 into it, so shifting never resets a chain. The flops of the top's
 synchronizers take their reset straight from the reset pins and sit on the
 top's chains, so the tester must hold both reset pins high while shifting.
+The core gate and the request registers take their reset from the gate ORed
+with scan_mode, so shifting the gate's flops clears nothing.
 
 Scan chains
 ===========
