@@ -86,7 +86,8 @@
    "+test=init",
    "+test=cutter",
    "+test=review",
-   "+test=high_water"
+   "+test=high_water",
+   "+test=long_swath"
   ]
  },
  "spec": "doc/specification.rst",

@@ -74,7 +74,8 @@
    "+test=resets",
    "+test=init",
    "+test=cutter",
-   "+test=review"
+   "+test=review",
+   "+test=long_swath"
   ]
  },
  "spec": "doc/specification.rst",

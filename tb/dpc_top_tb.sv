@@ -197,9 +197,12 @@ module dpc_top_tb;
     .diff_data  (diff_data)
   );
 
+  // A core reset ends a patch record from the pin's fall until the core has entered it
+  logic patch_reset_n;
+
   dpc_tb_patch_sink u_patch (
     .clk         (clk_core),
-    .rst_core_n  (rst_core_n),
+    .rst_core_n  (patch_reset_n),
     .cycle       (cycle),
     .patch_valid (patch_valid),
     .patch_last  (patch_last),
@@ -435,6 +438,37 @@ module dpc_top_tb;
   longint reset_edge = 0;
   longint release_cfg_edge = 0;
 
+  // The AXI readies can still be high at this many clk_cfg edges after the core reset pin
+  // falls. The core enters its reset just after the last of them, as the readies drop.
+  localparam int READY_DROP_EDGES = 2;
+
+  // Clk_cfg edge after the pin's release at which the readies rise, after a cfg reset alone
+  // and after a core reset
+  localparam int READY_RISE_CFG = 4;
+  localparam int READY_RISE_CORE = 6;
+
+  // First clk_core edge at which the core is in reset, for a pin first seen at edge seen
+  longint core_reset_edge = 0;
+
+  function automatic longint core_reset_from(longint seen);
+    return READY_DROP_EDGES == 0 ? seen : 2 * ((seen + 1) / 2 + READY_DROP_EDGES - 1) + 1;
+  endfunction
+
+  assign patch_reset_n = rst_core_n && !(cycle >= reset_edge && cycle <= core_reset_edge);
+
+  // Last clk_cfg edge at which the readies can be high after the last reset pin fell. A cfg
+  // reset drops them at once.
+  bit core_reset_alone = 0;
+
+  function automatic longint ready_drop_edge();
+    return READY_DROP_EDGES == 0 || !core_reset_alone ? (reset_edge - 1) / 2 : (reset_edge + 1) / 2 + READY_DROP_EDGES - 1;
+  endfunction
+
+  // A transfer taken after that edge waited for the readies to rise again after the reset
+  function automatic bit taken_after_reset(longint taken);
+    return taken > ready_drop_edge();
+  endfunction
+
   task automatic reset_pulse(bit core, bit cfg_side, int length);
     @(negedge clk_core);
     if (core)
@@ -442,6 +476,8 @@ module dpc_top_tb;
     if (cfg_side)
       rst_cfg_n = 0;
     reset_edge = cycle;
+    core_reset_edge = core_reset_from(cycle);
+    core_reset_alone = core && !cfg_side;
     repeat (length) @(negedge clk_core);
     rst_core_n = 1;
     rst_cfg_n = 1;
@@ -459,6 +495,7 @@ module dpc_top_tb;
     rst_cfg_n = 1;
     forget_core_state();
     wait_cycles(8);
+    u_axi.ready_drop_edges = READY_DROP_EDGES;
 
     // outputs before the first reset are not judged
     u_diff.clear();
@@ -548,6 +585,26 @@ module dpc_top_tb;
     end
     pass({check, " latency"});
     pass({check, " differences"});
+  endfunction
+
+  // Windows whose reference rows are overwritten before they can be read, by lane, tag, line and column
+  int miss_lane [$];
+  int miss_tag [$];
+  int miss_line [$];
+  int miss_column [$];
+
+  function automatic void expect_miss(dpc_swath s, int lane, int t, int x);
+    miss_lane.push_back(lane);
+    miss_tag.push_back(s.tag);
+    miss_line.push_back(t);
+    miss_column.push_back(x);
+  endfunction
+
+  function automatic bit must_miss(dpc_window w);
+    foreach (miss_lane[k])
+      if (miss_lane[k] == w.lane && miss_tag[k] == w.tag && miss_line[k] == w.t && miss_column[k] == w.x)
+        return 1;
+    return 0;
   endfunction
 
   // Patch records against the model's windows; nothing is expected to finish from cut on
@@ -649,6 +706,11 @@ module dpc_top_tb;
       string where = $sformatf("lane %0d line %0d column %0d (tag %0d)", w.lane, w.t, w.x, w.tag);
       if (descriptor[31]) begin
         patches++;
+        if (must_miss(w)) begin
+          fail({check, " deadline"}, $sformatf("%s: patch 0x%016h for a window with a row overwritten before it could be read, expected reason 2",
+               where, descriptor));
+          return;
+        end
         if (descriptor !== w.descriptor(1, 0)) begin
           fail({check, " descriptors"}, $sformatf("%s: descriptor 0x%016h, model 0x%016h", where, descriptor, w.descriptor(1, 0)));
           return;
@@ -674,6 +736,14 @@ module dpc_top_tb;
           fail({check, " descriptors"}, $sformatf("%s: bare descriptor 0x%016h, model 0x%016h with reason 1 or 2",
                where, descriptor, w.descriptor(0, 1)));
           return;
+        end
+        if (must_miss(w)) begin
+          if (reason != 2) begin
+            fail({check, " deadline"}, $sformatf("%s: bare descriptor 0x%016h with reason %0d, expected 2", where, descriptor, reason));
+            return;
+          end
+          deadline_bares++;
+          continue;
         end
         if (strict) begin
           fail({check, " no window lost"}, $sformatf("%s got a bare descriptor (reason %0d) under a load that leaves room for every patch",
@@ -830,6 +900,10 @@ module dpc_top_tb;
   endtask
 
   function automatic void clear_segment();
+    miss_lane.delete();
+    miss_tag.delete();
+    miss_line.delete();
+    miss_column.delete();
     expected_swath.delete();
     expected_row.delete();
     expected_at.delete();
@@ -1570,6 +1644,41 @@ module dpc_top_tb;
     test_table_write();
   endtask
 
+  function automatic string choose(bit condition, string when_set, string when_clear);
+    return condition ? when_set : when_clear;
+  endfunction
+
+  function automatic string response_name(logic [1:0] resp);
+    return resp === OKAY ? "OKAY" : resp === SLVERR ? "SLVERR" : $sformatf("%b", resp);
+  endfunction
+
+  // B and R handshakes after the handshake of an undisturbed request, in clk_cfg edges
+  localparam int RESPONSE_EDGES = 7;
+
+  // A core reset asserted less than CORE_ANSWER clk_core periods before BVALID or RVALID
+  // rises leaves the core's own answer, OKAY with the read data of the commit. One asserted
+  // earlier turns a transfer taken before it into SLVERR with read data 0. The pin falls
+  // between clk_core edges, so the first edge that sees it is compared with the edge at which
+  // the response rises undisturbed.
+  localparam int CORE_ANSWER = 4;
+
+  function automatic bit core_answers(longint rise_edge, longint seen_edge);
+    return seen_edge > rise_edge - CORE_ANSWER;
+  endfunction
+
+  // Response to a transfer taken at clk_cfg edge taken, answered undisturbed at clk_cfg
+  // edge answer, with the core reset of the last reset_pulse. One taken after the reset
+  // is a new transfer.
+  function automatic logic [1:0] reset_outcome(longint taken, longint answer);
+    if (taken_after_reset(taken))
+      return OKAY;
+    return core_answers(2 * (answer - 1), reset_edge) ? OKAY : SLVERR;
+  endfunction
+
+  function automatic longint write_taken_edge();
+    return u_axi.aw_edge > u_axi.w_edge ? u_axi.aw_edge : u_axi.w_edge;
+  endfunction
+
   // Resets alone and together in mid-traffic, each followed by an access in its first cycle
   task automatic reset_mid_traffic(string check, bit core, bit cfg_side);
     int dx = 60;
@@ -1604,24 +1713,39 @@ module dpc_top_tb;
         u_axi.read(core ? LINE_PERIOD : entry, value, read_resp, read_done);
       end
     join
-    cut = reset_edge;
-    // readies rise at the 4th clk_cfg edge after the release, so the read moves at the 5th
-    if (u_axi.ar_edge - release_cfg_edge + 1 != 5)
-      fail({check, ": readies after the reset"}, $sformatf("first-cycle read taken at clk_cfg edge %0d after the release",
-           u_axi.ar_edge - release_cfg_edge + 1));
-    if (core && write_done && u_axi.aw_edge >= release_cfg_edge)
+    cut = core_reset_edge;
+    if (core && write_done && taken_after_reset(write_taken_edge()))
       cfg.threshold[7] = 'h33;
 
+    // A core reset of the minimum length can end before the readies drop. The first-cycle
+    // read is then taken ahead of the drop and answered SLVERR, and a second read waits for
+    // the readies.
+    if (core_reset_alone && !taken_after_reset(u_axi.ar_edge)) begin
+      if (!read_done || read_resp !== SLVERR || value !== 32'd0)
+        fail({check, ": access in the first cycle after the reset"},
+             $sformatf("taken at clk_cfg edge %0d after the release, before the readies dropped: done %0d, response %0d, data 0x%08h",
+             u_axi.ar_edge - release_cfg_edge + 1, read_done, read_resp, value));
+      else
+        pass({check, ": access in the first cycle after the reset, taken before the readies dropped (SLVERR)"});
+      u_axi.read(LINE_PERIOD, value, read_resp, read_done);
+    end
+
+    // the read moves at the edge after the readies rise
+    if (u_axi.ar_edge - release_cfg_edge + 1 != (core ? READY_RISE_CORE : READY_RISE_CFG) + 1)
+      fail({check, ": readies after the reset"}, $sformatf("read taken at clk_cfg edge %0d after the release",
+           u_axi.ar_edge - release_cfg_edge + 1));
+
     if (!read_done || read_resp !== OKAY)
-      fail({check, ": access in the first cycle after the reset"}, $sformatf("response %0d, done %0d", read_resp, read_done));
+      fail({check, ": access after the reset"}, $sformatf("response %0d, done %0d", read_resp, read_done));
     else if (core ? value !== 32'd128 : value !== 32'd40 && value !== 32'h33)
-      fail({check, ": access in the first cycle after the reset"}, $sformatf("read 0x%08h", value));
+      fail({check, ": access after the reset"}, $sformatf("read 0x%08h", value));
     else
-      pass({check, ": access in the first cycle after the reset"});
-    if (cfg_side ? write_done && write_resp !== OKAY : !write_done || (write_resp !== OKAY && write_resp !== SLVERR))
-      fail({check, ": transfer in flight"}, $sformatf("done %0d response %0d", write_done, write_resp));
+      pass({check, ": access after the reset"});
+    if (cfg_side ? write_done && write_resp !== OKAY : !write_done || write_resp !== reset_outcome(write_taken_edge(), write_taken_edge() + RESPONSE_EDGES))
+      fail({check, ": transfer in flight"}, $sformatf("done %0d response %0d, taken at clk_core edge %0d, reset seen from edge %0d",
+           write_done, write_resp, 2 * write_taken_edge(), reset_edge));
     else
-      pass({check, ": transfer in flight"});
+      pass($sformatf("%s: transfer in flight (%s)", check, write_done ? response_name(write_resp) : "lost"));
 
     if (core) begin
       // nothing more from the swath, and every register back at reset
@@ -1721,7 +1845,7 @@ module dpc_top_tb;
     join
 
     // a write held off by the reset and taken after it is a real write
-    if (last_write && last_done && u_axi.aw_edge >= release_cfg_edge && last_strb[0])
+    if (last_write && last_done && taken_after_reset(write_taken_edge()) && last_strb[0])
       cfg.threshold[last_entry] = last_data[7:0];
     u_patch.ready_mode = 0;
     wait_edge(start + 47 * period);
@@ -1730,119 +1854,330 @@ module dpc_top_tb;
     expect_reset_values($sformatf("reset from a random state %0d (%s)", round, both ? "both resets" : "core reset"));
   endtask
 
-  // Each reset at every cycle of a threshold write or read
-  task automatic reset_in_transfer(int kind, bit is_read, int offset, ref int outcomes [3]);
-    logic [11:0] entry = THRESHOLD + 12'(4 * 9);
-    logic [31:0] old_value = is_read ? 32'hA5 : 32'h5A;
-    logic [31:0] data;
-    logic [31:0] after;
-    logic [1:0] resp;
-    bit done;
-    bit core = kind != 0;
-    bit cfg_side = kind != 1;
-    string reset_name = kind == 0 ? "cfg" : kind == 1 ? "core" : "both";
-    string transfer_name = is_read ? "read" : "write";
-    string check = $sformatf("%s reset %0d cycles into a %s", reset_name, offset, transfer_name);
+  // Registers of a reset sweep, for a transfer and one held behind it: address, value before,
+  // value a write brings, value after a core reset
+  logic [11:0] sweep_address [2];
+  logic [31:0] sweep_old [2];
+  logic [31:0] sweep_new [2];
+  logic [31:0] sweep_reset [2];
 
-    write_reg(entry, old_value);
+  function automatic void sweep_thresholds(bit is_read);
+    for (int k = 0; k < 2; k++) begin
+      sweep_address[k] = THRESHOLD + 12'(4 * (9 + k));
+      sweep_old[k] = is_read ? 32'hA5 + k : 32'h5A + k;
+      sweep_new[k] = 32'hC3 + k;
+      sweep_reset[k] = 32'd255;
+    end
+  endfunction
+
+  // Undisturbed handshake and response edges of each transfer, in clk_cfg edges after the
+  // start, and the clk_core cycles to the last response, by [read][held]
+  int nominal_taken [2][2][2];
+  int nominal_answer [2][2][2];
+  int nominal_length [2][2];
+
+  // One transfer, or two with the second taken into the holding registers while the first is
+  // served, and a reset of one kind (0 cfg, 1 core, 2 both) whose pin falls offset and a half
+  // clk_core cycles after the clk_cfg edge that starts them. Without a reset (offset -1) the
+  // run gives the undisturbed edges.
+  task automatic reset_in_transfer(int kind, bit is_read, bit held, int offset, string check, ref int outcomes [3]);
+    int count = held ? 2 : 1;
+    int ticket [2];
+    logic [31:0] data [2];
+    logic [31:0] after [2];
+    logic [1:0] resp [2];
+    bit done [2];
+    longint start;
+    longint finished;
+    bit core = offset >= 0 && kind != 0;
+    bit cfg_side = offset >= 0 && kind != 1;
+
+    for (int k = 0; k < count; k++)
+      write_reg(sweep_address[k], sweep_old[k]);
     @(posedge clk_cfg);
-    fork
+    start = u_axi.edges;
+    for (int k = 0; k < count; k++)
       if (is_read)
-        u_axi.read(entry, data, resp, done);
+        u_axi.post_read(sweep_address[k], ticket[k]);
       else
-        u_axi.write(entry, 32'hA5, 4'hF, resp, done);
-      begin
+        u_axi.post_write(sweep_address[k], sweep_new[k], 4'hF, ticket[k]);
+    fork
+      for (int k = 0; k < count; k++)
+        if (is_read)
+          u_axi.wait_read(ticket[k], data[k], resp[k], done[k]);
+        else
+          u_axi.wait_write(ticket[k], resp[k], done[k]);
+      if (offset >= 0) begin
         wait_cycles(offset);
         reset_pulse(core, cfg_side, RESET_CYCLES);
       end
     join
-    read_reg(entry, after, OKAY, check);
-    outcomes[!done ? 0 : resp === OKAY ? 1 : 2]++;
-    if (u_axi.r_edge - u_axi.ar_edge != 7)
-      fail(check, $sformatf("first read after the reset answered %0d clk_cfg edges after AR, expected 7",
-           u_axi.r_edge - u_axi.ar_edge));
+    finished = cycle;
 
-    if (cfg_side && done && resp !== OKAY)
-      fail(check, $sformatf("response %0d", resp));
-    if (core && !cfg_side && !done)
-      fail(check, "no response while the cfg side stayed up");
-    if (done && resp !== OKAY && resp !== SLVERR)
-      fail(check, $sformatf("response %0d", resp));
+    // the read-back waits for the readies, which a short core reset can leave high
+    // until after its release
+    if (offset >= 0 && core)
+      while (u_axi.edges < release_cfg_edge + READY_RISE_CORE)
+        @(posedge clk_cfg);
+    for (int k = 0; k < count; k++)
+      read_reg(sweep_address[k], after[k], OKAY, check);
+    if (u_axi.r_edge - u_axi.ar_edge != RESPONSE_EDGES)
+      fail(check, $sformatf("first read after the reset answered %0d clk_cfg edges after AR, expected %0d",
+           u_axi.r_edge - u_axi.ar_edge, RESPONSE_EDGES));
 
-    if (is_read) begin
-      if (done && resp === SLVERR && data !== 0)
-        fail(check, $sformatf("SLVERR read returned 0x%08h, not 0", data));
+    for (int k = 0; k < count; k++) begin
+      longint taken = is_read ? u_axi.read_edge[ticket[k]] : u_axi.write_edge[ticket[k]];
+      longint answer = is_read ? u_axi.read_answer[ticket[k]] : u_axi.write_answer[ticket[k]];
+      bit later = taken_after_reset(taken);
+      string what = $sformatf("%s%s 0x%03h", choose(k == 1, "held ", ""), choose(is_read, "read of", "write to"), sweep_address[k]);
 
-      // data that comes back with OKAY is whole: the old value, or the reset value if taken after the reset
-      if (done && resp === OKAY && data !== old_value && !(core && u_axi.ar_edge >= release_cfg_edge && data === 32'd255))
-        fail(check, $sformatf("read returned 0x%08h with OKAY", data));
-      if (after !== (core ? 32'd255 : old_value))
-        fail(check, $sformatf("entry reads 0x%08h afterwards", after));
-    end else begin
-      // the entry is written whole or not at all
-      if (core) begin
-        if (done && u_axi.aw_edge >= release_cfg_edge) begin
-          if (after !== 32'hA5 || resp !== OKAY)
-            fail(check, $sformatf("write accepted after the reset: response %0d, entry 0x%08h", resp, after));
-        end else if (after !== 32'd255)
-          fail(check, $sformatf("write accepted before the reset left the entry at 0x%08h", after));
+      // undisturbed
+      if (offset < 0) begin
+        if (!done[k] || resp[k] !== OKAY || (is_read ? data[k] : after[k]) !== (is_read ? sweep_old[k] : sweep_new[k]))
+          fail(check, $sformatf("%s without a reset: done %0d, response %0d", what, done[k], resp[k]));
+        nominal_taken[is_read][held][k] = int'(taken - start);
+        nominal_answer[is_read][held][k] = int'(answer - start);
+        nominal_length[is_read][held] = int'(finished - 2 * start);
+        continue;
+      end
+      outcomes[!done[k] ? 0 : resp[k] === OKAY ? 1 : 2]++;
+
+      // responses
+      if (done[k] && resp[k] !== OKAY && resp[k] !== SLVERR)
+        fail(check, $sformatf("%s: response %s", what, response_name(resp[k])));
+      if (core && !cfg_side && !done[k])
+        fail(check, $sformatf("%s: no response while the cfg side stayed up", what));
+      if (cfg_side && done[k] && resp[k] !== OKAY)
+        fail(check, $sformatf("%s: response %s", what, response_name(resp[k])));
+      if (core && !cfg_side && done[k] && !later) begin
+        longint rise = 2 * (start + nominal_answer[is_read][held][k] - 1);
+        logic [1:0] want = reset_outcome(taken, start + nominal_answer[is_read][held][k]);
+        if (taken != start + nominal_taken[is_read][held][k])
+          fail(check, $sformatf("%s taken at clk_cfg edge %0d of the transfer, undisturbed %0d", what, taken - start,
+               nominal_taken[is_read][held][k]));
+        else if (resp[k] !== want)
+          fail(check, $sformatf("%s taken at clk_core edge %0d answered %s, expected %s: the pin fell before edge %0d and the response rises at %0d",
+               what, 2 * taken, response_name(resp[k]), response_name(want), reset_edge, rise));
+        else if (want === OKAY && answer != start + nominal_answer[is_read][held][k])
+          fail(check, $sformatf("%s answered OKAY at clk_cfg edge %0d of the transfer, undisturbed %0d", what, answer - start,
+               nominal_answer[is_read][held][k]));
+      end
+      if (done[k] && later && resp[k] !== OKAY)
+        fail(check, $sformatf("%s taken after the reset: response %s", what, response_name(resp[k])));
+
+      // read data: 0 with SLVERR, the value at the commit with OKAY
+      if (is_read) begin
+        if (done[k] && resp[k] === SLVERR && data[k] !== 0)
+          fail(check, $sformatf("SLVERR %s returned 0x%08h, not 0", what, data[k]));
+        if (done[k] && resp[k] === OKAY && data[k] !== (core && later ? sweep_reset[k] : sweep_old[k]))
+          fail(check, $sformatf("%s returned 0x%08h with OKAY", what, data[k]));
+        if (after[k] !== (core ? sweep_reset[k] : sweep_old[k]))
+          fail(check, $sformatf("%s: register reads 0x%08h afterwards", what, after[k]));
+      end
+
+      // a write taken before a core reset leaves nothing behind it, and a cfg reset tears none
+      else if (core) begin
+        if (done[k] && later) begin
+          if (after[k] !== sweep_new[k])
+            fail(check, $sformatf("%s accepted after the reset: register 0x%08h", what, after[k]));
+        end else if (after[k] !== sweep_reset[k])
+          fail(check, $sformatf("%s taken before the reset left the register at 0x%08h, expected its reset value", what, after[k]));
       end else begin
-        if (after !== old_value && after !== 32'hA5)
-          fail(check, $sformatf("entry torn: 0x%08h", after));
-        if (done && resp === OKAY && after !== 32'hA5)
-          fail(check, $sformatf("write answered OKAY but the entry holds 0x%08h", after));
+        if (after[k] !== sweep_old[k] && after[k] !== sweep_new[k])
+          fail(check, $sformatf("%s: register torn, 0x%08h", what, after[k]));
+        if (done[k] && resp[k] === OKAY && after[k] !== sweep_new[k])
+          fail(check, $sformatf("%s answered OKAY but the register holds 0x%08h", what, after[k]));
       end
     end
   endtask
 
+  // Each reset at every clk_core cycle of a threshold write or read, alone and held behind another
   task automatic reset_in_each_transfer_cycle();
-    logic [11:0] entry = THRESHOLD + 12'(4 * 9);
-    longint begin_edge;
-    int length;
     int outcomes [3];
     string reset_name;
     string transfer_name;
 
-    // an undisturbed write, from valid to response, in clk_core cycles
-    write_reg(entry, 32'h5A);
-    @(posedge clk_cfg);
-    begin_edge = cycle;
-    write_reg(entry, 32'hA5);
-    length = int'(cycle - begin_edge);
-    for (int kind = 0; kind < 3; kind++)
+    for (int held = 0; held < 2; held++)
       for (int is_read = 0; is_read < 2; is_read++) begin
-        foreach (outcomes[k])
-          outcomes[k] = 0;
-        for (int offset = 0; offset <= length + 2; offset++)
-          reset_in_transfer(kind, is_read, offset, outcomes);
-        reset_name = kind == 0 ? "cfg" : kind == 1 ? "core" : "both";
-        transfer_name = is_read ? "read" : "write";
-        pass($sformatf("%s reset in each cycle of a %s (%0d cycles: %0d ended, %0d OKAY, %0d SLVERR)",
-             reset_name, transfer_name, length + 3, outcomes[0], outcomes[1], outcomes[2]));
+        sweep_thresholds(is_read);
+        reset_in_transfer(1, is_read, held, -1, "undisturbed sweep transfer", outcomes);
+        for (int kind = 0; kind < 3; kind++) begin
+          foreach (outcomes[k])
+            outcomes[k] = 0;
+          reset_name = kind == 0 ? "cfg" : kind == 1 ? "core" : "both";
+          transfer_name = {choose(held, "held ", ""), choose(is_read, "read", "write")};
+          for (int offset = 0; offset <= nominal_length[is_read][held] + 2; offset++)
+            reset_in_transfer(kind, is_read, held, offset, $sformatf("%s reset %0d cycles into a %s", reset_name, offset, transfer_name),
+                              outcomes);
+          pass($sformatf("%s reset in each cycle of a %s (%0d cycles: %0d ended, %0d OKAY, %0d SLVERR)",
+               reset_name, transfer_name, nominal_length[is_read][held] + 3, outcomes[0], outcomes[1], outcomes[2]));
+        end
       end
+    for (int k = 0; k < 2; k++)
+      write_reg(sweep_address[k], 32'd255);
     cfg = new();
-    cfg.threshold[9] = 255;
   endtask
 
-  // A write whose AW is taken before a core reset and its W after waits and completes
+  // A write taken into the holding registers while another is served, and a core reset 1 or
+  // 2 clk_core edges after its handshake: both answer as the reset rule says, and neither
+  // reaches the core after the reset, so LOOP_GAIN and INIT_SHIFT keep their reset values.
+  // Two reads likewise.
+  task automatic reset_held_transfers();
+    int outcomes [3];
+
+    for (int is_read = 0; is_read < 2; is_read++) begin
+      sweep_address[0] = LOOP_GAIN;
+      sweep_address[1] = INIT_SHIFT;
+      sweep_old[0] = is_read ? 32'h0000_1234 : 32'h0;
+      sweep_old[1] = is_read ? shift_word(-300, 200) : 32'h0;
+      sweep_new[0] = 32'h0000_2211;
+      sweep_new[1] = shift_word(37, -45);
+      sweep_reset[0] = 32'h0;
+      sweep_reset[1] = 32'h0;
+      reset_in_transfer(1, is_read, 1, -1, "undisturbed held transfer", outcomes);
+      if (nominal_taken[is_read][1][1] - nominal_taken[is_read][1][0] != 2)
+        fail("core reset after a held transfer stimulus", $sformatf("held %s taken %0d clk_cfg edges after the first",
+             choose(is_read, "read", "write"), nominal_taken[is_read][1][1] - nominal_taken[is_read][1][0]));
+
+      // the held transfer's handshake is clk_core edge 2 * taken after the start, and the pin falls after the edge 1 or 2 later
+      for (int edges_after = 1; edges_after <= 2; edges_after++) begin
+        string check = $sformatf("core reset %0d clk_core edges after a held %s", edges_after, choose(is_read, "read", "write"));
+        int failed = failures;
+        reset_in_transfer(1, is_read, 1, 2 * nominal_taken[is_read][1][1] + edges_after, check, outcomes);
+        expect_reg(check, LOOP_GAIN, 32'h0);
+        expect_reg(check, INIT_SHIFT, 32'h0);
+        if (failures == failed)
+          pass(check);
+      end
+    end
+    cfg = new();
+  endtask
+
+  // A write of which only AW, or only W, is taken before a core reset waits and completes
+  // after it, wherever the reset falls between the two handshakes
   task automatic reset_between_aw_and_w();
     logic [11:0] entry = THRESHOLD + 12'(4 * 11);
     logic [1:0] resp;
     bit done;
-    u_axi.w_delay = 12;
-    fork
-      u_axi.write(entry, 32'h6C, 4'hF, resp, done);
-      begin
-        repeat (4) @(posedge clk_cfg);
-        reset_pulse(1, 0, RESET_CYCLES);
+
+    expect_reg("core reset between AW and W", entry, 32'(cfg.threshold[11]));
+    for (int order = 0; order < 2; order++) begin
+      string first = choose(order == 0, "AW", "W");
+      string check = $sformatf("core reset between AW and W, %s first", first);
+      int failed = failures;
+      for (int offset = 3; offset <= 21; offset++) begin
+        logic [31:0] value = 32'h60 + offset;
+        longint early;
+        longint late;
+        if (order == 0)
+          u_axi.w_delay = 16;
+        else
+          u_axi.aw_delay = 16;
+        @(posedge clk_cfg);
+        fork
+          u_axi.write(entry, value, 4'hF, resp, done);
+          begin
+            wait_cycles(offset);
+            reset_pulse(1, 0, RESET_CYCLES);
+          end
+        join
+        u_axi.w_delay = 0;
+        u_axi.aw_delay = 0;
+        early = order == 0 ? u_axi.aw_edge : u_axi.w_edge;
+        late = order == 0 ? u_axi.w_edge : u_axi.aw_edge;
+        if (2 * early >= reset_edge || !taken_after_reset(late))
+          fail({check, " stimulus"}, $sformatf("%s at clk_core edge %0d and the other at %0d, reset seen from edge %0d",
+               first, 2 * early, 2 * late, reset_edge));
+        if (!done || resp !== OKAY)
+          fail(check, $sformatf("reset %0d cycles in: done %0d response %0d", offset, done, resp));
+        cfg.threshold[11] = value;
+        expect_reg(check, entry, value);
       end
-    join
-    u_axi.w_delay = 0;
-    if (!done || resp !== OKAY)
-      fail("core reset between AW and W", $sformatf("done %0d response %0d", done, resp));
-    cfg.threshold[11] = 'h6C;
-    expect_reg("core reset between AW and W", entry, 32'h6C);
-    pass("core reset between AW and W");
+      if (failures == failed)
+        pass(check);
+    end
+  endtask
+
+  // The master sees the readies 1 ns late, as through wire delay, and the core reset pin falls
+  // lead ns before the clk_cfg edge at which the idle front end takes a write or a read. Every
+  // handshake that the master saw must be answered, as the reset rule says, and the target
+  // must take none that the master did not see. The pin stays low over three clk_cfg edges,
+  // so the master's port rules also see the readies low.
+  localparam int READY_DELAY_PS = 1000;
+
+  task automatic reset_ready_timing();
+    int leads_ps [3] = '{800, 300, 3000};
+    logic [11:0] entry = THRESHOLD + 12'(4 * 12);
+    logic [11:0] other = THRESHOLD + 12'(4 * 13);
+
+    u_axi.ready_delay = READY_DELAY_PS * 1ps;
+    foreach (leads_ps[n])
+      for (int is_read = 0; is_read < 2; is_read++) begin
+        string check = $sformatf("core reset %0.1f ns before the clk_cfg edge of a%s, readies seen %0.1f ns late",
+                                 leads_ps[n] / 1000.0, choose(is_read, " read", " write"), READY_DELAY_PS / 1000.0);
+        int failed = failures;
+        int errors = u_axi.rule_errors;
+        int ticket;
+        longint start;
+        longint taken;
+        logic [31:0] data;
+        logic [31:0] after;
+        logic [1:0] resp;
+        bit done;
+
+        write_reg(entry, 32'h40);
+        @(posedge clk_cfg);
+        start = u_axi.edges;
+        if (is_read)
+          u_axi.post_read(entry, ticket);
+        else
+          u_axi.post_write(entry, 32'h77, 4'hF, ticket);
+        fork
+          begin
+            #(2 * period_ns * 1ns - leads_ps[n] * 1ps);
+            rst_core_n = 0;
+            reset_edge = cycle;
+            core_reset_edge = core_reset_from(cycle);
+            core_reset_alone = 1;
+            repeat (5) @(negedge clk_core);
+            rst_core_n = 1;
+            release_cfg_edge = u_axi.edges;
+            forget_core_state();
+          end
+          if (is_read)
+            u_axi.wait_read(ticket, data, resp, done, 100);
+          else
+            u_axi.wait_write(ticket, resp, done, 100);
+        join
+        taken = is_read ? u_axi.read_edge[ticket] : u_axi.write_edge[ticket];
+
+        if (taken >= 0 && !done)
+          fail(check, $sformatf("the master saw its %s taken at clk_cfg edge %0d, %0.1f ns after the pin fell, and no response came in 100 edges",
+               choose(is_read, "AR", "AW and W"), taken - start, leads_ps[n] / 1000.0));
+        else if (resp !== reset_outcome(taken, taken + RESPONSE_EDGES))
+          fail(check, $sformatf("taken at clk_cfg edge %0d, %s with the reset seen from clk_core edge %0d, answered %s",
+               taken - start, choose(taken_after_reset(taken), "after the reset", "before the readies dropped"), reset_edge - 2 * start,
+               response_name(resp)));
+        else if (is_read && data !== (resp === SLVERR ? 32'h0 : taken_after_reset(taken) ? 32'd255 : 32'h40))
+          fail(check, $sformatf("read returned 0x%08h with %s", data, response_name(resp)));
+        if (u_axi.rule_errors != errors)
+          fail(check, u_axi.first_error);
+
+        // nothing reached the core from before the release, and the next write lands in its own register
+        read_reg(entry, after, OKAY, check);
+        if (after !== (!is_read && taken_after_reset(taken) ? 32'h77 : 32'd255))
+          fail(check, $sformatf("register 0x%03h reads 0x%08h afterwards", entry, after));
+        write_reg(other, 32'h20 + n, 4'hF, OKAY, check);
+        expect_reg(check, other, 32'h20 + n);
+        expect_reg(check, entry, after);
+        if (failures == failed)
+          pass($sformatf("%s (%s at clk_cfg edge %0d, %s)", check, choose(is_read, "AR", "AW and W"), taken - start,
+               response_name(resp)));
+      end
+    u_axi.ready_delay = 0;
+    write_reg(entry, 32'd255);
+    write_reg(other, 32'd255);
+    cfg = new();
   endtask
 
   task automatic test_resets();
@@ -1856,6 +2191,8 @@ module dpc_top_tb;
       reset_from_random_state(round);
     clean_swath("traffic after resets from random states");
     reset_in_each_transfer_cycle();
+    reset_held_transfers();
+    reset_ready_timing();
   endtask
 
 
@@ -2060,6 +2397,125 @@ module dpc_top_tb;
     clear_segment();
   endtask
 
+  // The whole descriptor of the one record of lane, tag, line t (mod 2048) and column x
+  function automatic void expect_descriptor(string check, int lane, int tag_value, int t, int x, logic [63:0] value);
+    int beat = 0;
+    int found = 0;
+    while (beat < u_patch.beat_data.size()) begin
+      logic [63:0] descriptor = u_patch.beat_data[beat];
+      beat += descriptor[31] ? 65 : 1;
+      if (descriptor[30:29] == 2'(lane) && descriptor[28:27] == 2'(tag_value) && descriptor[26:16] == 11'(t) && descriptor[15:8] == 8'(x)) begin
+        found++;
+        if (descriptor !== value) begin
+          fail(check, $sformatf("lane %0d line %0d column %0d: descriptor 0x%016h, expected 0x%016h", lane, t, x, descriptor, value));
+          return;
+        end
+      end
+    end
+    if (found != 1)
+      fail(check, $sformatf("%0d records for lane %0d line %0d column %0d, expected 1", found, lane, t, x));
+    else
+      pass($sformatf("%s: descriptor 0x%016h", check, value));
+  endfunction
+
+  // DEADLINE_DROPS after a core reset and one case
+  task automatic expect_deadline_drops(string check, int drops);
+    if (counter_expected[DEADLINE_DROPS] != drops)
+      fail(check, $sformatf("%0d deadline misses in the records, expected %0d", counter_expected[DEADLINE_DROPS], drops));
+    check_counters({check, " counters"});
+    expect_reg({check, " counters"}, COUNTERS + 12'(4 * DEADLINE_DROPS), 32'(drops));
+  endtask
+
+  // Each deadline case starts from a core reset, so that its swaths take tags 1 and 2
+  task automatic deadline_case_start(int period, int shift_y);
+    reset_pulse(1, 0, RESET_CYCLES);
+    wait_cycles(8);
+    apply_settings(flat_settings(35, 0, shift_y, 0, 0));
+    set_line_period(period);
+    set_count_enable(1);
+  endtask
+
+  // Line 29's window in the last line of swath A, at i = -8, clamps r0 to 14 and rr0 to 6.
+  // Swath B starts in A's slot 30 and writes its rows 8 to 15 over A's rows 6 to 13 in
+  // slots 38 to 45, before the window opens in slot 45.
+  task automatic deadline_before_open();
+    string check = "deadline rows overwritten before the window opens";
+    dpc_swath first;
+    dpc_swath second;
+    longint start;
+
+    deadline_case_start(128, -502);
+    scene(first, 30, 0, -502);
+    add_defect(first, 29, LANE_PIXELS + 100, 1, 1, 110);
+    scene(second, 20, 0, -502);
+    start = cycle + 20;
+    start_swath(first, start, 128);
+    start_swath(second, start + 30 * 128, 128);
+    expect_miss(first, 1, 29, 100);
+    drain_segment();
+    check_segment(check, 1);
+    expect_descriptor(check, 1, 1, 29, 100, 64'h00a000f0_281d644c);
+    clear_segment();
+    expect_deadline_drops(check, 1);
+  endtask
+
+  // Four lane 0 windows on line 31 of a 40-line swath at i = -8, reference rows 16 to 31.
+  // Swath B starts in slot 51, the 12th drain slot, so its row 0 lands on the buffer line
+  // of A's row 19 while A's rows 16 to 18 stay. The third and the fourth window miss.
+  task automatic deadline_after_gap();
+    string check = "deadline after drain slots without writes";
+    dpc_swath first;
+    dpc_swath second;
+    longint start;
+
+    deadline_case_start(128, -502);
+    scene(first, 40, 0, -502);
+    for (int k = 0; k < 4; k++)
+      add_defect(first, 31, 20 + 60 * k, 1, 1, 110);
+    for (int lane = 1; lane < 4; lane++)
+      add_defect(first, 31, LANE_PIXELS * lane + 20, 1, 1, 110);
+    scene(second, 20, 0, -502);
+    start = cycle + 20;
+    start_swath(first, start, 128);
+    start_swath(second, start + 51 * 128, 128);
+    expect_miss(first, 0, 31, 140);
+    expect_miss(first, 0, 31, 200);
+    drain_segment();
+    check_segment(check, 1);
+    expect_descriptor(check, 0, 1, 31, 200, 64'h00a00070_081fc858);
+    clear_segment();
+    expect_deadline_drops(check, 2);
+  endtask
+
+  // At L mod 4 = 2 or 3 the timer's phase restart puts a phase 0 after a phase 1 or 2.
+  // Lane 0's fourth window on line 22 (w0 30, reference rows 9 to 24) waits behind three
+  // others while row 41 overwrites row 9.
+  task automatic deadline_short_phase(int period);
+    string check = $sformatf("deadline with the phase restart at L=%0d", period);
+    dpc_swath s;
+
+    deadline_case_start(period, -374);
+    scene(s, 70, 0, -374);
+    for (int k = 0; k < 4; k++)
+      add_defect(s, 22, 69 + 60 * k, 1, 1, 110);
+    for (int lane = 1; lane < 4; lane++)
+      add_defect(s, 22, LANE_PIXELS * lane + 69, 1, 1, 110);
+    start_swath(s, cycle + 20, period);
+    expect_miss(s, 0, 22, 249);
+    drain_segment();
+    check_segment(check, 1);
+    expect_descriptor(check, 0, 1, 22, 249, 64'h00a00070_0816f95e);
+    clear_segment();
+    expect_deadline_drops(check, 1);
+  endtask
+
+  task automatic test_deadlines();
+    deadline_before_open();
+    deadline_after_gap();
+    deadline_short_phase(130);
+    deadline_short_phase(131);
+  endtask
+
   task automatic test_cutter();
     set_count_enable(1);
     cutter_triples();
@@ -2067,6 +2523,28 @@ module dpc_top_tb;
     cutter_held_windows();
     check_counters("cutter counters");
     cutter_deadline_margin();
+    test_deadlines();
+  endtask
+
+  // Rows past 4095 of one swath. Line 4097's window has r0 = 4090 and rr0 = 4089 at i = -1,
+  // and line 4094's window opens where the swath's end becomes known.
+  task automatic test_long_swath();
+    string check = "window clamps in a 4,110-line swath";
+    dpc_swath s;
+
+    watchdog_cycles = cycle + (4110 + 40) * 128;
+    set_count_enable(1);
+    apply_settings(flat_settings(40, 0, -1, 0, 0));
+    scene(s, 4110, 0, -1);
+    add_defect(s, 4097, 100, 1, 1, 110);
+    add_defect(s, 4094, LANE_PIXELS + 100, 1, 1, 110);
+    start_swath(s, cycle + 20, 128);
+    drain_segment();
+    check_segment(check, 1);
+    expect_descriptor(check, 0, 1, 4097, 100, 64'h03f00070_8801640c);
+    expect_descriptor(check, 1, 1, 4094, 100, 64'h03f00070_affe640c);
+    clear_segment();
+    check_counters({check, " counters"});
   endtask
 
   // Host stall in mid-record. A lane 0 record stops for 400 cycles at its 20th beat while lane 1
@@ -2913,6 +3391,17 @@ module dpc_top_tb;
 
   initial begin
     wait (running);
+    case (test_name)
+      "reset_held":         reset_held_transfers();
+      "reset_ready_timing": reset_ready_timing();
+      default:              ;
+    endcase
+    if (test_name inside {"reset_held", "reset_ready_timing"})
+      running = 0;
+  end
+
+  initial begin
+    wait (running);
     if (test_name == "init") begin
       test_init();
       running = 0;
@@ -2925,6 +3414,17 @@ module dpc_top_tb;
       test_cutter();
       running = 0;
     end
+  end
+
+  initial begin
+    wait (running);
+    case (test_name)
+      "deadlines":  test_deadlines();
+      "long_swath": test_long_swath();
+      default:      ;
+    endcase
+    if (test_name inside {"deadlines", "long_swath"})
+      running = 0;
   end
 
   initial begin
@@ -2945,7 +3445,8 @@ module dpc_top_tb;
 
   initial begin
     wait (running);
-    if (!(test_name inside {"workload", "latency", "estimator", "edges", "patch", "axi", "resets", "init", "cutter", "review", "high_water"})) begin
+    if (!(test_name inside {"workload", "latency", "estimator", "edges", "patch", "axi", "resets", "init", "cutter", "review", "high_water",
+                            "deadlines", "long_swath", "reset_held", "reset_ready_timing"})) begin
       fail("plusargs", {"no test named ", test_name});
       running = 0;
     end
