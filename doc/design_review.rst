@@ -98,11 +98,20 @@ Plan review
      - serious
      - During a core reset the AXI target accepted transfers and answered
        SLVERR while the registers behind it were in reset.
-     - AWREADY, WREADY and ARREADY stay low while the core reset is seen
-       asserted. Only a transfer accepted before it completes, with SLVERR.
+     - The clk_core side enters its reset through the core gate on clk_cfg, at
+       the edge at which AWREADY, WREADY and ARREADY drop, and the readies stay
+       low while the gate is low. A transfer taken up to that edge completes
+       with SLVERR and read data 0, a held one too, unless the reset falls less
+       than 4 clk_core periods before its response.
      - ``test=resets``, checks "core reset alone: readies after the reset",
        "core reset alone: transfer in flight", "core reset between AW and W"
-       and "core reset in each cycle of a write" (and "of a read").
+       (AW first and W first, 19 offsets each), "core reset in each cycle of a
+       write" (and "of a read", "of a held write", "of a held read"), each
+       judged by that rule, "core reset 1 (and 2) clk_core edges after a held
+       write" (and read), and "readies seen 1.0 ns late" with the pin falling
+       0.8, 0.3 and 3.0 ns before the edge. The AXI master fails any ready that
+       changes between clk_cfg edges and any handshake it saw that is never
+       answered.
    * - R9
      - serious
      - An inferred clock gate mapped to a cell with no test pin, or with SCE
@@ -194,12 +203,15 @@ with the numbers against the specification, and each held for the plan.
        after the detection. The window then left as a good patch with rows
        from 32 lines later.
      - Fixed. Lanes write in every cycle in which the output does not read,
-       including every cycle with ``patch_ready`` low. Every row is checked
-       against its deadline, and a window that misses one becomes a bare
-       descriptor with reason 2. A 16-cycle gap between records keeps lanes
-       writing while complete records drain.
+       including every cycle with ``patch_ready`` low. Every buffer write is
+       compared with every unread word of each window, and at the opening the
+       window's oldest rows are checked against lines already written over. A
+       window that misses becomes a bare descriptor with reason 2. A 16-cycle
+       gap between records keeps lanes writing while complete records drain.
      - ``test=review``, check "review stall at record beat 20, lane 1 window
-       at i=-8 records"
+       at i=-8 records", and ``test=cutter``'s deadline cases (rows written
+       over before the opening, a next swath after drain slots, L = 130 and
+       131)
    * - S2
      - serious
      - A new swath could start in any cycle of the old one's drain. With an old period
