@@ -8,25 +8,25 @@ touchup: $(LEVEL_DIR)/5_3_touchup.odb
 final: $(LEVEL_DIR)/6_final.gds
 views: $(BUILD)/dpc_lane/views.done
 
-$(LEVELS:%=$(BUILD)/%/4_cts.stamp): $(BUILD)/%/4_cts.stamp: $(BUILD)/%/3_place.stamp flow/cts.tcl $$(if $$(filter dpc_top,$$*),flow/cts_top.tcl) \
+# The top's stages from the tree on run inside flow/top_stage.tcl, which opens
+# the spare flops to hold repair.
+stage_script = $(if $(filter dpc_top,$*),STAGE_SCRIPT=$(1) $(OPENROAD) flow/top_stage.tcl,$(OPENROAD) $(1))
+
+$(LEVELS:%=$(BUILD)/%/4_cts.stamp): $(BUILD)/%/4_cts.stamp: $(BUILD)/%/3_place.stamp flow/cts.tcl $$(if $$(filter dpc_top,$$*),flow/cts_top.tcl flow/top_stage.tcl) \
     constraints/$$*_func.sdc $(stage_scripts) FORCE
 	$(stamp)
 
 $(LEVELS:%=$(BUILD)/%/4_cts.odb): $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.stamp | $(BUILD)/%/3_place.odb
-	$(stage_env) $(OPENROAD) flow/cts.tcl > $(@D)/logs/4_cts.log 2>&1 || (tail -20 $(@D)/logs/4_cts.log; exit 1)
+	$(stage_env) $(call stage_script,flow/cts.tcl) > $(@D)/logs/4_cts.log 2>&1 || (tail -20 $(@D)/logs/4_cts.log; exit 1)
 	cat $(@D)/reports/4_cts_summary.txt
 
-$(LEVELS:%=$(BUILD)/%/5_route.stamp): $(BUILD)/%/5_route.stamp: $(BUILD)/%/4_cts.stamp flow/route.tcl flow/antenna_repair.tcl $$(if $$(filter dpc_top,$$*),flow/lane_antennas.tcl) \
+$(LEVELS:%=$(BUILD)/%/5_route.stamp): $(BUILD)/%/5_route.stamp: $(BUILD)/%/4_cts.stamp flow/route.tcl flow/antenna_repair.tcl $$(if $$(filter dpc_top,$$*),flow/lane_antennas.tcl flow/top_stage.tcl) \
     flow/extract.tcl constraints/$$*_func.sdc $(stage_scripts) FORCE
 	$(stamp)
 
 $(LEVELS:%=$(BUILD)/%/5_route.odb): $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.stamp | $(BUILD)/%/4_cts.odb
-	$(stage_env) $(OPENROAD) flow/route.tcl > $(@D)/logs/5_route.log 2>&1 || (tail -20 $(@D)/logs/5_route.log; exit 1)
+	$(stage_env) $(call stage_script,flow/route.tcl) > $(@D)/logs/5_route.log 2>&1 || (tail -20 $(@D)/logs/5_route.log; exit 1)
 	cat $(@D)/reports/5_route_summary.txt
-
-# The top's repair stages run inside flow/top_stage.tcl, which opens the spare
-# flops to hold repair.
-stage_script = $(if $(filter dpc_top,$*),STAGE_SCRIPT=$(1) $(OPENROAD) flow/top_stage.tcl,$(OPENROAD) $(1))
 
 $(LEVELS:%=$(BUILD)/%/5_2_eco.stamp): $(BUILD)/%/5_2_eco.stamp: $(BUILD)/%/5_route.stamp $$(if $$(filter dpc_top,$$*),flow/top_stage.tcl) flow/eco.tcl flow/eco_procs.tcl flow/antenna_repair.tcl flow/extract.tcl flow/split_nets.py constraints/$$*_func.sdc \
     $(stage_scripts) FORCE
