@@ -141,12 +141,16 @@ SG13G2 PDK under `$PDK_ROOT` with OpenROAD-flow-scripts' platform files under
 | `make gate-enables` | setup and hold slack of every clock-gate enable of the routed lane, slow and fast |
 | `make model-compare` | slack at every lane pin, flat against the lane's Liberty model, func at slow and fast |
 | `make liberty-revision` | worst slack of both final netlists on the kit's standard-cell Liberty 0.1.4 against the platform's 0.1.3 |
-| `make eco` | the metal-only change on the routed top: the patched copy of the sources (`eco-copy`), the patched RTL's synthesis (`eco-synth`), the change mapped onto spares and routed, then its final outputs, in `build/dpc_top_eco/` |
-| `make eco-bench`, `make eco-bench-base-rtl` | the patched bench on the patched copy, and on the base RTL, where it must fail |
-| `make eco-checks` | the own checks and their planted faults on the changed top with its lanes, and the four-state run of the patched copy |
-| `make spare-map` | each spare cluster's place, cells, spares taken and bank, for the routed lane, base top and changed top |
+| `make spare-map` | each spare cluster's place, cells and bank, for the routed lane and top |
 | `make final-pictures` | the final layout pictures of the last `make signoff` run, 1000 pixels wide, into `runs/img` |
 | `make ci` | everything that CI runs |
+
+The queue high-water mark was first made as a metal-only change on the spare
+cells of run v1.2-base (run eco-1, runs/eco-1.rst). Its scripts and patch
+(`flow/eco.mk`, `flow/eco_copy.sh`, `flow/eco_spare*`, `eco/` and
+`signoff/dpc_top_eco.toml`) stay in the tree but outside the build and CI,
+because the field is now in the RTL. They run at commit 51c3b67 with `make eco`
+after `make signoff`.
 
 Every stage depends on a stamp of its inputs' content (scripts, constraints,
 sources and the stamp of the stage before), rewritten only when that content
@@ -194,9 +198,9 @@ RTL changes since the freeze, each with its reason:
 | bff01ef | `dpc_reset_sync`: with several copies, the copies are release flops behind a single second stage | release-1's crossing check: the synchronizer's first stage fed eight second-stage copies, where a first stage may feed one flop |
 | bff01ef | `dpc_top_regs`: an assertion that cfg_addr holds on the edge before every commit, with its shadow register (no load, dropped by synthesis) | release-1's lane setup miss on the read-back, now a two-cycle path in the lane SDC, which needs a bench assertion |
 
-| eco/high_water.patch (applied to a copy by `make eco-copy`; `rtl/` is unchanged) | `dpc_top_regs`: `STATUS[23:16]` queue high-water mark, cleared by a STATUS write with wstrb[2] (release 1.2) | run high-water-bench-1 (runs/eco-1.rst): the patched bench fails on the base RTL in `test=high_water` and `test=patch` (`make eco-bench-base-rtl`) |
-
-None changes the lane, whose RTL is still that of c384919.
+| 8ec26e8 | `dpc_top_regs`: `STATUS[23:16]` queue high-water mark, cleared by a STATUS write with wstrb[2] (release 1.2), taken into the RTL from `eco/high_water.patch` | run high-water-bench-1 (runs/eco-1.rst): the bench with the field fails on the RTL without it in `test=high_water` and `test=patch` |
+| 8447c31 | `dpc_lane_patch_cutter`, `dpc_lane_patch_geometry`, `dpc_lane_control`, `dpc_lane_input`, `dpc_lane`: the deadline check compares every buffer write with every unread word and checks the oldest rows at the opening; the window clamps hold for any swath length | run mends-1: windows sent as patches with rows of a later line (rows written over before the opening, a next swath after drain slots, L = 130 and 131), and clamps that wrapped at line 4,096 |
+| 424477d | `dpc_top`, `dpc_top_axi`: the core gate on clk_cfg brings the clk_core side into its reset at the edge at which the AXI readies drop; a held transfer is marked at a core reset and answered SLVERR | run mends-1: a held transfer served with OKAY after a core reset, and readies that fell between clk_cfg edges |
 
 ## Layout of the repository
 
