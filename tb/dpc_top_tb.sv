@@ -2397,6 +2397,89 @@ module dpc_top_tb;
     clear_segment();
   endtask
 
+  // A 9-line swath's window, whose rows 9 to 15 repeat row 8, stalls behind a full descriptor
+  // queue with test rows 0 and 1 read. The next swath follows at once, and its 24th and last row
+  // writes over row 0's line in slot 32 before the queue opens. Row 0 was read by then and no
+  // other row is written over, so the window must come out as a patch. The core is reset first,
+  // so lane 3's one earlier window puts this one in entry 1 of its table.
+  task automatic cutter_short_swath_stall();
+    string check = "cutter stalled window of a 9-line swath";
+    dpc_swath first_swath;
+    dpc_swath filler;
+    dpc_swath short_swath;
+    dpc_swath after;
+    logic [31:0] status;
+    longint start;
+    int records;
+    int beat;
+    bit found;
+
+    reset_pulse(1, 0, RESET_CYCLES);
+    wait_cycles(8);
+    apply_settings(flat_settings(40, 0, 0, 0, 0));
+    u_patch.ready_mode = 1;
+
+    // lane 3's first window, then random lanes 0 to 2 fill the queue at L = 128
+    scene(first_swath, 6, 0, 0);
+    add_defect(first_swath, 2, 3 * LANE_PIXELS + 100, 1, 1, 90);
+    scene(filler, 110, 0, 0);
+    foreach (filler.test_image[k])
+      if ((k % SWATH_COLUMNS) / LANE_PIXELS != 3) begin
+        filler.test_image[k] = 8'($urandom);
+        filler.ref_image[k] = 8'($urandom);
+      end
+    start = cycle + 20;
+    start_swath(first_swath, start, 128);
+    start_swath(filler, start + 6 * 128, 128);
+    wait_edge(timer_idle + 64);
+
+    // send the first record alone, which frees its slot while the lanes refill the queue
+    records = u_patch.beat_data.size();
+    u_patch.ready_mode = 0;
+    while (u_patch.beat_data.size() == records || !u_patch.beat_last[$])
+      @(posedge clk_core);
+    u_patch.ready_mode = 1;
+    wait_cycles(200);
+    read_reg(STATUS, status);
+    if (status[7:0] >= STAGING_SLOTS || status[15:8] != 128)
+      fail({check, " stimulus"}, $sformatf("busy slots %0d, queued descriptors %0d before the window, expected below %0d and 128",
+           status[7:0], status[15:8], STAGING_SLOTS));
+
+    // window on line 4, words 0 and 1, rows 0 to 8 on their own lines
+    scene(short_swath, 9, 0, 0);
+    add_defect(short_swath, 4, 3 * LANE_PIXELS + 8, 1, 1, 90);
+    scene(after, 24, 0, 0);
+    start = cycle + 20;
+    start_swath(short_swath, start, 128);
+    start_swath(after, start + 9 * 128, 128);
+    wait_edge(start + 33 * 128);
+    u_patch.ready_mode = 0;
+    drain_segment();
+    compare_diff(check);
+    compare_records(check, 0, -1, 1);
+
+    beat = 0;
+    found = 0;
+    while (beat < u_patch.beat_data.size()) begin
+      logic [63:0] descriptor = u_patch.beat_data[beat];
+      if (descriptor[30:29] == 3 && descriptor[28:27] == 2'(short_swath.tag) && descriptor[26:16] == 4
+          && descriptor[15:8] == 8) begin
+        found = 1;
+        if (!descriptor[31])
+          fail(check, $sformatf("bare descriptor 0x%016h, reason %0d, for a window read in time",
+               descriptor, descriptor[7:5]));
+        else
+          pass({check, ": patch"});
+      end
+      while (beat < u_patch.beat_data.size() && !u_patch.beat_last[beat])
+        beat++;
+      beat++;
+    end
+    if (!found)
+      fail(check, "no record for the stalled window");
+    clear_segment();
+  endtask
+
   // The whole descriptor of the one record of lane, tag, line t (mod 2048) and column x
   function automatic void expect_descriptor(string check, int lane, int tag_value, int t, int x, logic [63:0] value);
     int beat = 0;
@@ -2514,6 +2597,7 @@ module dpc_top_tb;
     deadline_after_gap();
     deadline_short_phase(130);
     deadline_short_phase(131);
+    cutter_short_swath_stall();
   endtask
 
   task automatic test_cutter();
