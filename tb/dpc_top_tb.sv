@@ -2518,28 +2518,46 @@ module dpc_top_tb;
     set_count_enable(1);
   endtask
 
-  // Line 29's window in the last line of swath A, at i = -8, clamps r0 to 14 and rr0 to 6.
-  // Swath B starts in A's slot 30 and writes its rows 8 to 15 over A's rows 6 to 13 in
-  // slots 38 to 45, before the window opens in slot 45.
-  task automatic deadline_before_open();
-    string check = "deadline rows overwritten before the window opens";
+  // The window on swath A's last line t, at i = -8, clamps r0 to t - 15 and rr0 to t - 23.
+  // Swath B starts in A's slot t + 1 and writes its rows 8 to 15 over A's rows t - 23 to
+  // t - 16 in slots t + 9 to t + 16, before the window opens in slot t + 16. With t = 45 the
+  // opening slot's line is 29, so the slot history must hold across lines 16 to 31.
+  task automatic deadline_before_open(int rows, logic [63:0] descriptor);
+    string check = $sformatf("deadline rows overwritten before the window opens (%0d lines)", rows);
     dpc_swath first;
     dpc_swath second;
     longint start;
 
     deadline_case_start(128, -502);
-    scene(first, 30, 0, -502);
-    add_defect(first, 29, LANE_PIXELS + 100, 1, 1, 110);
+    scene(first, rows, 0, -502);
+    add_defect(first, rows - 1, LANE_PIXELS + 100, 1, 1, 110);
     scene(second, 20, 0, -502);
     start = cycle + 20;
     start_swath(first, start, 128);
-    start_swath(second, start + 30 * 128, 128);
-    expect_miss(first, 1, 29, 100);
+    start_swath(second, start + rows * 128, 128);
+    expect_miss(first, 1, rows - 1, 100);
     drain_segment();
     check_segment(check, 1);
-    expect_descriptor(check, 1, 1, 29, 100, 64'h00a000f0_281d644c);
+    expect_descriptor(check, 1, 1, rows - 1, 100, descriptor);
     clear_segment();
     expect_deadline_drops(check, 1);
+  endtask
+
+  // The same window with no swath after A. It opens in drain slot 45, 39 slots after its
+  // first reference row was written, so that row's slot is back in the opening check's
+  // history, but the drain writes nothing and the window must leave as a patch.
+  task automatic deadline_open_in_drain();
+    string check = "deadline window opening in a drain without writes";
+    dpc_swath s;
+
+    deadline_case_start(128, -502);
+    scene(s, 30, 0, -502);
+    add_defect(s, 29, LANE_PIXELS + 100, 1, 1, 110);
+    start_swath(s, cycle + 20, 128);
+    drain_segment();
+    check_segment(check, 1);
+    clear_segment();
+    expect_deadline_drops(check, 0);
   endtask
 
   // Four lane 0 windows on line 31 of a 40-line swath at i = -8, reference rows 16 to 31.
@@ -2593,7 +2611,9 @@ module dpc_top_tb;
   endtask
 
   task automatic test_deadlines();
-    deadline_before_open();
+    deadline_before_open(30, 64'h00a000f0_281d644c);
+    deadline_before_open(46, 64'h00a000f0_282d644c);
+    deadline_open_in_drain();
     deadline_after_gap();
     deadline_short_phase(130);
     deadline_short_phase(131);
