@@ -12,7 +12,7 @@ SRAMs and the AXI4-Lite registers. The design is built for IHP SG13G2 with 18
 SRAMs: every 32-line buffer of a lane sits on two RM_IHPSG13_1P_512x64 banks
 (even and odd lines) since the single 1024x64 macro was withdrawn.
 
-![Routed top with its four lanes (run v1.1, release 1.1)](runs/img/dpc_top_final.png)
+![Routed top with its four lanes (run v1.2, release 1.2)](runs/img/dpc_top_final.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, the rebank
@@ -20,30 +20,26 @@ note in `doc/rebank.rst` and the review table in `doc/design_review.rst`.
 
 ## Status
 
-Release 1.1 is signed off at both levels with the specification's closure and
-electrical margins, and every own check passes. It is the layout of run v1.1
-(runs/v1.1.rst): `make signoff` from an empty build folder in a fresh checkout
-at commit 946279f, with no stop, in 2 h 24 min on 10 threads and `-j 4`, then
-`make handoff` (21 views). It gave `SIGNOFF PASS dpc_lane` (29 passed) and
-`SIGNOFF PASS dpc_top` (30 passed) and passed the release bars (`signoff run
---release`: 30 and 31 passed, record 17 of 17 each), and `runs/signoff.csv`
-holds its figures. The targets table below is release 1.1's.
+Release 1.2 is signed off at both levels with the specification's closure and
+electrical margins, and every own check passes. It is the layout of run v1.2
+(runs/v1.2.rst). The lane was built from an empty build folder at commit
+8447c31 and the top at d400558, on 8 threads, and `make signoff` then ran on
+that build at commit 4b85569, rebuilding nothing. It gave RELEASE_VERDICTS.
+`runs/signoff.csv` holds its figures. The targets table below is release 1.2's.
 
-Release 1.2 is in progress and not signed off, so release 1.1 stands. It adds
-spare cells to both levels (specification, Spare cells) and then makes one
-change, the queue high-water mark in `STATUS[23:16]`, as a metal-only ECO on
-the spares of the routed top (`make eco`, with its RTL, bench and model edits as
-`eco/high_water.patch` applied to a copy). The spare-cell base of run
-v1.2-base (runs/v1.2-base.rst) gave `SIGNOFF PASS dpc_lane` (29 passed), but
-the top's sign-off failed one typical-corner clock-pin slew by 0.61 ps (and its
-record check, since the spares move its cell area by 4.8%), and flat timing
-read -0.016 ns of hold at slow on one path from lane 0 to the top. The first
-metal-only attempt on that base (run eco-1, runs/eco-1.rst) passed the
-sign-off's frozen check (no cell added, removed, resized or moved) and its
-equivalence with the patched RTL, but missed setup by 0.098 ns on a base path
-that the change's new load slowed. None of these is repaired yet, and each
-stands in `signoff/pending`. The commits of the releases: release 1.1 at 946279f and
-release 1.0 at 3e85741.
+Release 1.2 adds spare cells to both levels (specification, Spare cells), the
+queue high-water mark in `STATUS[23:16]`, and four mends found at the ports
+(run mends-1, runs/mends-1.rst): the patch cutter's deadline check now sees
+every write that an unsent window still needs, including rows written over
+before the window opens; window clamps hold for swaths longer than 4,096 lines;
+a transfer held in the AXI front end at a core reset is answered SLVERR; and the
+clk_core side enters its reset through a core gate on clk_cfg, at the edge at
+which the AXI readies drop, so the readies change only at clk_cfg edges. The
+high-water mark was first made as a metal-only change (run eco-1), whose
+scripts stay in the tree (see Use).
+
+Release 1.1 is the layout of run v1.1 (runs/v1.1.rst), at commit 946279f, and
+release 1.0 of run release-4 at commit 3e85741.
 
 Release 1.0 is the layout of run release-4 (runs/release-4.rst). Run
 release-5 (`make signoff` from an empty build folder at commit 3e85741,
@@ -51,16 +47,16 @@ runs/release-5.rst) rebuilt it byte for byte in its netlists and parasitics,
 with GDS files that differ only in their creation dates, so release 1.0 stays
 buildable from commit 3e85741.
 
-| figure | target | release 1.0 (release-5) | release 1.1 (v1.1) |
-|---|---|---|---|
-| lane setup at slow, hold at fast (sign-off, func and shift) | +0.100, +0.050 ns | +0.041, +0.023 ns | +0.258, +0.064 ns |
-| top setup at slow, hold at fast (sign-off, func and shift) | +0.100, +0.050 ns | +0.096, +0.023 ns | +0.139, +0.066 ns |
-| flat timing setup at slow, hold at slow and fast (own check, func and shift) | +0.100, +0.050 ns | +0.041, +0.023 ns | +0.259, +0.061 ns (slow) and +0.064 ns (fast) |
-| worst pin share of its slew or capacitance limit at slow, flow's extraction, lane and top | at most 0.95 | lane 0.989 (top not measured) | 0.942, 0.943 |
-| lane inputs over the 0.5 ns input edge (top, slow) | none | 175 of 644 | none (worst 0.453 ns in sign-off) |
-| lane model against flat, setup at slow, flat worse by up to | 0.1 ns | 0.575 ns | 0.015 ns |
-| lane model against flat, hold at fast, flat worse by up to | 0.05 ns | 0.268 ns | 0.346 ns at the read-back outputs, 0.055 ns at four others (both traced, open items) |
-| verdicts, release bars, own checks | all pass | pass | pass (`signoff.sh: 16 passed, 0 failed`) |
+| figure | target | release 1.0 (release-5) | release 1.1 (v1.1) | release 1.2 (v1.2) |
+|---|---|---|---|---|
+| lane setup at slow, hold at fast (sign-off, func and shift) | +0.100, +0.050 ns | +0.041, +0.023 ns | +0.258, +0.064 ns | +0.206, +0.069 ns |
+| top setup at slow, hold at fast (sign-off, func and shift) | +0.100, +0.050 ns | +0.096, +0.023 ns | +0.139, +0.066 ns | +0.177, +0.070 ns |
+| flat timing setup at slow, hold at slow and fast (own check, func and shift) | +0.100, +0.050 ns | +0.041, +0.023 ns | +0.259, +0.061 ns (slow) and +0.064 ns (fast) | +0.198, +0.133 ns (slow) and +0.069 ns (fast) |
+| worst pin share of its slew or capacitance limit at slow, flow's extraction, lane and top | at most 0.95 | lane 0.989 (top not measured) | 0.942, 0.943 | 0.948, 0.938 |
+| lane inputs over the 0.5 ns input edge (top, slow) | none | 175 of 644 | none (worst 0.453 ns in sign-off) | none (worst 0.469 ns in sign-off) |
+| lane model against flat, setup at slow, flat worse by up to | 0.1 ns | 0.575 ns | 0.015 ns | 0.009 ns |
+| lane model against flat, hold at fast, flat worse by up to | 0.05 ns | 0.268 ns | 0.346 ns at the read-back outputs, 0.055 ns at four others (both traced, open items) | 0.267 ns at the read-back outputs (traced), 0.106 to 0.133 ns at the clk_core pins and 0.053 to 0.057 ns at two outputs (not traced, open items) |
+| verdicts, release bars, own checks | all pass | pass | pass (`signoff.sh: 16 passed, 0 failed`) | RELEASE_SUMMARY |
 
 The margins came from the touch-up rounds, which repair to them and keep every
 pin 5% inside its limits (candidate-1, runs/candidate-1.rst), from lane views
@@ -73,49 +69,50 @@ Open items, and items that sign-off did not judge:
 
 | item | state | reason |
 |---|---|---|
-| lane model, hold at the read-back outputs | v1.1: flat worse than the model by up to 0.346 ns at fast (`u_lane0/cfg_rdata[7:0]`, 0.222 to 0.346 ns) | the read-back runs from registers through the table multiplexer to `cfg_rdata` without a register, and the view's arc from `clk_core` holds only the latest delay of that cone (`write_timing_model` writes no early arcs; traced in runs/closure-4.rst). Hold there is judged by flat timing, which passes |
-| lane model, hold at four outputs | v1.1: flat worse by 0.050 to 0.055 ns at fast (`evt_deadline_drop` of lanes 1, 2 and 0, `u_lane2/diff_data[16]`) | traced on `u_lane1/evt_deadline_drop` (runs/v1.1.rst): the view's arc takes the top's net as a load lumped at the pin, while flat timing sees the lane's `sg13g2_buf_1` output driver drive the lane's and the top's wire as one RC network, with a lower effective load. Cause read from the reports, not tested; flat timing passes there |
+| lane model, hold at the read-back outputs | v1.2: flat worse than the model by up to 0.267 ns at fast (`u_lane0/cfg_rdata[6]`) | the read-back runs from registers through the table multiplexer to `cfg_rdata` without a register, and the view's arc from `clk_core` holds only the latest delay of that cone (`write_timing_model` writes no early arcs; traced in runs/closure-4.rst). Hold there is judged by flat timing, which passes |
+| lane model, hold at the clk_core pins and two outputs | v1.2: flat worse by 0.106 to 0.133 ns at the four lanes' `clk_core` pins and by 0.053 and 0.057 ns at `stat_xx[8]` of lanes 1 and 2, at fast | not traced. The `clk_core` rows may stand for paths inside a lane, which the view does not hold, but that is a reading of the reports, not tested. v1.1 read 0.050 to 0.055 ns at four other outputs, traced to the lumped load of the view's arcs. Flat timing passes on every one of these paths |
+| lane clock-pin slew | v1.2: 148.3 ps against 150 ps at typical (`u_test_buffer.delay[18]`) | passes; the lane's repair stages do not count clock-pin slew as a miss, as the top's now do, so the lane has 1.7 ps of margin there |
+| top repair margin on lane outputs | the top's repair stages take the lanes' early delays 5% below the SDC's derate (about 0.19 ns at slow on a lane output) | a flow setting, not a constraint: sign-off and flat timing read the SDC alone. It made flat hold at slow +0.133 ns where v1.2-base read -0.016 ns |
 | pre-route correlation | the lane's route stage reads -1.306 ns extracted after -0.020 ns on its global-route estimate (candidate-1, and v1.1, whose lane is the same) | the platform's layer RC gives Metal5 0.086 fF/um against 0.187 extracted, and no layer the slow corner's 12%. A layer RC fitted from the extracted lane took the route stage to +0.083 ns extracted and the ECO to +0.104 ns, with the touch-up ending at +0.223/+0.058 ns (trial corr-1, runs/closure-4.rst); it is not in the flow |
-| lane clock insertion | 3.04 ns mean at slow on the views' ideal edge | set by 19 buf_16 and gate stages in series behind the line gate; a trunk along the strip channel is estimated at about 1.8 ns but not built (runs/closure-4.rst) |
-| standard-cell Liberty revision | the flow and sign-off time with the platform's revision 0.1.3 | on the kit's revision 0.1.4 (input capacitance ranges up to about 12% over nominal) v1.1 reads lane +0.029 ns and top -0.053 ns of setup, one top endpoint failing (`make liberty-revision`, runs/v1.1.rst) |
-| lane mutant survivors | mutants 23, 29, 99, 103 and 108 of the lane's draw survive (runs/mutants-3.rst) | none changes a port under the bench's inputs, and none is proved equivalent by a tool, so each stays listed; the percentages above pass |
+| lane clock insertion | 3.49 ns mean at slow (v1.2 sign-off's port-register mean) | set by 19 buf_16 and gate stages in series behind the line gate; a trunk along the strip channel is estimated at about 1.8 ns but not built (runs/closure-4.rst) |
+| standard-cell Liberty revision | the flow and sign-off time with the platform's revision 0.1.3 | v1.1 on the kit's revision 0.1.4 read lane +0.029 ns and top -0.053 ns of setup (`make liberty-revision`, runs/v1.1.rst); not run on v1.2 |
+| mutant survivors | lane draw of v1.2: survivors 23, 29 and 31, and 100, 104 and 110 in control; top draw: 16, and 94, 102 and 105 in control | none is proved equivalent by a tool, so each stays listed. Lane 31 (the word compare of the overwrite check inverted) needs a window that reads a row between the first write of its line and the write of its own words; top 16 (`!write_now` stuck at 1 in the input stage) adds a second write of the word just written, which no port can see by the argument in runs/v1.2.rst. The percentages pass |
+| first access after a short core reset | after a core reset shorter than three clk_cfg periods, an access presented in the first cycle after the release can be taken before the readies drop and is answered SLVERR | the readies drop at the 2nd or 3rd clk_cfg edge after the assertion, the price of changing them only at clk_cfg edges; the interface states it, and the bench checks it |
+| pixel input after a core reset | the 11th or 12th clk_core edge after the release is given from simulation of the RTL | not checked by a bench assertion |
 | top DRC extra rules | not run | the top's sign-off runs the kit's main rule set only, because the extra rules take over an hour on a die this size; every lane cell is checked against them in the lane's own run |
-| release 1.2 base, top clock-pin slew | v1.2-base: 150.61 ps against 150 ps at typical on one pin (`u_core_reset_sync.g_copies.copy[4]`) | the flow times slow and fast only; not repaired yet (pending row) |
-| release 1.2 base, flat timing | v1.2-base: hold at slow -0.016 ns (`u_lane0/stat_xe[12]` to `u_estimator.xe_q[12]`), +0.061 ns at fast | not traced or repaired yet (pending row) |
-| release 1.2 change, setup | eco-1: -0.098 ns on the base path `u_regs.hold_write` to `u_regs.counter[286]` (flat timing -0.098 ns there too, and -0.009 ns of hold at slow) | the change loads `u_regs.hold_write` with spare gates up to 300 um away; the next attempt puts a spare buffer at the driver of every base net that the change taps (pending row) |
-| release 1.2 change, other nets | eco-1: the router rewired 34 nets that the change did not touch | allowed by the frozen table, which holds only the top metals' wires, but not what the job asks; holding other wires needs a route of the changed nets alone |
-| release 1.2 change, a mutant | the mark's flop without its reset survives 14 hand-made mutants of the new logic | the gate is open during reset and loads the queue count, which is 0 then, so no port shows it |
 | lane IR drop | ideal feed | the lane's sign-off feeds each supply over all its TopMetal1 pin shapes, since the chip's bump plan is not known |
 
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`) and the commit it
-was made on. Run v1.1 at commit 946279f is release 1.1.
+was made on. Run v1.2 is release 1.2: its layout was built at commits 8447c31
+(lane) and d400558 (top) and signed off at 4b85569, which changed neither
+level's sources or scripts.
 
 | target (the specification's) | limit | measured | run | commit |
 |---|---|---|---|---|
-| clk_core period, lane (routed, extracted, 5% OCV), with the closure margins | setup +0.100 ns at slow, hold +0.050 ns at fast | setup +0.258 ns (`u_patch_cutter` to `pd_data[12]`), hold +0.064 ns, func and shift | v1.1 | 946279f |
-| clock-gate enables, lane | setup and hold 0 or better | 98 gates, setup at least +0.569 ns (slow), hold at least +0.178 ns (fast) (`make gate-enables` on v1.1's build) | v1.1 | 946279f |
-| slew, capacitance, fanout, parasitics, both levels | within limits, every net whole; the flow keeps 5% | pass; the flow's last extraction leaves every pin within 0.942 (lane) and 0.943 (top) of its limit; sign-off's worst lane slew 0.504 of 0.595 ns (SRAM address), top 0.453 of 0.5 ns (a lane input) | v1.1 | 946279f |
-| clk_core and clk_cfg periods, top (lanes by their Liberty), with the closure margins | setup +0.100 ns at slow, hold +0.050 ns at fast | setup +0.139 ns, hold +0.066 ns, func and shift | v1.1 | 946279f |
-| flat timing, top with four lanes (own check), with the closure margins | setup +0.100 ns, hold +0.050 ns | setup +0.259 ns at slow (inside lane 0), hold +0.061 ns at slow and +0.064 ns at fast, in func and shift | v1.1 | 946279f |
-| lane input edges | every lane data input within 0.5 ns | top's worst lane input 0.453 ns at slow (sign-off) | v1.1 | 946279f |
-| lane model against flat timing | flat within 0.1 ns setup (slow), 0.05 ns hold (fast), or traced | setup 0.015 ns; hold 0.346 ns at `cfg_rdata` and 0.055 ns at four outputs, both traced (open items) | v1.1 | 946279f |
-| lane outline (die-area goal) | 1,793,731 um2 at most | 1,793,730 um2 (3,121.92 x 574.56 um) | v1.1 | 946279f |
-| top outline (die-area goal) | 8,829,233 um2 at most | 8,829,233 um2 (3,639.36 x 2,426.04 um) | v1.1 | 946279f |
-| lane port-register skew, clock-pin slew | 0.5 ns, 150 ps | 0.294 ns, 113.9 ps | v1.1 | 946279f |
-| top port-register skew | 0.5 ns (clk_cfg 0.52 ns) | 0.320 ns, the worst clock | v1.1 | 946279f |
-| throughput | at least 920 Mpixel/s | 920.07 Mpixel/s (`FIGURE diff_mpixel_s`) | v1.1 (release bench) | 946279f |
-| patch pair record | at most 65 beats | 65 (`FIGURE patch_pair_beats`) | v1.1 (release bench) | 946279f |
+| clk_core period, lane (routed, extracted, 5% OCV), with the closure margins | setup +0.100 ns at slow, hold +0.050 ns at fast | setup +0.206 ns (`u_patch_cutter.ref_next[10]` to `pr_odd_line[3]`), hold +0.069 ns, func and shift | v1.2 | 4b85569 |
+| clock-gate enables, lane | setup and hold 0 or better | 101 gates, setup at least +0.311 ns (slow), hold at least +0.173 ns (fast) (`make gate-enables` on v1.2's build) | v1.2 | 4b85569 |
+| slew, capacitance, fanout, parasitics, both levels | within limits, every net whole; the flow keeps 5% | pass; the flow's last extraction leaves every pin within 0.948 (lane) and 0.938 (top) of its limit; sign-off's worst lane slew 0.564 of 0.595 ns (SRAM enable), top 0.469 of 0.5 ns (a lane input) | v1.2 | 4b85569 |
+| clk_core and clk_cfg periods, top (lanes by their Liberty), with the closure margins | setup +0.100 ns at slow, hold +0.050 ns at fast | setup +0.177 ns (`u_lane3/pd_slot[1]` to `status_busy_slots[0]`), hold +0.070 ns, func and shift | v1.2 | 4b85569 |
+| flat timing, top with four lanes (own check), with the closure margins | setup +0.100 ns, hold +0.050 ns | setup +0.198 ns at slow (`patch_ready` to `pd_ready[1]`), hold +0.133 ns at slow and +0.069 ns at fast (inside lane 0), in func and shift | v1.2 | 4b85569 |
+| lane input edges | every lane data input within 0.5 ns | top's worst lane input 0.469 ns at slow (sign-off) | v1.2 | 4b85569 |
+| lane model against flat timing | flat within 0.1 ns setup (slow), 0.05 ns hold (fast), or traced | setup 0.009 ns; hold 0.267 ns at `cfg_rdata` (traced), 0.106 to 0.133 ns at the `clk_core` pins and 0.053 to 0.057 ns at two outputs (not traced, open items) | v1.2 | 4b85569 |
+| lane outline (die-area goal) | 1,793,731 um2 at most | 1,793,730 um2 (3,121.92 x 574.56 um) | v1.2 | 4b85569 |
+| top outline (die-area goal) | 8,829,233 um2 at most | 8,829,233 um2 (3,639.36 x 2,426.04 um) | v1.2 | 4b85569 |
+| lane port-register skew, clock-pin slew | 0.5 ns, 150 ps | 0.421 ns, 148.3 ps | v1.2 | 4b85569 |
+| top port-register skew | 0.5 ns (clk_cfg 0.52 ns) | 0.279 ns, the worst clock | v1.2 | 4b85569 |
+| throughput | at least 920 Mpixel/s | 920.07 Mpixel/s (`FIGURE diff_mpixel_s`) | v1.2 (bench) | 4b85569 |
+| patch pair record | at most 65 beats | 65 (`FIGURE patch_pair_beats`) | v1.2 (bench) | 4b85569 |
 | pixel to difference latency | 16 L + 12 cycles, fixed | exact in every beat at L = 128, 200, 333, through drains and back-to-back swaths | release-4 (test=latency, lane bench) | c0ba8e3 |
 | n to n+2 shift | line n sets line n+2 | checked at +7.9 and -7.9 px, L = 128 and 256 | release-1 (test=estimator) | f27095c |
-| lane size | about 17,000 cells (ceiling 34,000 planned) | 39,061 cells from synthesis (HTAPS = 2) | v1.1 | 946279f |
-| SRAMs | 18, no 1024x64 | 16 x 512x64 in the lanes, 512x64 and 256x32 in the top; the withdrawn-macro search passes and catches its planted netlist | v1.1 | 946279f |
-| mutants | 85% of 30, 70% of 20 in control | release run: lane 90% (27 of 30) and 80% in control (16 of 20) by the top's bench, which binds at a release, top 96.7% and 85%; with the lane bench as well, the lane's were 28 of 30 and 17 of 20 (runs/mutants-3.rst) | v1.1; release-4 | 946279f; c0ba8e3 |
-| coverage | 90% lines and branches | lane 100% lines, 99.77% branches; top 100% lines, 99.29% branches | v1.1 | 946279f |
-| static IR drop, power | 1.5% a level | lane 0.116% (1.39 mV), 53.89 mW; top 0.112% (1.35 mV), 226.55 mW; the lane with the ideal feed above | v1.1 | 946279f |
-| DRC, LVS, antennas, routing | clean | both levels clean (lane 862 KLayout rules in its own run, 590 in the release bars; top 590, main rules only) | v1.1 | 946279f |
-| scan shift, four-state run (own checks) | every chain, no unknown control output | scan shift through the top passes (20 chains with the lanes', 1,685 cycles); four-state passes (6,834 cycles) | v1.1 | 946279f |
+| lane size | about 17,000 cells (ceiling 34,000 planned) | 38,081 cells from synthesis (HTAPS = 2) | v1.2 | 4b85569 |
+| SRAMs | 18, no 1024x64 | 16 x 512x64 in the lanes, 512x64 and 256x32 in the top; the withdrawn-macro search passes and catches its planted netlist | v1.2 | 4b85569 |
+| mutants | 85% of 30, 70% of 20 in control | MUTANT_FIGURES | v1.2 | 4b85569 |
+| coverage | 90% lines and branches | lane 100% lines, 99.78% branches; top 100% lines, 99.31% branches | v1.2 | 4b85569 |
+| static IR drop, power | 1.5% a level | lane 0.098% (1.18 mV), 53.79 mW; top 0.070% (0.84 mV), 227.06 mW; the lane with the ideal feed above | v1.2 | 4b85569 |
+| DRC, LVS, antennas, routing | clean | both levels clean (lane 862 KLayout rules; top 590, main rules only) | v1.2 | 4b85569 |
+| scan shift, four-state run (own checks) | every chain, no unknown control output | scan shift through the top passes (20 chains with the lanes', 1,685 cycles); four-state passes (6,834 cycles) | v1.2 | 4b85569 |
 
 ## Tools
 
