@@ -2610,6 +2610,35 @@ module dpc_top_tb;
     expect_deadline_drops(check, 1);
   endtask
 
+  // A window at w0 = 30 on the last line of a 20-line swath at i = -2 has test rows 4 to 19 and
+  // reference rows 2 to 17. Swath B starts in slot 36, right after the drain, so its row 0
+  // writes over row 4's line from word 0 on in the slot in which the window opens. Words 30 and
+  // 31 come last, long after the first reads have taken them, so every window must leave as a
+  // patch. Lane k opens (k + 3) mod 4 windows on line 3 first, which puts its window in entry
+  // (k + 3) mod 4 of its table.
+  task automatic deadline_last_words();
+    string check = "deadline with the first test row's line written up to its own words";
+    dpc_swath first;
+    dpc_swath second;
+    longint start;
+
+    deadline_case_start(128, -118);
+    scene(first, 20, 0, -118);
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int k = 0; k < (lane + 3) % 4; k++)
+        add_defect(first, 3, LANE_PIXELS * lane + 20 + 60 * k, 1, 1, 110);
+      add_defect(first, 19, LANE_PIXELS * lane + 250, 1, 1, 110);
+    end
+    scene(second, 20, 0, -118);
+    start = cycle + 20;
+    start_swath(first, start, 128);
+    start_swath(second, start + 36 * 128, 128);
+    drain_segment();
+    check_segment(check, 1);
+    clear_segment();
+    expect_deadline_drops(check, 0);
+  endtask
+
   task automatic test_deadlines();
     deadline_before_open(30, 64'h00a000f0_281d644c);
     deadline_before_open(46, 64'h00a000f0_282d644c);
@@ -2617,6 +2646,7 @@ module dpc_top_tb;
     deadline_after_gap();
     deadline_short_phase(130);
     deadline_short_phase(131);
+    deadline_last_words();
     cutter_short_swath_stall();
   endtask
 
