@@ -86,7 +86,12 @@ planted fault).
 
 Two bench checks then caught survivors 22 and 24 (a window that opens in a
 drain must leave as a patch; rows written over before an opening in slot line
-29), and the second pass ran at commit 4b85569.
+29), and the second pass ran at commit 4b85569. A third check, at commit
+05d199d after the second pass had started, catches survivor 31: windows whose
+first test row's line is rewritten from word 0 while they read it, with their
+own words 30 and 31 written last, must leave as patches. On a copy with it,
+the lane's mutant run (`--only mutants`) read 86.7% with survivor 31 caught;
+with all three checks the lane's draw leaves 23 and 29 alive.
 
 Second pass (commit 4b85569): SECOND_PASS_RESULT
 
