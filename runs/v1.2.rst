@@ -93,7 +93,24 @@ own words 30 and 31 written last, must leave as patches. On a copy with it,
 the lane's mutant run (`--only mutants`) read 86.7% with survivor 31 caught;
 with all three checks the lane's draw leaves 23 and 29 alive.
 
-Second pass (commit 4b85569): SECOND_PASS_RESULT
+Second pass (commit 4b85569):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1605 s
+   SIGNOFF PASS dpc_lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   PASS  mutants      2 of 2 items passed, 1149 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS dpc_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+Lock reads N/A in this checkout, which has no specification lock beside it;
+`signoff lock` in the project's own checkout compared both limit files equal.
+Both runs recorded their figures in `runs/signoff.csv` (`--record`). The own
+checks of the sign-off script passed again, each with its planted fault. The
+script was stopped after the top's sign-off, and the release bars were run by
+hand with its own command lines (`signoff run signoff/dpc_lane.toml --release`
+and the same for the top), the lane's beside the top's sign-off to save time:
+not finished when this record was written.
 
 Mutant survivors
 ----------------

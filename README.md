@@ -24,7 +24,9 @@ Release 1.2 is signed off at both levels with the specification's closure and
 electrical margins, and every own check passes. It is the layout of run v1.2
 (runs/v1.2.rst). The lane was built from an empty build folder at commit
 8447c31 and the top at d400558, on 8 threads, and `make signoff` then ran on
-that build at commit 4b85569, rebuilding nothing. It gave RELEASE_VERDICTS.
+that build at commit 4b85569, rebuilding nothing. It gave `SIGNOFF PASS
+dpc_lane` (28 passed) and `SIGNOFF PASS dpc_top` (29 passed), and every own
+check with its planted fault passed. The release bars (`signoff run --release`) are not yet recorded here.
 `runs/signoff.csv` holds its figures. The targets table below is release 1.2's.
 
 Release 1.2 adds spare cells to both levels (specification, Spare cells), the
@@ -56,7 +58,7 @@ buildable from commit 3e85741.
 | lane inputs over the 0.5 ns input edge (top, slow) | none | 175 of 644 | none (worst 0.453 ns in sign-off) | none (worst 0.469 ns in sign-off) |
 | lane model against flat, setup at slow, flat worse by up to | 0.1 ns | 0.575 ns | 0.015 ns | 0.009 ns |
 | lane model against flat, hold at fast, flat worse by up to | 0.05 ns | 0.268 ns | 0.346 ns at the read-back outputs, 0.055 ns at four others (both traced, open items) | 0.267 ns at the read-back outputs (traced), 0.106 to 0.133 ns at the clk_core pins and 0.053 to 0.057 ns at two outputs (not traced, open items) |
-| verdicts, release bars, own checks | all pass | pass | pass (`signoff.sh: 16 passed, 0 failed`) | RELEASE_SUMMARY |
+| verdicts, release bars, own checks | all pass | pass | pass (`signoff.sh: 16 passed, 0 failed`) | pass (own checks 10 of 10, each planted fault caught); release bars not yet recorded |
 
 The margins came from the touch-up rounds, which repair to them and keep every
 pin 5% inside its limits (candidate-1, runs/candidate-1.rst), from lane views
@@ -108,7 +110,7 @@ level's sources or scripts.
 | n to n+2 shift | line n sets line n+2 | checked at +7.9 and -7.9 px, L = 128 and 256 | release-1 (test=estimator) | f27095c |
 | lane size | about 17,000 cells (ceiling 34,000 planned) | 38,081 cells from synthesis (HTAPS = 2) | v1.2 | 4b85569 |
 | SRAMs | 18, no 1024x64 | 16 x 512x64 in the lanes, 512x64 and 256x32 in the top; the withdrawn-macro search passes and catches its planted netlist | v1.2 | 4b85569 |
-| mutants | 85% of 30, 70% of 20 in control | MUTANT_FIGURES | v1.2 | 4b85569 |
+| mutants | 85% of 30, 70% of 20 in control | release run: lane 90% (27 of 30; 86.7% by its own bench, which binds at a release) and 85% in control (17 of 20; 80% by its own bench), top 96.7% (29 of 30) and 85%; at commit 05d199d, with one more bench check, lane 93.3% (28 of 30) and 85% (`--only mutants`) | v1.2 | 4b85569 |
 | coverage | 90% lines and branches | lane 100% lines, 99.78% branches; top 100% lines, 99.31% branches | v1.2 | 4b85569 |
 | static IR drop, power | 1.5% a level | lane 0.098% (1.18 mV), 53.79 mW; top 0.070% (0.84 mV), 227.06 mW; the lane with the ideal feed above | v1.2 | 4b85569 |
 | DRC, LVS, antennas, routing | clean | both levels clean (lane 862 KLayout rules; top 590, main rules only) | v1.2 | 4b85569 |
@@ -158,11 +160,12 @@ empty build folder.
 The test command is `.ci/run`, which runs `make ci` step by step and closes with
 a line `ci: N passed, N failed`. It covers the bench, mutants, coverage, the
 four-state run, the lane's placement and floorplan checks, the top's placement
-and the withdrawn-macro search, but not the back end. The back end took the
-lane to its views in 64 minutes on 10 threads in v1.1, and the top to its GDS
-in 29 minutes, its touch-up rounds included; the whole `make signoff` took
-2 h 24 min. A
-release is `make signoff` in a fresh checkout, whose build folder starts empty, then `make handoff`.
+and the withdrawn-macro search, but not the back end (a dry run of `.ci/run` at
+commit 05d199d, with an empty HOME and 4 threads, took 29 minutes). In v1.2 the
+back end took the lane from synthesis to its views in 81 minutes on 8 threads,
+and the top to its GDS in 43 minutes, its touch-up rounds included. The lane's
+sign-off took 27 minutes with `-j 6`. A release is `make signoff` in a fresh
+checkout, whose build folder starts empty, then `make handoff`.
 
 ## Own checks
 
