@@ -80,11 +80,20 @@ v1.2-base           dpc_top   cts    +0.261    0          +0.044    n/a      n/a
 v1.2-base           dpc_top   route  +0.093    0          -0.067    0        0     7,715,734        v1.2-base.rst
 v1.2-base           dpc_top   final  +0.126    0          +0.061    0        0     7,722,224        v1.2-base.rst
 eco-1               dpc_top   eco    -0.098    -0.098     +0.060    n/a      0     7,722,224        eco-1.rst
+mends-1             both      bench  n/a       n/a        n/a       n/a      n/a   n/a              mends-1.rst
+v1.2                dpc_lane  place  +0.828    0          -0.196    0        n/a   1,247,573        v1.2.rst
+v1.2                dpc_lane  cts    +0.082    0          +0.048    n/a      n/a   1,342,534        v1.2.rst
+v1.2                dpc_lane  route  +0.039    0          -0.076    0        0     1,349,886        v1.2.rst
+v1.2                dpc_lane  final  +0.206    0          +0.069    0        0     1,355,200        v1.2.rst
+v1.2                dpc_top   place  +0.746    0          -1.287    160      n/a   7,657,357        v1.2.rst
+v1.2                dpc_top   cts    +0.246    0          +0.043    n/a      n/a   7,710,706        v1.2.rst
+v1.2                dpc_top   route  +0.181    0          -0.082    0        0     7,722,817        v1.2.rst
+v1.2                dpc_top   final  +0.177    0          +0.070    0        0     7,732,132        v1.2.rst
 =================== ========= ====== ========= ========== ========= ======== ===== ================ ==========================
 
 The pictures in ``img/`` are generated: ``dpc_top_place.png`` by ``make
 pictures`` from run place-1's top database, ``dpc_lane_place.png`` and
 ``dpc_lane_route.png`` and ``dpc_top_route.png`` from the images that ``flow/place.tcl`` and
 ``flow/final.tcl`` save beside each database, and ``dpc_lane_final.png`` and
-``dpc_top_final.png`` by ``make final-pictures`` from run v1.1's final images,
+``dpc_top_final.png`` by ``make final-pictures``'s commands from run v1.2's final images,
 each reduced to 1000 pixels wide in 64 colours with ImageMagick.
