@@ -110,7 +110,16 @@ checks of the sign-off script passed again, each with its planted fault. The
 script was stopped after the top's sign-off, and the release bars were run by
 hand with its own command lines (`signoff run signoff/dpc_lane.toml --release`
 and the same for the top), the lane's beside the top's sign-off to save time:
-not finished when this record was written.
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dpc_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dpc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+`make handoff` then collected 21 views (`handoff: 21 views of build in
+build/handoff`).
 
 Mutant survivors
 ----------------

@@ -26,8 +26,12 @@ electrical margins, and every own check passes. It is the layout of run v1.2
 8447c31 and the top at d400558, on 8 threads, and `make signoff` then ran on
 that build at commit 4b85569, rebuilding nothing. It gave `SIGNOFF PASS
 dpc_lane` (28 passed) and `SIGNOFF PASS dpc_top` (29 passed), and every own
-check with its planted fault passed. The release bars (`signoff run --release`) are not yet recorded here.
-`runs/signoff.csv` holds its figures. The targets table below is release 1.2's.
+check with its planted fault passed. The script was stopped there, and its
+release bars (`signoff run --release`) were run by hand with the same command
+lines: both passed (29 and 30 passed, record 17 of 17 each). `make handoff`
+collected 21 views. `runs/signoff.csv` holds the run's figures. Later commits
+change only the bench, documents and records. The targets table below is
+release 1.2's.
 
 Release 1.2 adds spare cells to both levels (specification, Spare cells), the
 queue high-water mark in `STATUS[23:16]`, and four mends found at the ports
@@ -58,7 +62,7 @@ buildable from commit 3e85741.
 | lane inputs over the 0.5 ns input edge (top, slow) | none | 175 of 644 | none (worst 0.453 ns in sign-off) | none (worst 0.469 ns in sign-off) |
 | lane model against flat, setup at slow, flat worse by up to | 0.1 ns | 0.575 ns | 0.015 ns | 0.009 ns |
 | lane model against flat, hold at fast, flat worse by up to | 0.05 ns | 0.268 ns | 0.346 ns at the read-back outputs, 0.055 ns at four others (both traced, open items) | 0.267 ns at the read-back outputs (traced), 0.106 to 0.133 ns at the clk_core pins and 0.053 to 0.057 ns at two outputs (not traced, open items) |
-| verdicts, release bars, own checks | all pass | pass | pass (`signoff.sh: 16 passed, 0 failed`) | pass (own checks 10 of 10, each planted fault caught); release bars not yet recorded |
+| verdicts, release bars, own checks | all pass | pass | pass (`signoff.sh: 16 passed, 0 failed`) | pass (own checks 10 of 10, each planted fault caught; release bars 29 and 30 passed) |
 
 The margins came from the touch-up rounds, which repair to them and keep every
 pin 5% inside its limits (candidate-1, runs/candidate-1.rst), from lane views
