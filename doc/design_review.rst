@@ -102,8 +102,11 @@ Plan review
        the edge at which AWREADY, WREADY and ARREADY drop, and the readies stay
        low while the gate is low. A transfer taken up to that edge completes
        with SLVERR and read data 0, a held one too, unless the reset falls less
-       than 4 clk_core periods before its response.
-     - ``test=resets``, checks "core reset alone: readies after the reset",
+       than 4 clk_core periods before its response. The core reset's minimum
+       length is three clk_cfg periods, so the readies are low before it ends.
+     - ``test=resets``, checks "write presented in the first clk_cfg cycle
+       after a core reset of 6 clk_core periods" (and "read"), "core reset
+       alone: access in the first cycle after the reset",
        "core reset alone: transfer in flight", "core reset between AW and W"
        (AW first and W first, 19 offsets each), "core reset in each cycle of a
        write" (and "of a read", "of a held write", "of a held read"), each

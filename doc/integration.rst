@@ -221,12 +221,14 @@ Resets
 is released inside the top through a two-flop synchronizer on each clock. The
 core reset passes a synchronizer and a second pair of flops (the core gate) on
 clk_cfg, and reaches the clk_core side at the 2nd clk_cfg edge after the pin
-falls, the edge at which the AXI readies drop. Each reset must be held for at
-least one clk_cfg period (17.39 ns) with both clocks running, and the two may
-be asserted and released in any order, as derived in the specification's
-Resets section. The AXI readies rise at the 6th clk_cfg edge after
-``rst_core_n`` is released and at the 4th after ``rst_cfg_n`` alone. After a core reset software must
-write the configuration again, and a cfg reset alone keeps it.
+falls (the 3rd if it falls in the gate's setup window), the edge at which the
+AXI readies drop. With both clocks running, ``rst_core_n`` must be held for at
+least three clk_cfg periods (52.17 ns), so that the readies are low before it
+is released, and ``rst_cfg_n`` for at least one (17.39 ns). The two may be
+asserted and released in any order, as derived in the specification's Resets
+section. The AXI readies rise at the 6th clk_cfg edge after ``rst_core_n`` is
+released and at the 4th after ``rst_cfg_n`` alone. After a core reset software
+must write the configuration again, and a cfg reset alone keeps it.
 
 A lane's ``rst_core_n`` pin takes its own release copy of the top's
 synchronized core reset, so the lane's reset is already synchronous to

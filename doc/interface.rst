@@ -282,8 +282,9 @@ Resets at the ports
 ===================
 
 What each reset does alone is given in :ref:`spec-resets`, with the minimum
-length of each, which is one clk_cfg period with both clocks running. Seen at
-the ports:
+length of each. With both clocks running, ``rst_core_n`` must be held for at
+least three clk_cfg periods (52.17 ns) and ``rst_cfg_n`` for at least one
+(17.39 ns). Seen at the ports:
 
 * a core reset reaches the clk_core side at the 2nd clk_cfg edge after
   ``rst_core_n`` falls (the 3rd if the pin falls in the setup window of the
@@ -299,10 +300,6 @@ the ports:
 * the readies rise at the 6th clk_cfg edge after ``rst_core_n`` is released,
   and at the 4th after ``rst_cfg_n`` alone is released. An access presented in
   the first cycle after the release waits for them and completes with OKAY.
-  After a core reset shorter than three clk_cfg periods the readies can still
-  be high in that cycle, because they drop only at the 2nd or 3rd clk_cfg edge
-  after the assertion. An access taken there is answered with SLVERR, as any
-  transfer taken up to that edge.
 
 Flops behind a clock gate take their reset values only from the asynchronous
 reset. A two-state simulator must therefore see each reset pin fall after time

@@ -756,23 +756,37 @@ either written completely or left alone. The pixel path, the estimator, the
 arbiter, the registers, the tables and the counters carry on with their
 configuration.
 
-Each reset must be held asserted for at least one clk_cfg period (17.39 ns, two
-clk_core periods) with both clocks running. The cfg reset sets the bound. The
-request flag is cleared at a clean clk_cfg edge at most two clk_cfg edges (4
-clk_core periods) after the assertion, and the core samples that 0 one clk_core
-edge later, 5 periods after the assertion. The core's view of the cfg reset
-ends no earlier than 4 clk_core edges after the pin rises (two in
-u_cfg_reset_in_core and two in u_cfg_seen_in_core), that is at P + 4 periods for
-a pulse of length P. The core must not take a request before the flag is clean,
-so P + 4 > 5 periods, and P must exceed one clk_core period plus the setup and
-hold of the sampling flop. The core reset needs no more than a clean clear of
-u_core_reset_in_cfg, which holds it until the 2nd clk_cfg edge after the
-release, so the core gate samples it low at least twice. Every clk_core flop
-then clears asynchronously, and u_core_reset_sync stays low until the third
+With both clocks running, ``rst_core_n`` must be held asserted for at least
+three clk_cfg periods (52.17 ns, six clk_core periods) and ``rst_cfg_n`` for at
+least one clk_cfg period (17.39 ns, two clk_core periods).
+
+The AXI handshake sets the core reset's bound. u_core_reset_in_cfg falls as
+soon as the pin falls, and the core gate falls at the 2nd clk_cfg edge after
+it, or at the 3rd when the pin falls inside the setup window of the gate's
+first stage. The readies drop at the gate's edge and can still be high until
+then. An access presented in the first clk_cfg cycle after the release is
+sampled at the first clk_cfg edge after the release, so the readies are low
+there only if the release comes after the gate's edge. The latest gate edge is
+two clk_cfg periods plus that setup window after the pin falls (a pin that
+falls just inside the window of edge e+1 gives a gate edge at e+3), so the pin
+must be held for more than two clk_cfg periods plus the window. Three periods leave
+one clk_cfg period less the window as margin. The same length also clears the
+core cleanly: u_core_reset_in_cfg holds the reset until the 2nd clk_cfg edge
+after the release, so the gate samples it low at least twice, every clk_core
+flop clears asynchronously, and u_core_reset_sync stays low until the third
 clk_core edge after the gate rises, which always gives the response flag one
-clean edge. One clk_cfg period covers both cases with a full clk_core period of
-margin, and it also covers the synchronizers at clk_cfg, which see the
-stretched reset for at least two clk_cfg edges.
+clean edge. The synchronizers at clk_cfg see the stretched reset for at least
+two clk_cfg edges.
+
+The cfg reset's bound comes from the request flag. The flag is cleared at a
+clean clk_cfg edge at most two clk_cfg edges (4 clk_core periods) after the
+assertion, and the core samples that 0 one clk_core edge later, 5 periods after
+the assertion. The core's view of the cfg reset ends no earlier than 4 clk_core
+edges after the pin rises (two in u_cfg_reset_in_core and two in
+u_cfg_seen_in_core), that is at P + 4 periods for a pulse of length P. The core
+must not take a request before the flag is clean, so P + 4 > 5 periods, and P
+must exceed one clk_core period plus the setup and hold of the sampling flop.
+One clk_cfg period covers that with a full clk_core period of margin.
 
 Register crossing
 -----------------

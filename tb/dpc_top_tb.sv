@@ -34,8 +34,11 @@ module dpc_top_tb;
   localparam int BARE_RECORDS = 9;
   localparam int COUNTER_COUNT = 10;
 
-  // Minimum reset length, one clk_cfg period
-  localparam int RESET_CYCLES = 2;
+  // Minimum reset lengths in clk_core periods: three clk_cfg periods for the core reset and
+  // one for the cfg reset. +core_reset_cycles=N holds the core reset for N clk_core periods.
+  localparam int CORE_RESET_CYCLES = 6;
+  localparam int CFG_RESET_CYCLES = 2;
+  int core_reset_cycles = CORE_RESET_CYCLES;
 
   // Pipeline of the top beyond 16 line periods
   localparam int PIPELINE = 12;
@@ -469,7 +472,9 @@ module dpc_top_tb;
     return taken > ready_drop_edge();
   endfunction
 
-  task automatic reset_pulse(bit core, bit cfg_side, int length);
+  // The pins fall at the same clk_core falling edge, and each is held for its minimum length
+  task automatic reset_pulse(bit core, bit cfg_side);
+    int held = 0;
     @(negedge clk_core);
     if (core)
       rst_core_n = 0;
@@ -478,9 +483,14 @@ module dpc_top_tb;
     reset_edge = cycle;
     core_reset_edge = core_reset_from(cycle);
     core_reset_alone = core && !cfg_side;
-    repeat (length) @(negedge clk_core);
-    rst_core_n = 1;
-    rst_cfg_n = 1;
+    while (!rst_core_n || !rst_cfg_n) begin
+      @(negedge clk_core);
+      held++;
+      if (held >= CFG_RESET_CYCLES)
+        rst_cfg_n = 1;
+      if (held >= core_reset_cycles)
+        rst_core_n = 1;
+    end
     release_cfg_edge = u_axi.edges;
     if (core)
       forget_core_state();
@@ -490,7 +500,7 @@ module dpc_top_tb;
     @(negedge clk_core);
     rst_core_n = 0;
     rst_cfg_n = 0;
-    repeat (RESET_CYCLES + 4) @(negedge clk_core);
+    repeat (CORE_RESET_CYCLES + 4) @(negedge clk_core);
     rst_core_n = 1;
     rst_cfg_n = 1;
     forget_core_state();
@@ -1216,10 +1226,10 @@ module dpc_top_tb;
     drain_segment();
     check_segment("edges stale swath", 0);
     clear_segment();
-    reset_pulse(1, 0, RESET_CYCLES);
+    reset_pulse(1, 0);
     wait_cycles(8);
     run_edge_swath("first swath after reset at -8,-8", -512, -512, 1);
-    reset_pulse(1, 0, RESET_CYCLES);
+    reset_pulse(1, 0);
     wait_cycles(8);
     run_edge_swath("first swath after reset at +7,+7", 448, 448, 1);
     run_edge_swath("seams at 0,0", 0, 0, 1);
@@ -1709,7 +1719,7 @@ module dpc_top_tb;
       u_axi.write(entry, 32'h33, 4'hF, write_resp, write_done);
       begin
         repeat (3) @(posedge clk_cfg);
-        reset_pulse(core, cfg_side, RESET_CYCLES);
+        reset_pulse(core, cfg_side);
         u_axi.read(core ? LINE_PERIOD : entry, value, read_resp, read_done);
       end
     join
@@ -1717,23 +1727,11 @@ module dpc_top_tb;
     if (core && write_done && taken_after_reset(write_taken_edge()))
       cfg.threshold[7] = 'h33;
 
-    // A core reset of the minimum length can end before the readies drop. The first-cycle
-    // read is then taken ahead of the drop and answered SLVERR, and a second read waits for
-    // the readies.
-    if (core_reset_alone && !taken_after_reset(u_axi.ar_edge)) begin
-      if (!read_done || read_resp !== SLVERR || value !== 32'd0)
-        fail({check, ": access in the first cycle after the reset"},
-             $sformatf("taken at clk_cfg edge %0d after the release, before the readies dropped: done %0d, response %0d, data 0x%08h",
-             u_axi.ar_edge - release_cfg_edge + 1, read_done, read_resp, value));
-      else
-        pass({check, ": access in the first cycle after the reset, taken before the readies dropped (SLVERR)"});
-      u_axi.read(LINE_PERIOD, value, read_resp, read_done);
-    end
-
-    // the read moves at the edge after the readies rise
+    // the read, presented in the first cycle after the release, waits for the readies and
+    // moves at the edge after they rise
     if (u_axi.ar_edge - release_cfg_edge + 1 != (core ? READY_RISE_CORE : READY_RISE_CFG) + 1)
-      fail({check, ": readies after the reset"}, $sformatf("read taken at clk_cfg edge %0d after the release",
-           u_axi.ar_edge - release_cfg_edge + 1));
+      fail({check, ": access in the first cycle after the reset"}, $sformatf("read taken at clk_cfg edge %0d after the release, expected %0d",
+           u_axi.ar_edge - release_cfg_edge + 1, (core ? READY_RISE_CORE : READY_RISE_CFG) + 1));
 
     if (!read_done || read_resp !== OKAY)
       fail({check, ": access after the reset"}, $sformatf("response %0d, done %0d", read_resp, read_done));
@@ -1824,7 +1822,7 @@ module dpc_top_tb;
       begin
         wait_edge(start + $urandom_range(3 * period, 40 * period));
         stop = 1;
-        reset_pulse(1, both, RESET_CYCLES);
+        reset_pulse(1, both);
       end
       while (!stop) begin
         logic [1:0] resp;
@@ -1909,16 +1907,11 @@ module dpc_top_tb;
           u_axi.wait_write(ticket[k], resp[k], done[k]);
       if (offset >= 0) begin
         wait_cycles(offset);
-        reset_pulse(core, cfg_side, RESET_CYCLES);
+        reset_pulse(core, cfg_side);
       end
     join
     finished = cycle;
 
-    // the read-back waits for the readies, which a short core reset can leave high
-    // until after its release
-    if (offset >= 0 && core)
-      while (u_axi.edges < release_cfg_edge + READY_RISE_CORE)
-        @(posedge clk_cfg);
     for (int k = 0; k < count; k++)
       read_reg(sweep_address[k], after[k], OKAY, check);
     if (u_axi.r_edge - u_axi.ar_edge != RESPONSE_EDGES)
@@ -2078,7 +2071,7 @@ module dpc_top_tb;
           u_axi.write(entry, value, 4'hF, resp, done);
           begin
             wait_cycles(offset);
-            reset_pulse(1, 0, RESET_CYCLES);
+            reset_pulse(1, 0);
           end
         join
         u_axi.w_delay = 0;
@@ -2101,8 +2094,8 @@ module dpc_top_tb;
   // The master sees the readies 1 ns late, as through wire delay, and the core reset pin falls
   // lead ns before the clk_cfg edge at which the idle front end takes a write or a read. Every
   // handshake that the master saw must be answered, as the reset rule says, and the target
-  // must take none that the master did not see. The pin stays low over three clk_cfg edges,
-  // so the master's port rules also see the readies low.
+  // must take none that the master did not see. The pin is held for the core reset's minimum
+  // length, so the master's port rules also see the readies low.
   localparam int READY_DELAY_PS = 1000;
 
   task automatic reset_ready_timing();
@@ -2139,7 +2132,7 @@ module dpc_top_tb;
             reset_edge = cycle;
             core_reset_edge = core_reset_from(cycle);
             core_reset_alone = 1;
-            repeat (5) @(negedge clk_core);
+            #(core_reset_cycles * period_ns * 1ns);
             rst_core_n = 1;
             release_cfg_edge = u_axi.edges;
             forget_core_state();
@@ -2180,7 +2173,49 @@ module dpc_top_tb;
     cfg = new();
   endtask
 
+  // The core reset pin falls just after a clk_cfg edge and is held for its minimum length, and
+  // the master presents a write to LOOP_GAIN, and in a second round a read of it, in the first
+  // clk_cfg cycle after the release. The readies are already low in that cycle, so the access
+  // waits for them to rise at the 6th clk_cfg edge after the release and completes with OKAY:
+  // the write lands in the reset core, and the read returns the reset value.
+  task automatic reset_first_access();
+    for (int is_read = 0; is_read < 2; is_read++) begin
+      string check = $sformatf("%s presented in the first clk_cfg cycle after a core reset of %0d clk_core periods",
+                               choose(is_read, "read", "write"), core_reset_cycles);
+      int failed = failures;
+      logic [31:0] data;
+      logic [1:0] resp;
+      bit done;
+      longint taken;
+
+      write_reg(LOOP_GAIN, 32'h0000_5A3C);
+      // the pin falls at the clk_core falling edge after this clk_cfg edge
+      @(posedge clk_cfg);
+      reset_pulse(1, 0);
+      if (is_read) begin
+        u_axi.read(LOOP_GAIN, data, resp, done);
+        taken = u_axi.ar_edge;
+      end else begin
+        u_axi.write(LOOP_GAIN, 32'h0000_2211, 4'hF, resp, done);
+        taken = write_taken_edge();
+      end
+      if (taken != release_cfg_edge + READY_RISE_CORE)
+        fail(check, $sformatf("taken at clk_cfg edge %0d after the release, expected %0d, after the readies rise",
+             taken - release_cfg_edge + 1, READY_RISE_CORE + 1));
+      if (!done || resp !== OKAY)
+        fail(check, $sformatf("done %0d, response %s", done, response_name(resp)));
+      else if (is_read && data !== 32'h0)
+        fail(check, $sformatf("read returned 0x%08h, expected the reset value 0", data));
+      expect_reg(check, LOOP_GAIN, is_read ? 32'h0 : 32'h0000_2211);
+      if (failures == failed)
+        pass(check);
+    end
+    write_reg(LOOP_GAIN, 32'h0);
+    cfg = new();
+  endtask
+
   task automatic test_resets();
+    reset_first_access();
     reset_between_aw_and_w();
     reset_mid_traffic("core reset alone", 1, 0);
     clean_swath("traffic after a core reset");
@@ -2332,7 +2367,7 @@ module dpc_top_tb;
     int beat;
     bit found;
 
-    reset_pulse(1, 0, RESET_CYCLES);
+    reset_pulse(1, 0);
     wait_cycles(8);
     apply_settings(flat_settings(40, 0, 0, 0, 0));
     u_patch.ready_mode = 1;
@@ -2414,7 +2449,7 @@ module dpc_top_tb;
     int beat;
     bit found;
 
-    reset_pulse(1, 0, RESET_CYCLES);
+    reset_pulse(1, 0);
     wait_cycles(8);
     apply_settings(flat_settings(40, 0, 0, 0, 0));
     u_patch.ready_mode = 1;
@@ -2511,7 +2546,7 @@ module dpc_top_tb;
 
   // Each deadline case starts from a core reset, so that its swaths take tags 1 and 2
   task automatic deadline_case_start(int period, int shift_y);
-    reset_pulse(1, 0, RESET_CYCLES);
+    reset_pulse(1, 0);
     wait_cycles(8);
     apply_settings(flat_settings(35, 0, shift_y, 0, 0));
     set_line_period(period);
@@ -3389,7 +3424,7 @@ module dpc_top_tb;
     verdict(check);
 
     // the clk_cfg reset alone leaves the mark
-    reset_pulse(0, 1, RESET_CYCLES);
+    reset_pulse(0, 1);
     expect_status("high-water mark through a cfg reset", 0, 0);
     verdict("high-water mark through a cfg reset");
 
@@ -3432,7 +3467,7 @@ module dpc_top_tb;
     start = cycle + 20;
     start_swath(s, start, 128);
     wait_edge(line_out(s, 18));
-    reset_pulse(0, 1, RESET_CYCLES);
+    reset_pulse(0, 1);
     wait_edge(line_out(s, 30) + 300);
     expect_status(check, STAGING_SLOTS, 11);
     verdict(check);
@@ -3445,7 +3480,7 @@ module dpc_top_tb;
       begin
         wait (u_axi.aw_edge != taken);
         @(posedge clk_cfg);
-        reset_pulse(1, 0, RESET_CYCLES);
+        reset_pulse(1, 0);
       end
     join
     if (!done || resp !== SLVERR || u_axi.b_edge < release_cfg_edge)
@@ -3528,9 +3563,10 @@ module dpc_top_tb;
     case (test_name)
       "reset_held":         reset_held_transfers();
       "reset_ready_timing": reset_ready_timing();
+      "reset_first_access": reset_first_access();
       default:              ;
     endcase
-    if (test_name inside {"reset_held", "reset_ready_timing"})
+    if (test_name inside {"reset_held", "reset_ready_timing", "reset_first_access"})
       running = 0;
   end
 
@@ -3580,7 +3616,7 @@ module dpc_top_tb;
   initial begin
     wait (running);
     if (!(test_name inside {"workload", "latency", "estimator", "edges", "patch", "axi", "resets", "init", "cutter", "review", "high_water",
-                            "deadlines", "long_swath", "reset_held", "reset_ready_timing"})) begin
+                            "deadlines", "long_swath", "reset_held", "reset_ready_timing", "reset_first_access"})) begin
       fail("plusargs", {"no test named ", test_name});
       running = 0;
     end
@@ -3599,6 +3635,7 @@ module dpc_top_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     keep_going = $test$plusargs("keep_going");
+    void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
     void'($urandom(seed));
     $display("test %s seed %0d period %0.3f ns HTAPS %0d", test_name, seed, period_ns, HTAPS);
 

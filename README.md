@@ -83,7 +83,6 @@ Open items, and items that sign-off did not judge:
 | lane clock insertion | 3.49 ns mean at slow (v1.2 sign-off's port-register mean) | set by 19 buf_16 and gate stages in series behind the line gate; a trunk along the strip channel is estimated at about 1.8 ns but not built (runs/closure-4.rst) |
 | standard-cell Liberty revision | the flow and sign-off time with the platform's revision 0.1.3 | v1.1 on the kit's revision 0.1.4 read lane +0.029 ns and top -0.053 ns of setup (`make liberty-revision`, runs/v1.1.rst); not run on v1.2 |
 | mutant survivors | lane draw of v1.2: survivors 23 and 29, and 100, 104 and 110 in control; top draw: 16, and 94, 102 and 105 in control | none is proved equivalent by a tool, so each stays listed. The lane's survivors 22, 24 and 31 and the top's 2, all in the new deadline logic, got bench checks that catch them (runs/v1.2.rst). Top 16 (`!write_now` stuck at 1 in the input stage) adds a second write of the word just written, which no port can see by the argument in runs/v1.2.rst. The percentages pass |
-| first access after a short core reset | after a core reset shorter than three clk_cfg periods, an access presented in the first cycle after the release can be taken before the readies drop and is answered SLVERR | the readies drop at the 2nd or 3rd clk_cfg edge after the assertion, the price of changing them only at clk_cfg edges; the interface states it, and the bench checks it |
 | pixel input after a core reset | the 11th or 12th clk_core edge after the release is given from simulation of the RTL | not checked by a bench assertion |
 | top DRC extra rules | not run | the top's sign-off runs the kit's main rule set only, because the extra rules take over an hour on a die this size; every lane cell is checked against them in the lane's own run |
 | lane IR drop | ideal feed | the lane's sign-off feeds each supply over all its TopMetal1 pin shapes, since the chip's bump plan is not known |
