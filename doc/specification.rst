@@ -769,9 +769,12 @@ sampled at the first clk_cfg edge after the release, so the readies are low
 there only if the release comes after the gate's edge. The latest gate edge is
 two clk_cfg periods plus that setup window after the pin falls (a pin that
 falls just inside the window of edge e+1 gives a gate edge at e+3), so the pin
-must be held for more than two clk_cfg periods plus the window. Three periods leave
-one clk_cfg period less the window as margin. The same length also clears the
-core cleanly: u_core_reset_in_cfg holds the reset until the 2nd clk_cfg edge
+must be held for more than two clk_cfg periods plus the window. Three periods
+leave one clk_cfg period less the window as margin. For example, a pin that
+falls 4.35 ns after edge e and is held for three periods rises 4.35 ns after
+e+3, one period after the gate fell at e+2. A write presented in the next cycle
+finds the readies low at e+4, and it is taken at e+10, the edge after the
+readies rise. The same length also clears the core cleanly: u_core_reset_in_cfg holds the reset until the 2nd clk_cfg edge
 after the release, so the gate samples it low at least twice, every clk_core
 flop clears asynchronously, and u_core_reset_sync stays low until the third
 clk_core edge after the gate rises, which always gives the response flag one

@@ -89,6 +89,7 @@ v1.2                dpc_top   place  +0.746    0          -1.287    160      n/a
 v1.2                dpc_top   cts    +0.246    0          +0.043    n/a      n/a   7,710,706        v1.2.rst
 v1.2                dpc_top   route  +0.181    0          -0.082    0        0     7,722,817        v1.2.rst
 v1.2                dpc_top   final  +0.177    0          +0.070    0        0     7,732,132        v1.2.rst
+mends-2             dpc_top   bench  n/a       n/a        n/a       n/a      n/a   n/a              mends-2.rst
 =================== ========= ====== ========= ========== ========= ======== ===== ================ ==========================
 
 The pictures in ``img/`` are generated: ``dpc_top_place.png`` by ``make

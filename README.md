@@ -33,6 +33,14 @@ collected 21 views. `runs/signoff.csv` holds the run's figures. Later commits
 change only the bench, documents and records. The targets table below is
 release 1.2's.
 
+From commit eefe083 the core reset's minimum length is three clk_cfg periods
+(52.17 ns), so the AXI readies are always low before `rst_core_n` is released
+and an access presented in the first cycle after the release waits and
+completes with OKAY (run mends-2, runs/mends-2.rst). This changed the
+documents and the top's bench only. At that commit `signoff run
+signoff/dpc_top.toml` on release 1.2's layout gave `SIGNOFF PASS dpc_top` (30
+passed) with the new bench in its gate-level runs.
+
 Release 1.2 adds spare cells to both levels (specification, Spare cells), the
 queue high-water mark in `STATUS[23:16]`, and four mends found at the ports
 (run mends-1, runs/mends-1.rst): the patch cutter's deadline check now sees
