@@ -42,6 +42,35 @@ signoff:
 check-withdrawn-all:
 	flow/check_withdrawn.sh $(BUILD)/platform $(BUILD)/dpc_lane $(BUILD)/dpc_top
 
+# Antennas on each final GDS, the gates and metal inside the SRAMs (and at the
+# top inside the lanes) included, by the kit's antenna deck made stricter
+# (flow/antenna_strict.sh). The planted target makes a small GDS whose gate has
+# no diode, one whose diode is joined on Metal1 and one whose diode is joined
+# only on Metal2, and wants the first and the last to fail and the middle one
+# to pass.
+ANTENNA_THREADS ?= 4
+ANTENNA_DIR := $(BUILD)/antenna_strict
+.PHONY: antenna-strict-lane antenna-strict-top antenna-strict-planted
+antenna-strict-lane:
+	flow/antenna_strict.sh $(BUILD)/dpc_lane/6_final.gds dpc_lane $(ANTENNA_DIR)/dpc_lane $(ANTENNA_THREADS)
+
+antenna-strict-top:
+	flow/antenna_strict.sh $(BUILD)/dpc_top/6_final.gds dpc_top $(ANTENNA_DIR)/dpc_top $(ANTENNA_THREADS)
+
+antenna-strict-planted:
+	mkdir -p $(ANTENNA_DIR)/planted
+	$${PYTHON_EXE:-python3} flow/antenna_planted.py $(ANTENNA_DIR)/planted/planted.gds
+	@status=0; \
+	for cell in bad_plate good_diode late_diode; do \
+	  flow/antenna_strict.sh $(ANTENNA_DIR)/planted/planted.gds $$cell $(ANTENNA_DIR)/planted/$$cell 1; \
+	  result=$$?; \
+	  case $$cell:$$result in \
+	    good_diode:0|bad_plate:1|late_diode:1) echo "antenna-strict-planted: $$cell gave $$result as planted";; \
+	    *) echo "antenna-strict-planted: $$cell gave $$result, not as planted"; status=1;; \
+	  esac; \
+	done; \
+	exit $$status
+
 # Landing checks, one target a step of .ci/run
 ci: ci-bench ci-mutants ci-coverage ci-four-state ci-lane-place ci-floorplan ci-withdrawn ci-early
 

@@ -15,6 +15,7 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 source flow/extract.tcl
 source flow/eco_procs.tcl
 source flow/antenna_repair.tcl
+source flow/input_diodes.tcl
 
 proc report_corners {tag} {
   foreach corner {slow typ fast} {
@@ -94,6 +95,9 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.1 -max_buffer_percent 5
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 50
 repair_design -slew_margin 20 -cap_margin 20
+# Cells that the repairs put on an input's net get their diodes.
+place_input_diodes eco
+global_connect
 detailed_placement
 check_placement
 

@@ -4,6 +4,10 @@ read_stage $level_dir/5_3_touchup.odb
 set block [ord::get_db_block]
 set reports $level_dir/reports
 
+# Every gate of an input and every SRAM input has its diode or tie beside it.
+source flow/input_diodes.tcl
+check_input_diodes $reports/6_final_input_diodes.txt
+
 write_db $level_dir/6_final.odb
 write_def $level_dir/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $level_dir/6_final.v

@@ -14,6 +14,13 @@ if {$level eq "dpc_top"} {
   source flow/lane_antennas.tcl
 }
 
+# Diodes beside the gates of this block's inputs and beside SRAM inputs
+source flow/input_diodes.tcl
+place_input_diodes route
+global_connect
+detailed_placement
+check_placement
+
 # Layers
 # The band carries nearly all of its wiring east to west, through the channel
 # between the strip rows, so the horizontal layers overflow first. Metal2 and
@@ -50,6 +57,8 @@ report_worst_slack -min -digits 3
 repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+place_input_diodes route_repair
+global_connect
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt

@@ -56,16 +56,23 @@ collect() {
 # figures in runs/signoff.csv, which is committed with the layouts' records.
 step lane-build make --no-print-directory LEVEL=dpc_lane NUM_THREADS="$threads" views
 background lane-signoff signoff run signoff/dpc_lane.toml -j "$jobs" --record
+background lane-antenna-strict make --no-print-directory antenna-strict-lane
 step top-build make --no-print-directory LEVEL=dpc_top NUM_THREADS="$threads" final
 collect lane-signoff
+collect lane-antenna-strict
 background top-signoff signoff run signoff/dpc_top.toml -j "$jobs" --record
+# The stricter antenna deck on the top's GDS, lanes and SRAMs inside, takes the
+# longest of the own checks.
+background top-antenna-strict make --no-print-directory antenna-strict-top
 
 # Own checks, each with its planted fault, beside the top's sign-off
 for target in check-withdrawn-all check-withdrawn-planted level-report level-report-planted \
-              flat-timing flat-timing-planted scan-shift scan-shift-planted four-state four-state-planted; do
+              flat-timing flat-timing-planted scan-shift scan-shift-planted four-state four-state-planted \
+              antenna-strict-planted; do
   step "$target" make --no-print-directory NUM_THREADS="$threads" "$target"
 done
 collect top-signoff
+collect top-antenna-strict
 
 # Release bars, on each level whose sign-off passed
 for level in lane top; do

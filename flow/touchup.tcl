@@ -4,6 +4,7 @@ source flow/setup.tcl
 source flow/extract.tcl
 source flow/eco_procs.tcl
 source flow/antenna_repair.tcl
+source flow/input_diodes.tcl
 set round $::env(TOUCHUP_ROUND)
 set previous $level_dir/5_3_touchup_[expr {$round - 1}]
 read_stage $previous.odb
@@ -100,6 +101,9 @@ if {$setup < $setup_margin} {
 if {$hold < $hold_margin} {
   repair_timing -hold -hold_margin [expr {$hold_margin + 0.02}] -setup_margin $setup_margin -max_buffer_percent 1
 }
+# Cells that the repairs put on an input's net get their diodes.
+place_input_diodes touchup_$round
+global_connect
 lock_unchanged
 detailed_placement
 unlock
