@@ -12,7 +12,7 @@ views: $(BUILD)/dpc_lane/views.done
 # the spare flops to hold repair.
 stage_script = $(if $(filter dpc_top,$*),STAGE_SCRIPT=$(1) $(OPENROAD) flow/top_stage.tcl,$(OPENROAD) $(1))
 
-$(LEVELS:%=$(BUILD)/%/4_cts.stamp): $(BUILD)/%/4_cts.stamp: $(BUILD)/%/3_place.stamp flow/cts.tcl $$(if $$(filter dpc_top,$$*),flow/cts_top.tcl flow/top_stage.tcl) \
+$(LEVELS:%=$(BUILD)/%/4_cts.stamp): $(BUILD)/%/4_cts.stamp: $(BUILD)/%/3_place.stamp flow/cts.tcl flow/spare_hold.tcl $$(if $$(filter dpc_top,$$*),flow/cts_top.tcl flow/top_stage.tcl) \
     constraints/$$*_func.sdc $(stage_scripts) FORCE
 	$(stamp)
 
@@ -20,7 +20,7 @@ $(LEVELS:%=$(BUILD)/%/4_cts.odb): $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.stamp |
 	$(stage_env) $(call stage_script,flow/cts.tcl) > $(@D)/logs/4_cts.log 2>&1 || (tail -20 $(@D)/logs/4_cts.log; exit 1)
 	cat $(@D)/reports/4_cts_summary.txt
 
-$(LEVELS:%=$(BUILD)/%/5_route.stamp): $(BUILD)/%/5_route.stamp: $(BUILD)/%/4_cts.stamp flow/route.tcl flow/antenna_repair.tcl flow/input_diodes.tcl $$(if $$(filter dpc_top,$$*),flow/lane_antennas.tcl flow/top_stage.tcl) \
+$(LEVELS:%=$(BUILD)/%/5_route.stamp): $(BUILD)/%/5_route.stamp: $(BUILD)/%/4_cts.stamp flow/route.tcl flow/spare_hold.tcl flow/antenna_repair.tcl flow/input_diodes.tcl $$(if $$(filter dpc_top,$$*),flow/lane_antennas.tcl flow/top_stage.tcl) \
     flow/extract.tcl constraints/$$*_func.sdc $(stage_scripts) FORCE
 	$(stamp)
 
@@ -28,7 +28,7 @@ $(LEVELS:%=$(BUILD)/%/5_route.odb): $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.s
 	$(stage_env) $(call stage_script,flow/route.tcl) > $(@D)/logs/5_route.log 2>&1 || (tail -20 $(@D)/logs/5_route.log; exit 1)
 	cat $(@D)/reports/5_route_summary.txt
 
-$(LEVELS:%=$(BUILD)/%/5_2_eco.stamp): $(BUILD)/%/5_2_eco.stamp: $(BUILD)/%/5_route.stamp $$(if $$(filter dpc_top,$$*),flow/top_stage.tcl) flow/eco.tcl flow/eco_procs.tcl flow/antenna_repair.tcl flow/input_diodes.tcl flow/extract.tcl flow/split_nets.py constraints/$$*_func.sdc \
+$(LEVELS:%=$(BUILD)/%/5_2_eco.stamp): $(BUILD)/%/5_2_eco.stamp: $(BUILD)/%/5_route.stamp $$(if $$(filter dpc_top,$$*),flow/top_stage.tcl) flow/eco.tcl flow/spare_hold.tcl flow/eco_procs.tcl flow/antenna_repair.tcl flow/input_diodes.tcl flow/extract.tcl flow/split_nets.py constraints/$$*_func.sdc \
     $(stage_scripts) FORCE
 	$(stamp)
 
@@ -39,7 +39,7 @@ $(LEVELS:%=$(BUILD)/%/5_2_eco.odb): $(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_2_eco.s
 # Touch-up rounds on the extracted wiring, each in a session of its own, until
 # a round finds nothing to repair or the rounds run out
 TOUCHUP_ROUNDS ?= 4
-$(LEVELS:%=$(BUILD)/%/5_3_touchup.stamp): $(BUILD)/%/5_3_touchup.stamp: $(BUILD)/%/5_2_eco.stamp $$(if $$(filter dpc_top,$$*),flow/top_stage.tcl) flow/touchup.tcl flow/eco_procs.tcl flow/antenna_repair.tcl flow/input_diodes.tcl flow/extract.tcl flow/split_nets.py flow/pin_limits.py \
+$(LEVELS:%=$(BUILD)/%/5_3_touchup.stamp): $(BUILD)/%/5_3_touchup.stamp: $(BUILD)/%/5_2_eco.stamp $$(if $$(filter dpc_top,$$*),flow/top_stage.tcl) flow/touchup.tcl flow/spare_hold.tcl flow/eco_procs.tcl flow/antenna_repair.tcl flow/input_diodes.tcl flow/extract.tcl flow/split_nets.py flow/pin_limits.py \
     constraints/$$*_func.sdc $(stage_scripts) FORCE
 	$(stamp)
 

@@ -1,5 +1,6 @@
 # Clock tree, then setup and hold repair at both corners
 source flow/setup.tcl
+source flow/spare_hold.tcl
 read_stage $level_dir/3_place.odb
 read_sdc constraints/${level}_func.sdc
 unset_case_analysis [get_ports {scan_en scan_mode}]

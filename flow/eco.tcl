@@ -3,6 +3,7 @@
 # slew are judged there too.
 set ::env(VIEW_CORNER) {slow typ fast}
 source flow/setup.tcl
+source flow/spare_hold.tcl
 read_stage $level_dir/5_route.odb
 set ::clock_tree_built 1
 set block [ord::get_db_block]

@@ -1,5 +1,6 @@
 # Global route, antenna repair, detailed route and fill
 source flow/setup.tcl
+source flow/spare_hold.tcl
 read_stage $level_dir/4_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc

@@ -1,6 +1,7 @@
 # Touch-up round on the extracted wiring of the round before
 set ::env(VIEW_CORNER) {slow typ fast}
 source flow/setup.tcl
+source flow/spare_hold.tcl
 source flow/extract.tcl
 source flow/eco_procs.tcl
 source flow/antenna_repair.tcl
