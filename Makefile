@@ -12,7 +12,8 @@ SIGNOFF := signoff
 OUT := $(BUILD)/signoff
 
 .PHONY: all bench mutants coverage early signoff check-withdrawn-all pictures final-pictures \
-        ci ci-bench ci-mutants ci-coverage ci-four-state ci-lane-place ci-floorplan ci-withdrawn ci-early
+        ci ci-bench ci-mutants ci-coverage ci-four-state ci-lane-place ci-floorplan ci-withdrawn ci-early \
+        ci-antenna-planted
 
 all: place
 
@@ -72,7 +73,7 @@ antenna-strict-planted:
 	exit $$status
 
 # Landing checks, one target a step of .ci/run
-ci: ci-bench ci-mutants ci-coverage ci-four-state ci-lane-place ci-floorplan ci-withdrawn ci-early
+ci: ci-bench ci-mutants ci-coverage ci-four-state ci-lane-place ci-floorplan ci-withdrawn ci-early ci-antenna-planted
 
 ci-bench: bench
 
@@ -97,6 +98,9 @@ ci-withdrawn: ci-lane-place
 	flow/check_withdrawn.sh --planted $(BUILD)/check_withdrawn
 
 ci-early: early
+
+# The stricter antenna check on its planted GDS (the layouts are not built here)
+ci-antenna-planted: antenna-strict-planted
 
 # Pictures in runs/img, 1000 px wide in 64 colours (ImageMagick's convert)
 pictures:

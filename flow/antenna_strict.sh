@@ -22,6 +22,10 @@ python=${PYTHON_EXE:-python3}
 fail() { echo "antenna strict: $*" >&2; exit 1; }
 
 [[ -f $gds ]] || fail "$gds not found"
+# KLayout takes a relative report path from the input's folder.
+gds=$(realpath "$gds")
+mkdir -p "$out"
+out=$(realpath "$out")
 decks=${PDK_ROOT:?PDK_ROOT not set}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [[ -f $decks/antenna.drc ]] || fail "$decks/antenna.drc not found"
 command -v klayout > /dev/null || fail "klayout not found"
