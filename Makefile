@@ -46,9 +46,10 @@ check-withdrawn-all:
 # Antennas on each final GDS, the gates and metal inside the SRAMs (and at the
 # top inside the lanes) included, by the kit's antenna deck made stricter
 # (flow/antenna_strict.sh). The planted target makes a small GDS whose gate has
-# no diode, one whose diode is joined on Metal1 and one whose diode is joined
-# only on Metal2, and wants the first and the last to fail and the middle one
-# to pass.
+# no diode, one whose diode is joined on Metal1, one whose diode is joined only
+# on Metal2 and one whose plate is 210 times its gate, and wants the first and
+# the third to fail, the second to pass and the last to pass with the gate
+# listed as standing.
 ANTENNA_THREADS ?= 4
 ANTENNA_DIR := $(BUILD)/antenna_strict
 .PHONY: antenna-strict-lane antenna-strict-top antenna-strict-planted
@@ -62,11 +63,14 @@ antenna-strict-planted:
 	mkdir -p $(ANTENNA_DIR)/planted
 	$${PYTHON_EXE:-python3} flow/antenna_planted.py $(ANTENNA_DIR)/planted/planted.gds
 	@status=0; \
-	for cell in bad_plate good_diode late_diode; do \
+	for cell in bad_plate good_diode late_diode near_limit; do \
 	  flow/antenna_strict.sh $(ANTENNA_DIR)/planted/planted.gds $$cell $(ANTENNA_DIR)/planted/$$cell 1; \
 	  result=$$?; \
 	  case $$cell:$$result in \
 	    good_diode:0|bad_plate:1|late_diode:1) echo "antenna-strict-planted: $$cell gave $$result as planted";; \
+	    near_limit:0) if grep -q "^standing 1 " $(ANTENNA_DIR)/planted/$$cell/antenna_strict.txt; then \
+	        echo "antenna-strict-planted: $$cell gave 0 and one standing gate, as planted"; \
+	      else echo "antenna-strict-planted: $$cell gave 0 without its standing gate"; status=1; fi;; \
 	    *) echo "antenna-strict-planted: $$cell gave $$result, not as planted"; status=1;; \
 	  esac; \
 	done; \

@@ -7,10 +7,11 @@
 #
 #   flow/antenna_strict.sh GDS TOPCELL OUTDIR [THREADS]
 #
-# Writes OUTDIR/antenna_strict.txt (every item over a rule's limit, with its
-# rule, location and ratio where the report gives one) and exits 1 when any
-# item is found or when any step can't be done: a missing deck, a substitution
-# that didn't take, a KLayout error, a missing or unread report.
+# Writes OUTDIR/antenna_strict.txt (every gate over a rule's limit, with its
+# rule, location and ratio where the report gives one) and exits 1 when a gate
+# fails or when any step can't be done: a missing deck, a substitution that
+# didn't take, a KLayout error, a missing or unread report. A metal ratio up to
+# 220 against the limit of 200 is listed as standing and fails nothing.
 set -euo pipefail
 
 gds=${1:?usage: antenna_strict.sh GDS TOPCELL OUTDIR [THREADS]}
@@ -125,19 +126,30 @@ def first(entries):
     return entries[0], worst
 
 
+# A metal ratio (Ant.b) up to 220 against the limit of 200 may stand ('signoff
+# help closing', ihp-sg13g2): such a gate is listed as standing, with its figure,
+# and fails nothing. Any other item fails.
+ALLOWANCE = 220.0
 count = sum(len(entries) for entries in gates.values())
-lines = []
+failing = []
+standing = []
 for (cell, polygon), entries in sorted(gates.items()):
     (rule, ratio), worst = first(entries)
     figure = f"{ratio:.1f}" if ratio is not None else "-"
     peak = f"{worst:.1f}" if worst is not None else "-"
-    lines.append(f"  {rule} ratio {figure} (worst {peak}, {len(entries)} rules) in {cell} at {polygon}")
+    line = f"  {rule} ratio {figure} (worst {peak}, {len(entries)} rules) in {cell} at {polygon}"
+    within = all(kind.startswith("Ant.b_") and value is not None and value <= ALLOWANCE for kind, value in entries)
+    (standing if within else failing).append(line)
 with open(summary, "w") as handle:
     handle.write(f"gds {gds}\ntop {top}\nrules {len(rules)}\nitems {count}\ngates {len(gates)}\n")
-    handle.write("".join(line + "\n" for line in lines))
-    handle.write(f"verdict {'FAIL' if gates else 'PASS'}\n")
-print(f"antenna strict: {len(rules)} rules, {count} items on {len(gates)} gates over their limits in {top}")
-for line in lines[:20]:
+    handle.write(f"failing {len(failing)}\n")
+    handle.write("".join(line + "\n" for line in failing))
+    handle.write(f"standing {len(standing)} (Ant.b ratio over its limit, at most {ALLOWANCE:.0f})\n")
+    handle.write("".join(line + "\n" for line in standing))
+    handle.write(f"verdict {'FAIL' if failing else 'PASS'}\n")
+print(f"antenna strict: {len(rules)} rules, {count} items on {len(gates)} gates over their limits in {top}: "
+      f"{len(failing)} failing, {len(standing)} standing (metal ratio at most {ALLOWANCE:.0f})")
+for line in (failing + standing)[:20]:
     print(line)
-sys.exit(1 if gates else 0)
+sys.exit(1 if failing else 0)
 EOF
