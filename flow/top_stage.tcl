@@ -52,10 +52,166 @@ proc read_sdc {args} {
   return $result
 }
 
+# SRAM diodes in the escape channel
+# The top's SRAMs keep a 30 um placement blockage in front of their pins, and
+# the cells behind it crowd. Diodes placed at the nearest row there were moved
+# up to 118 um from their pins, each round added another, and their wires put
+# A_DIN[7] of the staging SRAM over its slew limit. At the top each SRAM input
+# that needs a diode therefore gets it inside the channel, in the row of its
+# pin, next to the pin and FIRM, so no legalization moves it; the channel holds
+# no other cell. Inputs of the top's gates keep the general placement.
+proc place_sram_channel_diodes {tag} {
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set width [$master getWidth]
+  set block $::block
+  set added 0
+  set index 0
+  while {[$block findInst sram_diode_${tag}_$index] ne "NULL"} {
+    incr index
+  }
+  foreach macro [$block getInsts] {
+    if {![string match RM_* [[$macro getMaster] getName]]} continue
+    set box [$macro getBBox]
+    set west [$box xMin]
+    # Cells and rows beside the macro's west edge
+    set taken {}
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] > $west - [$block micronsToDbu 40.0] && [$other xMin] < $west &&
+          [$other yMax] > [$box yMin] && [$other yMin] < [$box yMax]} {
+        lappend taken [list [$other xMin] [$other yMin] [$other xMax] [$other yMax]]
+      }
+    }
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set distance [input_diode_distance $iterm]
+      if {$distance >= 0 && $distance <= $::input_diode_reach_um} continue
+      set pin [$iterm getBBox]
+      if {[$pin xMin] != $west} {
+        error "sram channel diodes: [$macro getName]/[[$iterm getMTerm] getName] is not on the macro's west edge"
+      }
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set row_found {}
+      foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] <= $y && $y < [$row_box yMax] && [$row_box xMax] <= $west && [$row_box xMax] > $west - [$block micronsToDbu 10.0]} {
+          set row_found $row
+        }
+      }
+      if {$row_found eq {}} {
+        error "sram channel diodes: no row ends beside [$macro getName]/[[$iterm getMTerm] getName]"
+      }
+      set row_box [$row_found getBBox]
+      set site [[$row_found getSite] getWidth]
+      set x [expr {[$row_box xMin] + (([$row_box xMax] - $width - [$row_box xMin]) / $site) * $site}]
+      set y0 [$row_box yMin]
+      set y1 [expr {$y0 + [$master getHeight]}]
+      while 1 {
+        set free 1
+        foreach other $taken {
+          lassign $other ox0 oy0 ox1 oy1
+          if {$x < $ox1 && $ox0 < $x + $width && $y0 < $oy1 && $oy0 < $y1} {
+            set free 0
+            break
+          }
+        }
+        if {$free} break
+        set x [expr {$x - $site}]
+        if {$x < $west - [$block micronsToDbu 28.0]} {
+          error "sram channel diodes: no free site in the channel beside [$macro getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      set inst [odb::dbInst_create $block $master sram_diode_${tag}_$index]
+      incr index
+      [$inst findITerm A] connect $net
+      $inst setOrient [$row_found getOrient]
+      $inst setLocation $x $y0
+      $inst setPlacementStatus FIRM
+      lappend taken [list $x $y0 [expr {$x + $width}] $y1]
+      incr added
+    }
+  }
+  if {$added > 0} {
+    open_channel_sites
+  }
+  puts "sram channel diodes ($tag): $added diodes added"
+  return $added
+}
+
+# The placement blockage around each SRAM is cut again so that it leaves open
+# exactly the sites of the channel diodes: the legalizer then finds them on
+# open sites, and no other cell can take the rest of the channel.
+proc open_channel_sites {} {
+  set block $::block
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {[string match sram_diode_* [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend diodes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set bx0 [$box xMin]; set by0 [$box yMin]; set bx1 [$box xMax]; set by1 [$box yMax]
+    set inside {}
+    foreach diode $diodes {
+      lassign $diode x0 y0 x1 y1
+      if {$x0 >= $bx0 && $x1 <= $bx1 && $y0 >= $by0 && $y1 <= $by1} {
+        lappend inside $diode
+      }
+    }
+    if {[llength $inside] == 0} continue
+    # Bands of the diode rows, each cut around its diodes, and whole bands between
+    set bands [dict create]
+    foreach diode $inside {
+      lassign $diode x0 y0 x1 y1
+      dict lappend bands [list $y0 $y1] [list $x0 $x1]
+    }
+    set pieces {}
+    set y $by0
+    foreach band [lsort -integer -index 0 [dict keys $bands]] {
+      lassign $band y0 y1
+      if {$y0 < $y} {
+        error "open channel sites: diode rows overlap at [$block dbuToMicrons $y0] um"
+      }
+      if {$y0 > $y} {
+        lappend pieces [list $bx0 $y $bx1 $y0]
+      }
+      set x $bx0
+      foreach span [lsort -integer -index 0 [dict get $bands $band]] {
+        lassign $span x0 x1
+        if {$x0 > $x} {
+          lappend pieces [list $x $y0 $x0 $y1]
+        }
+        set x $x1
+      }
+      if {$x < $bx1} {
+        lappend pieces [list $x $y0 $bx1 $y1]
+      }
+      set y $y1
+    }
+    if {$y < $by1} {
+      lappend pieces [list $bx0 $y $bx1 $by1]
+    }
+    odb::dbBlockage_destroy $blockage
+    foreach piece $pieces {
+      odb::dbBlockage_create $block {*}$piece
+    }
+  }
+}
+
 rename source source_base
 
 proc source {args} {
   set result [uplevel 1 [list source_base {*}$args]]
+  if {[lindex $args end] eq "flow/input_diodes.tcl" && [info commands place_input_diodes_base] eq {}} {
+    rename place_input_diodes place_input_diodes_base
+    proc place_input_diodes {tag} {
+      set added [place_sram_channel_diodes $tag]
+      return [expr {$added + [place_input_diodes_base $tag]}]
+    }
+  }
   if {[lindex $args end] eq "flow/eco_procs.tcl" && [info commands electrical_misses_base] eq {}} {
     rename electrical_misses electrical_misses_base
     proc electrical_misses {share scene} {
