@@ -264,45 +264,62 @@ and the full order is in the final netlists. The scan shift check ran a
 pseudo-random pattern through all 4 lane chains and all 20 top chains at gate
 level, 1,685 shift cycles, and passed in release-4.
 
-Antennas at the lane pins
-=========================
+Antennas at block pins and SRAM inputs
+======================================
 
-The lane's own antenna check covers every net inside the lane. The nets that
-cross a lane pin are checked at the top, where the wire is. Release-2's lane
-abstract carried no antenna areas, so the top's checker saw neither a lane gate
-on a top net nor a lane driver on a top gate, and the sign-off's antenna check
-at the top left the lane inputs unchecked ("not checked, for want of
-ANTENNAGATEAREA in the LEF"). The top's routing step therefore puts an
-``sg13g2_antennanp`` diode next to every lane input that a top cell drives and
-next to every top gate that a lane output drives, within 50 um. In release-2
-that gave 424 diodes at lane inputs and 965 at top gates. 54 pins had no row
-within 50 um, namely the seam nets between lanes, which have no top cell, and
-the outer lanes' tied seam inputs, so the GDS antenna deck is their only check.
+A level's antenna check (``check_antennas``, in the flow and in the sign-off)
+sees the wiring of that level and, of a macro, only the areas that its LEF
+gives on each pin. It does not see the metal and gates inside an SRAM or a
+lane, nor the wire that the level above draws to an input pin, and the kit's
+GDS deck (``antenna.drc``) counts a diode as protecting a gate once the two are
+joined on any layer, where a gate is exposed on every layer below the one that
+joins them. The layout therefore carries diodes at the places that those
+checks cannot judge:
 
-From release-3 on, the lane abstract carries the gate and diffusion areas of
-every signal pin (ANTENNAGATEAREA and ANTENNADIFFAREA, on the pin's layer),
-added by ``flow/lane_lef_antenna.tcl`` after the views are written. An input
-gets the sum of the gate areas on its net inside the lane and the diffusion of
-any diode there, and an output the diffusion of its driver. The top's build and
+- Every gate that an input pin of a level drives has an ``sg13g2_antennanp``
+  beside it (``flow/input_diodes.tcl``), at the lane and at the top. The diode
+  is placed before global routing, again after the route stage's repairs, and
+  in each ECO and touch-up round for any cell that their repairs put on an
+  input's net. It is joined to its gate on the lowest metals, so the gate is
+  protected on every layer whatever wire reaches the pin from outside.
+- Every SRAM input has a diode near it, or the tie cell that drives it: the
+  constant pins (BIST, bit mask, delay) each have a tie cell of their own, placed
+  near the pin, and the tie's output diffusion protects the pin as a diode
+  does. The SRAM LEFs give up to 70 of the limit of 200 inside the macro behind
+  an input pin (``ANTENNAMAXAREACAR``), which the repair does not add to the
+  route's metal. At the top, where each SRAM keeps a 30 um escape channel clear
+  in front of its pins and the cells behind it crowd, the diode stands inside
+  the channel, in its pin's row next to the pin, FIRM, and the channel's
+  blockage is cut to leave open exactly those sites (``flow/top_stage.tcl``).
+  In the lane the diode goes to the nearest free site behind the SRAM's 10 um
+  halo, which can be far where cells crowd (open item in the README).
+- The lane has a diode beside each of its 54 seam inputs (``seam_prev_in_*``
+  and ``seam_next_in_*``, ``flow/seam_diodes.tcl``), since the outer lanes'
+  seam inputs are tied on the die's margin, where the top has no rows.
+- At the top, ``flow/lane_antennas.tcl`` puts a diode next to every lane input
+  that a top cell drives and next to every top gate that a lane output drives,
+  within 50 um of the pin.
+
+A stage adds a diode for a pin that has none on its net within 60 um. The
+final stage of each level fails when a gate of an input or an SRAM input has no
+diode or tie on its net within 100 um (report ``6_final_input_diodes.txt``),
+since the legalizer can move a lane diode beyond 60 um where cells crowd at
+the SRAM pins.
+
+The lane abstract carries the gate and diffusion areas of every signal pin
+(ANTENNAGATEAREA and ANTENNADIFFAREA, on the pin's layer), added by
+``flow/lane_lef_antenna.tcl`` after the views are written. An input gets the
+sum of the gate areas on its net inside the lane and the diffusion of the
+diodes there, and an output the diffusion of its driver. The top's build and
 its antenna repair read that abstract, and so does the chip's own antenna
-check. The diodes beside the lane pins stay, since the areas count gates
-reached on any layer of the lane and the top's check reads them at the pin's
-layer only.
+check.
 
-With the areas in view, the tied seam inputs of lanes 0 and 3 broke the ratio
-at the top. Their tie cells stand far off, because the pins lie on the die's
-margin north of lane 0 and south of lane 3, where the top has no rows, and no
-top diode can be placed within reach either. In run fix-2 the repair tried a
-diode there in every round, its legalization failed, and the round ended
-before the diodes of the other 31 nets over their ratio were wired, so 35 nets
-stayed over it after detailed routing.
-
-The lane therefore carries its own ``sg13g2_antennanp`` beside each of its 54
-seam inputs (``seam_prev_in_*`` and ``seam_next_in_*``), placed with the lane's
-cells (``flow/seam_diodes.tcl``). Each such pin has 2.02 um2 of diffusion in
-the abstract, which lets the pin's net carry far more metal than any seam or
-tie wire at the top needs. A chip that drives a seam input itself gets the same
-protection. The top's tie cells for these inputs may stand anywhere.
+The final GDS of each level is checked by ``make antenna-strict-lane`` and
+``make antenna-strict-top`` (``flow/antenna_strict.sh``), which run a copy of
+the kit's antenna deck, written at run time, in which a diode or driver
+protects a gate only from the first metal that joins them. The top's GDS holds
+the lanes and SRAMs, so that run judges every gate of the die with the metal
+inside the macros. The results of the release run are in the README.
 
 Lane model against flat timing
 ==============================

@@ -90,11 +90,19 @@ v1.2                dpc_top   cts    +0.246    0          +0.043    n/a      n/a
 v1.2                dpc_top   route  +0.181    0          -0.082    0        0     7,722,817        v1.2.rst
 v1.2                dpc_top   final  +0.177    0          +0.070    0        0     7,732,132        v1.2.rst
 mends-2             dpc_top   bench  n/a       n/a        n/a       n/a      n/a   n/a              mends-2.rst
+v1.3                dpc_lane  place  +0.828    0          -0.196    0        n/a   1,247,573        v1.3.rst
+v1.3                dpc_lane  cts    +0.082    0          +0.048    n/a      n/a   1,342,534        v1.3.rst
+v1.3                dpc_lane  route  +0.010    0          -0.087    0        0     1,347,547        v1.3.rst
+v1.3                dpc_lane  final  +0.228    0          +0.062    0        0     1,354,688        v1.3.rst
+v1.3                dpc_top   place  +0.284    0          -1.219    160      n/a   7,657,769        v1.3.rst
+v1.3                dpc_top   cts    +0.059    0          +0.045    n/a      n/a   7,711,164        v1.3.rst
+v1.3                dpc_top   route  -0.145    -0.449     -0.069    0        0     7,725,548        v1.3.rst
+v1.3                dpc_top   final  +0.035    0          +0.068    0        0     7,733,900        v1.3.rst
 =================== ========= ====== ========= ========== ========= ======== ===== ================ ==========================
 
 The pictures in ``img/`` are generated: ``dpc_top_place.png`` by ``make
 pictures`` from run place-1's top database, ``dpc_lane_place.png`` and
 ``dpc_lane_route.png`` and ``dpc_top_route.png`` from the images that ``flow/place.tcl`` and
 ``flow/final.tcl`` save beside each database, and ``dpc_lane_final.png`` and
-``dpc_top_final.png`` by ``make final-pictures``'s commands from run v1.2's final images,
+``dpc_top_final.png`` by ``make final-pictures`` from run v1.3's final images,
 each reduced to 1000 pixels wide in 64 colours with ImageMagick.
