@@ -11,19 +11,20 @@ that began empty, on 8 threads:
 ============  ==========  =============================================
 level         commit      stages
 ============  ==========  =============================================
-dpc_lane      7c55d74     synthesis to the tree; the route stage started
-                          and the ECO stage stopped (below)
+dpc_lane      7c55d74     synthesis to the route stage; the ECO stage
+                          stopped (below)
 dpc_lane      181434b     tree to touch-up (the tree stage reran, same
                           figures)
 dpc_lane      142a332     final stage and views
-dpc_top       dd3a37e     synthesis to the touch-up rounds; the final
+dpc_top       142a332     synthesis to the touch-up rounds; the final
                           stage stopped (below)
 dpc_top       20c0f89     tree to GDS
 ============  ==========  =============================================
 
 The lane was signed off at 142a332 and the top at 20c0f89, on that build, with
-nothing rebuilt; the commits in between change the antenna check's script, the
-top's stage script and documents, none of the lane's stages.
+nothing rebuilt; the commits in between change the antenna check's script,
+its make and CI targets, the top's stage script and documents, none of the
+lane's stages.
 
 Stops on the way
 ----------------
@@ -46,7 +47,7 @@ added another diode for them (62 nets of the lane carry more than one input
 diode, up to 7). The check now fails beyond 100 um; the stages still place at
 60 um.
 
-The top's first build (route to touch-up at dd3a37e) had the same crowding at
+The top's first build (to the touch-up rounds at 142a332) had the same crowding at
 the staging SRAM's data pins: diodes up to 118 um away, seven on A_DIN[9] to
 [11], A_DIN[7] left 0.01 ns over its slew limit of 0.595 ns after the fourth
 touch-up round, and the final stage stopped on A_DIN[8] to [10] beyond 100 um.
@@ -84,8 +85,8 @@ Diodes
 
 Lane: 541 input diodes (422 at the route stage before global routing, 1 after
 its repairs, 24 in the ECO stage and 26, 22, 23 and 23 in the touch-up rounds)
-for 1,297 pins (161 gates of lane inputs, 1,136 SRAM pins, of which the rest
-have a tie cell or diode within reach), beside the 54 seam diodes. The final
+for 1,297 pins (161 gates of lane inputs and 1,136 SRAM pins; a pin whose tie
+cell or seam diode stood within 60 um got none), beside the 54 seam diodes. The final
 check's farthest protection is 82.3 um. The abstract gives gate and diffusion
 areas on all 160 input pins.
 
@@ -126,8 +127,9 @@ threads, about 20 minutes):
      Ant.b_Metal2 ratio 200.3 (worst 200.3, 6 rules) in dpc_top at polygon: (3524.905,1570.76;3524.905,1571.76;3525.035,1571.76;3525.035,1570.76)
 
 The deck reports the lane's two gates once, in the lane's cell; their net lies
-inside the lane, so every placement of the lane has them. The two top gates lie inside the spare flop spare_c10_sdfrbpq_1_1;
-which of its pins they belong to was not traced. No lane input, lane output or
+inside the lane, so every placement of the lane has them. The two top gates lie
+inside the spare flop spare_c10_sdfrbpq_1_1; which of its pins they belong to
+was not traced. No lane input, lane output or
 SRAM input is over the limit, at either level. ``make
 antenna-strict-planted`` passed (bad_plate and late_diode fail with ratio 400
 on Metal1, good_diode passes, near_limit passes with one standing gate), and
@@ -181,8 +183,8 @@ slow (``patch_ready`` to ``pd_ready[0]``), hold +0.1261 ns at slow and
 +0.0619 ns at fast (inside lane 0), func and shift. Scan shift: 1,685 cycles
 through the lane's 4 chains and the top's 20. Four-state: 6,834 cycles.
 
-``make model-compare``: setup at slow, flat never worse than the model (by
--0.006 ns at most, ``u_lane3/pd_valid``); hold at fast, flat worse by up to
+``make model-compare``: setup at slow, flat is never worse than the model (at
+the closest pin, ``u_lane3/pd_valid``, flat reads 0.006 ns better); hold at fast, flat worse by up to
 0.254 ns at ``u_lane0/cfg_rdata[7]`` (the read-back, traced in run closure-4)
 and by 0.124 to 0.149 ns at the four lanes' ``clk_core`` pins (not traced); no
 other pin over 0.05 ns. ``make gate-enables``: 101 gates, setup at least

@@ -82,7 +82,7 @@ buildable from commit 3e85741.
 | flat timing setup at slow, hold at slow and fast (own check, func and shift) | +0.100, +0.050 ns | +0.041, +0.023 ns | +0.259, +0.061 ns (slow) and +0.064 ns (fast) | +0.198, +0.133 ns (slow) and +0.069 ns (fast) | +0.039, +0.126 ns (slow) and +0.062 ns (fast) (setup short of the margin) |
 | worst pin share of its slew or capacitance limit at slow, flow's extraction, lane and top | at most 0.95 | lane 0.989 (top not measured) | 0.942, 0.943 | 0.948, 0.938 | 0.945, 0.923 |
 | lane inputs over the 0.5 ns input edge (top, slow) | none | 175 of 644 | none (worst 0.453 ns in sign-off) | none (worst 0.469 ns in sign-off) | none (worst 0.458 ns in sign-off) |
-| lane model against flat, setup at slow, flat worse by up to | 0.1 ns | 0.575 ns | 0.015 ns | 0.009 ns | flat never worse (by -0.006 ns at most) |
+| lane model against flat, setup at slow, flat worse by up to | 0.1 ns | 0.575 ns | 0.015 ns | 0.009 ns | flat never worse |
 | lane model against flat, hold at fast, flat worse by up to | 0.05 ns | 0.268 ns | 0.346 ns at the read-back outputs, 0.055 ns at four others (both traced, open items) | 0.267 ns at the read-back outputs (traced), 0.106 to 0.133 ns at the clk_core pins and 0.053 to 0.057 ns at two outputs (not traced, open items) | 0.254 ns at the read-back outputs (traced), 0.124 to 0.149 ns at the clk_core pins (not traced, open items) |
 | verdicts, release bars, own checks | all pass | pass | pass (`signoff.sh: 16 passed, 0 failed`) | pass (own checks 10 of 10, each planted fault caught; release bars 29 and 30 passed) | pass (own checks 13 of 13 with the antenna checks, each planted fault caught; release bars 30 and 31 passed) |
 
