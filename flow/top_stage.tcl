@@ -54,12 +54,12 @@ proc read_sdc {args} {
 
 # SRAM diodes in the escape channel
 # The top's SRAMs keep a 30 um placement blockage in front of their pins, and
-# the cells behind it crowd. Diodes placed at the nearest row there were moved
-# up to 118 um from their pins, each round added another, and their wires put
-# A_DIN[7] of the staging SRAM over its slew limit. At the top each SRAM input
-# that needs a diode therefore gets it inside the channel, in the row of its
-# pin, next to the pin and FIRM, so no legalization moves it; the channel holds
-# no other cell. Inputs of the top's gates keep the general placement.
+# the cells behind it crowd, so a diode at the nearest free site there can land
+# over 100 um from its pin, and its wire then loads the pin. At the top each
+# SRAM input that needs a diode therefore gets it inside the channel, in the
+# row of its pin, next to the pin and FIRM, so no legalization moves it; the
+# channel holds no other cell. Inputs of the top's gates keep the general
+# placement.
 proc place_sram_channel_diodes {tag} {
   set master [[ord::get_db] findMaster sg13g2_antennanp]
   set width [$master getWidth]

@@ -24,7 +24,9 @@ dpc_top       20c0f89     tree to GDS
 The lane was signed off at 142a332 and the top at 20c0f89, on that build, with
 nothing rebuilt; the commits in between change the antenna check's script,
 its make and CI targets, the top's stage script and documents, none of the
-lane's stages.
+lane's stages. A later commit rewords a comment in ``flow/top_stage.tcl``
+only; since the stamps follow content, a build folder kept from this run
+redoes the top from its tree stage at that commit.
 
 Stops on the way
 ----------------
