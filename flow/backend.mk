@@ -8,10 +8,6 @@ touchup: $(LEVEL_DIR)/5_3_touchup.odb
 final: $(LEVEL_DIR)/6_final.gds
 views: $(BUILD)/dpc_lane/views.done
 
-# The top's stages from the tree on run inside flow/top_stage.tcl, which opens
-# the spare flops to hold repair.
-stage_script = $(if $(filter dpc_top,$*),STAGE_SCRIPT=$(1) $(OPENROAD) flow/top_stage.tcl,$(OPENROAD) $(1))
-
 $(LEVELS:%=$(BUILD)/%/4_cts.stamp): $(BUILD)/%/4_cts.stamp: $(BUILD)/%/3_place.stamp flow/cts.tcl flow/spare_hold.tcl $$(if $$(filter dpc_top,$$*),flow/cts_top.tcl flow/top_stage.tcl) \
     constraints/$$*_func.sdc $(stage_scripts) FORCE
 	$(stamp)

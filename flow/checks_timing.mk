@@ -10,19 +10,23 @@ flat-timing:
 	NUM_THREADS=$(NUM_THREADS) flow/flat_timing.sh $(BUILD) $(TIMING_CHECKS)/flat_timing
 
 # The top netlist without u_lane3 must fail on the lane count, a top SPEF
-# that names a missing lane pin must fail on that line, and a port reference
-# inside lane 3 must fail on the reference.
+# that names a missing lane pin must fail on that line, a port reference
+# inside lane 3 must fail on the reference, and a setup margin of 10 ns, which
+# no path of the layout holds, must fail on the margin.
 flat-timing-planted:
 	mkdir -p $(TIMING_CHECKS)
-	for plant in lane spef reference; do \
+	for plant in lane spef reference margin; do \
 	  log=$(TIMING_CHECKS)/flat_timing_planted_$$plant.log; \
-	  if MODES=func CORNERS=slow NUM_THREADS=1 flow/flat_timing.sh $(BUILD) \
-	       $(TIMING_CHECKS)/flat_timing_planted_$$plant --planted=$$plant > $$log 2>&1; then \
+	  option=--planted=$$plant; margin=0.100; \
+	  [ $$plant = margin ] && { option=; margin=10.0; }; \
+	  if SETUP_MARGIN=$$margin MODES=func CORNERS=slow NUM_THREADS=1 flow/flat_timing.sh $(BUILD) \
+	       $(TIMING_CHECKS)/flat_timing_planted_$$plant $$option > $$log 2>&1; then \
 	    echo "flat-timing: the planted $$plant fault passed, so the check is broken"; exit 1; \
 	  fi; \
 	  expected="dpc_top holds 3 lanes"; \
 	  [ $$plant = spef ] && expected="SPEF line not annotated: .*clk_core_planted"; \
 	  [ $$plant = reference ] && expected="port reference u_lane3/.* of clk_core is inside u_lane3"; \
+	  [ $$plant = margin ] && expected="setup slack [0-9.]* ns is below 10.0 ns"; \
 	  grep "^FAIL func slow: .*$$expected" $$log || { tail -5 $$log; exit 1; }; \
 	done
 

@@ -9,6 +9,10 @@ modes=${MODES:-func shift}
 corners=${CORNERS:-slow fast}
 jobs=${NUM_THREADS:-2}
 limit=${TIME_LIMIT:-1800}
+# Closure margins (specification, Closure margins): setup at slow and hold at
+# fast must keep them, in every mode; the other corners must not go negative.
+setup_margin=${SETUP_MARGIN:-0.100}
+hold_margin=${HOLD_MARGIN:-0.050}
 mkdir -p "$out"
 [ -n "$modes" ] && [ -n "$corners" ] || { echo "FAIL no mode or corner to time"; exit 1; }
 
@@ -135,9 +139,13 @@ for mode in $modes; do
       echo "FAIL $mode $corner: unparsed slack lines" >> "$summary"; failed=1; continue
     fi
     printf '%-6s %-5s %10s %10s %10s %10s\n' $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns >> "$summary"
-    for value in $setup_wns $hold_wns; do
-      if awk -v slack=$value 'BEGIN {exit !(slack < 0)}'; then
-        echo "FAIL $mode $corner: negative slack $value ns" >> "$summary"; failed=1
+    need_setup=0; need_hold=0
+    [ "$corner" = slow ] && need_setup=$setup_margin
+    [ "$corner" = fast ] && need_hold=$hold_margin
+    for check in setup hold; do
+      if [ $check = setup ]; then value=$setup_wns; need=$need_setup; else value=$hold_wns; need=$need_hold; fi
+      if awk -v slack=$value -v need=$need 'BEGIN {exit !(slack < need)}'; then
+        echo "FAIL $mode $corner: $check slack $value ns is below $need ns" >> "$summary"; failed=1
       fi
     done
   done

@@ -82,12 +82,16 @@ $(LEVELS:%=$(BUILD)/%/2_2_pdn.stamp): $(BUILD)/%/2_2_pdn.stamp: $(BUILD)/%/2_1_f
 $(LEVELS:%=$(BUILD)/%/2_2_pdn.odb): $(BUILD)/%/2_2_pdn.odb: $(BUILD)/%/2_2_pdn.stamp | $(BUILD)/%/2_1_floorplan.odb
 	$(stage_env) $(OPENROAD) flow/pdn.tcl > $(@D)/logs/2_2_pdn.log 2>&1 || (tail -20 $(@D)/logs/2_2_pdn.log; exit 1)
 
+# The top's stages from placement on run inside flow/top_stage.tcl, which holds
+# the top's own placement and repair settings.
+stage_script = $(if $(filter dpc_top,$*),STAGE_SCRIPT=$(1) $(OPENROAD) flow/top_stage.tcl,$(OPENROAD) $(1))
+
 $(LEVELS:%=$(BUILD)/%/3_place.stamp): $(BUILD)/%/3_place.stamp: $(BUILD)/%/2_2_pdn.stamp flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/seam_diodes.tcl constraints/$$*_func.sdc \
-    $(stage_scripts) FORCE
+    $$(if $$(filter dpc_top,$$*),flow/top_stage.tcl) $(stage_scripts) FORCE
 	$(stamp)
 
 $(LEVELS:%=$(BUILD)/%/3_place.odb): $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.stamp | $(BUILD)/%/2_2_pdn.odb
-	$(stage_env) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/place.tcl > $(@D)/logs/3_place.log 2>&1 || (tail -20 $(@D)/logs/3_place.log; exit 1)
+	$(stage_env) QT_QPA_PLATFORM=offscreen $(call stage_script,flow/place.tcl) > $(@D)/logs/3_place.log 2>&1 || (tail -20 $(@D)/logs/3_place.log; exit 1)
 	cat $(@D)/reports/3_place_summary.txt
 	grep -A10 "GRT-0096" $(@D)/logs/3_place.log | grep "^Total"
 	cat $(@D)/reports/3_place_global_route_wns.txt

@@ -1,4 +1,4 @@
-# A top stage script (STAGE_SCRIPT) with the top's own repair settings
+# A top stage script (STAGE_SCRIPT) with the top's own placement and repair settings
 # Hold repair opens the spare flops at both levels (flow/spare_hold.tcl, sourced
 # by each stage script).
 
@@ -49,6 +49,72 @@ rename read_sdc read_sdc_base
 proc read_sdc {args} {
   set result [uplevel 1 [list read_sdc_base {*}$args]]
   set_timing_derate -early -cell_delay $::lane_early_derate [get_cells u_lane*]
+  return $result
+}
+
+# Placement buffers on nets that ended short
+# The timing-driven global placement repairs long nets while its cells still
+# lie far apart (first round at 63% overflow in run v1.3) and keeps the buffers.
+# Once the cells have spread and their logic has come together, such a buffer
+# can sit on a few loads next to its driver, where it mends no limit and only
+# adds its delay. Run v1.3's worst top path, from patch_ready through the
+# arbiter's ready logic to pd_ready[0], passed 8 of them at 0.15 to 0.23 ns
+# each, and the repairs after placement never looked at it, as it stood above
+# their margin until the tree. At the top, a buffer that the global placement
+# added and that drives at most 8 loads, with under 100 um of span on its input
+# and output nets together, is taken out as soon as the placement ends; the
+# repair that follows buffers the final nets where their limits need it.
+set short_buffer_span 100.0
+set short_buffer_loads 8
+
+proc net_span_um {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  set block [ord::get_db_block]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                 [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+}
+
+rename global_placement global_placement_base
+
+proc global_placement {args} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  set result [uplevel 1 [list global_placement_base {*}$args]]
+  set added 0
+  set short {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    incr added
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {[llength [$input getBTerms]] > 0 || [llength [$output getBTerms]] > 0} continue
+    set loads [expr {[llength [$output getITerms]] - 1}]
+    if {$loads <= $::short_buffer_loads && [net_span_um $input] + [net_span_um $output] < $::short_buffer_span} {
+      lappend short [$inst getName]
+    }
+  }
+  puts "placement buffers: $added added by the global placement, [llength $short] on short nets taken out"
+  # remove_buffers with no names takes out every buffer, so it runs only on a list.
+  if {[llength $short] > 0} {
+    remove_buffers {*}$short
+  }
   return $result
 }
 

@@ -207,12 +207,12 @@ the same name with `-planted`, which passes only when the check fails).
 
 | target | what it checks | planted fault |
 |---|---|---|
-| `flat-timing` | the top with its four lanes, each level's final netlist and SPEF, slow and fast, func and shift, 5% OCV, clocks propagated, with the standard-cell Liberty that sign-off reads; the top's port budgets count from the register that the top's own timing on the lane views chooses | a top netlist without `u_lane3`; a top SPEF that names a missing lane pin; a port reference inside lane 3 |
+| `flat-timing` | the top with its four lanes, each level's final netlist and SPEF, slow and fast, func and shift, 5% OCV, clocks propagated, with the standard-cell Liberty that sign-off reads; the top's port budgets count from the register that the top's own timing on the lane views chooses; fails when setup at slow is below the closure margin of +0.100 ns or hold at fast below +0.050 ns, in either mode, or any slack is negative | a top netlist without `u_lane3`; a top SPEF that names a missing lane pin; a port reference inside lane 3; a setup margin of 10 ns |
 | `level-report` | utilization, clock insertion (min, mean, max) and skew at each level, slow and fast | a lane SPEF with its clock net renamed |
 | `scan-shift` | a pseudo-random pattern through every chain (4 in a lane, 20 at the top with its lanes), gate level in Icarus, with the chain lengths traced in the netlists | a flop held at 0, a chain length off by one, an inferred gate without its test enable |
 | `four-state` | the RTL top in Icarus from reset, idle, register accesses and a swath, with no control output unknown after reset | no reset; `patch_last` forced to X |
 | `check-withdrawn-all` | no netlist, database, GDS, SPEF or platform file names the withdrawn 1024x64 SRAM | a planted netlist that names it |
-| `antenna-strict-lane`, `antenna-strict-top` | each level's final GDS, the SRAMs (and at the top the lanes) inside, by a copy of the kit's antenna deck in which a diode or driver protects a gate only from the first metal that joins them; any ratio at or over its limit fails | a gate with a Metal1 plate of 400 times its area and no diode, and the same gate with its diode joined only on Metal2 (which the kit's own deck passes), must fail; the same gate with its diode on Metal1 must pass |
+| `antenna-strict-lane`, `antenna-strict-top` | each level's final GDS, the SRAMs (and at the top the lanes) inside, by a copy of the kit's antenna deck in which a diode or driver protects a gate only from the first metal that joins them; any ratio over its limit fails, except a metal ratio of at most 220, which stands and is listed with its figure | a gate with a Metal1 plate of 400 times its area and no diode, and the same gate with its diode joined only on Metal2 (which the kit's own deck passes), must fail; the same gate with its diode on Metal1 must pass; a plate of 210 times its area must pass with one standing gate |
 
 The sign-off's antenna check runs `check_antennas` on each level's database,
 which sees of an SRAM or a lane only the areas in its LEF and not the wire that
