@@ -282,8 +282,8 @@ checks cannot judge:
   in each ECO and touch-up round for any cell that their repairs put on an
   input's net. Standing beside its gate, it is joined to it on the lowest
   metals, so the gate is protected on the layers above whatever wire reaches
-  the pin from outside; in run v1.3 the stricter check below finds none of
-  these gates over the limit.
+  the pin from outside; in runs v1.3 and v1.4 the stricter check below finds
+  none of these gates over the limit.
 - Every SRAM input has a diode near it, or the tie cell that drives it: the
   constant pins (BIST, bit mask, delay) each have a tie cell of their own, placed
   near the pin, and the tie's output diffusion protects the pin as a diode

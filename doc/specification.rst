@@ -447,6 +447,19 @@ candidate-1 ended at +0.258 and +0.064 ns in the lane and +0.210 and +0.070 ns
 at the top, and run v1.1 (release 1.1) at +0.258 and +0.064 ns in the lane,
 +0.139 and +0.066 ns at the top and +0.259 and +0.061 ns in flat timing.
 
+At the top the paths from input ports pay for the clock tree as register paths
+do not. Such a path starts at the clock of the register that the port budgets
+count from, taken late, and ends at its
+capture register's clock, taken early, and reconvergence pessimism removal
+gives an input delay's reference pin no credit. The top's trees are delayed to
+the lanes' insertion, about 4.5 ns at slow, so once the tree is built such a
+path pays about 0.1 x 4.5 = 0.45 ns of derate, plus the distance of its
+capture tree from the mean, which placement, on ideal clocks, does not see. In
+run v1.4 ``patch_ready`` to ``pd_ready[0]`` lost 0.61 ns that way. The data
+part of these paths is kept short: at the top, buffers that the timing-driven
+placement left on nets that ended short are taken out after it (run v1.3's
+worst path passed 8 of them).
+
 Electrical margins
 ------------------
 

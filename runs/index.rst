@@ -98,11 +98,16 @@ v1.3                dpc_top   place  +0.284    0          -1.219    160      n/a
 v1.3                dpc_top   cts    +0.059    0          +0.045    n/a      n/a   7,711,164        v1.3.rst
 v1.3                dpc_top   route  -0.145    -0.449     -0.069    0        0     7,725,548        v1.3.rst
 v1.3                dpc_top   final  +0.035    0          +0.068    0        0     7,733,900        v1.3.rst
+v1.4                dpc_top   place  +0.651    0          -1.299    160      n/a   7,656,339        v1.4.rst
+v1.4                dpc_top   cts    +0.131    0          +0.045    n/a      n/a   7,709,688        v1.4.rst
+v1.4                dpc_top   route  -0.016    -0.016     -0.041    0        0     7,722,745        v1.4.rst
+v1.4                dpc_top   final  +0.211    0          +0.064    0        0     7,730,630        v1.4.rst
 =================== ========= ====== ========= ========== ========= ======== ===== ================ ==========================
 
 The pictures in ``img/`` are generated: ``dpc_top_place.png`` by ``make
 pictures`` from run place-1's top database, ``dpc_lane_place.png`` and
 ``dpc_lane_route.png`` and ``dpc_top_route.png`` from the images that ``flow/place.tcl`` and
 ``flow/final.tcl`` save beside each database, and ``dpc_lane_final.png`` and
-``dpc_top_final.png`` by ``make final-pictures`` from run v1.3's final images,
+``dpc_top_final.png`` by ``make final-pictures`` from run v1.4's final images
+(the lane's is run v1.3's layout),
 each reduced to 1000 pixels wide in 64 colours with ImageMagick.
